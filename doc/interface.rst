@@ -1,0 +1,241 @@
+Amboseli-DPD interface
+======================
+
+This is what the block shows at its ports and registers. The arithmetic and
+the event timing behind it are given in the specification
+(doc/specification.rst).
+
+Ports
+-----
+
+Every stream carries I in bits 15:0 and Q in bits 31:16, two's complement.
+
+==================  =====  ===  =====  =================================================
+port                width  dir  clock  function
+==================  =====  ===  =====  =================================================
+``core_clk``        1      in          core clock, 941 ps
+``core_rst_n``      1      in   async  core domain reset, active low
+``ring_clk``        1      in          ring clock, 8 ns, asynchronous to ``core_clk``
+``ring_rst_n``      1      in   async  ring domain reset, active low
+``car0_tdata``      32     in   core   carrier 0 sample (AXI4-Stream slave)
+``car0_tvalid``     1      in   core   carrier 0 valid; low counts as a zero sample
+``car0_tready``     1      out  core   high whenever the core domain is out of reset
+``car1_tdata``      32     in   core   carrier 1, as carrier 0
+``car1_tvalid``     1      in   core
+``car1_tready``     1      out  core
+``lb_tdata``        32     in   core   loopback sample (AXI4-Stream slave)
+``lb_tvalid``       1      in   core   loopback valid; low counts as a zero sample
+``lb_tready``       1      out  core   high whenever the core domain is out of reset
+``dac_tdata``       32     out  core   predistorted output (AXI4-Stream master, no TREADY)
+``dac_tvalid``      1      out  core   high from ``C = 22`` after the core reset ends
+``ring_in_valid``   1      in   ring   flit valid
+``ring_in_data``    64     in   ring   flit from the previous node
+``ring_out_valid``  1      out  ring   flit valid
+``ring_out_data``   64     out  ring   flit to the next node
+``tbus_in``         256    in   core   through-bus from the channelizer (north edge)
+``tbus_out``        256    out  core   ``tbus_in`` two core cycles later (south edge)
+``scan_en``         1      in          scan shift enable
+``test_mode``       1      in          test mode: resets come from the ports
+``scan_in``         16     in          scan chain inputs
+``scan_out``        16     out         scan chain outputs
+==================  =====  ===  =====  =================================================
+
+The through-bus has no handshake and no reset. It is two register stages on
+the core clock, the first at the north pins and the second at the south pins.
+
+Carrier and loopback transfers
+------------------------------
+
+The datapath never stalls. ``car0_tready``, ``car1_tready`` and ``lb_tready``
+are low while the core domain is in reset and high in every other cycle,
+including the first cycle after the reset ends, which is ``C = 0``. A transfer
+in that cycle is sample 0. The sample count advances every core cycle whether
+``tvalid`` is high or not.
+
+The DAC output carries ``y[N]`` in the cycle ``C = N + 22``. ``dac_tvalid`` is
+low during a core reset and for the first 22 cycles after it, and high after.
+``dac_tdata`` is zero while ``dac_tvalid`` is low.
+
+Register ring
+-------------
+
+The ring moves one 64-bit flit per ring cycle with no back-pressure. The node
+adds exactly one register stage.
+
+=======  ==========  ==========================================
+bits     field       meaning
+=======  ==========  ==========================================
+63       response    1 for a response, 0 for a request
+62       write       1 for a write, 0 for a read
+61:56    hop         nodes still to pass before the target
+55:48    status      response status, 0 in a request
+47:32    address     register address
+31:0     data        write data, or read data in a response
+=======  ==========  ==========================================
+
+In every ring cycle the node loads ``ring_in_valid`` and ``ring_in_data``, and
+one cycle later drives:
+
+==========================================  =====================================
+flit at ``ring_in``                         flit at ``ring_out``
+==========================================  =====================================
+not valid                                   not valid, data passed unchanged
+response                                    unchanged
+request with hop not zero                   hop decreased by one
+request with hop zero, node out of reset    response: status, read data (reads)
+                                            or the write data (writes)
+request with hop zero, node in reset        response with status RESET, not
+                                            executed
+==========================================  =====================================
+
+=======  ========  ===============================================================
+status   name      meaning
+=======  ========  ===============================================================
+0x00     OK        done
+0x01     REFUSED   not done: a refusal rule below applies, and its counter counts it
+0x02     RESET     not done: the ring domain of the node is in reset
+0x03     UNMAPPED  not done: no such register, a write to a read-only register or a
+                   read of a write-only one
+=======  ========  ===============================================================
+
+Registers
+---------
+
+Every register is in the ring domain and returns to its default at a ring
+reset. Values that the core owns are read from the latest mirror, which the
+core refreshes continuously. Counters saturate at their largest value.
+
+==============  ======  ====  ===========================================================
+address         name    type  content
+==============  ======  ====  ===========================================================
+0x0000          ID      RO    0x41445044
+0x0001          STATUS  RO    see below
+0x0002          COUNT0  RO    sample count bits 31:0 at the latest mirror
+0x0003          COUNT1  RO    bits 15:0: sample count bits 47:32 at the latest mirror
+0x0004          DROPS   RO    see below
+0x0005          SEARCH  RO    see below
+0x0006          CAPTURE RO    see below
+0x0008          WORD0   RO    prefetched capture word bits 31:0
+0x0009          WORD1   RO    bits 6:0 word bits 38:32, bit 16 valid, bit 17 busy,
+                              bit 18 fetch in flight
+0x000A          FETCH   WO    bits 10:0 word address, bit 11 memory (0 predistorted,
+                              1 loopback)
+0x000B          ARM     WO    bits 2:0 event kind 0 to 5
+0x0010+4k       EVk_P0  RW    payload word 0 of kind k
+0x0011+4k       EVk_P1  RW    payload word 1 of kind k
+0x0012+4k       EVk_T0  RW    target bits 31:0 of kind k
+0x0013+4k       EVk_T1  RW    bits 15:0: target bits 47:32 of kind k
+0x1000+128m+a   TABLE   WO    gain for word a of table m, bits 15:0 I and 31:16 Q, 14
+                              fraction bits, written to the shadow bank
+==============  ======  ====  ===========================================================
+
+The event kinds k and their payloads are:
+
+====  ==============  ===========================  ==================================
+kind  event           word 0                       word 1
+====  ==============  ===========================  ==================================
+0     tracker 0       frequency word ``F``         rate ``R`` (signed)
+1     tracker 1       frequency word ``F``         rate ``R`` (signed)
+2     delay           delay, 4 integer and 28      rate ``V`` (signed, 2^-36 sample
+                      fraction bits                per sample)
+3     table           bit 0 bank, bit 1            unused
+                      predistorter on, bits 12:8
+                      shift
+4     capture pd      unused                       unused
+5     capture lb      unused                       unused
+====  ==============  ===========================  ==================================
+
+STATUS:
+
+======  ======================================================================
+bits    content
+======  ======================================================================
+0       mirror valid: a mirror has arrived since the last resync
+1       core in reset, or its resync still open
+13:8    pending event kinds (from the mirror)
+16      active bank (from the mirror)
+17      predistorter on (from the mirror)
+18      delay clamp flag, sticky until a core reset (from the mirror)
+29:24   late flag of each kind, sticky until a core reset (from the mirror)
+31      table event armed and not yet shown applied or dropped by a mirror
+======  ======================================================================
+
+DROPS, each an 8-bit saturating count:
+
+======  =================================================================
+bits    count of
+======  =================================================================
+7:0     table writes refused (ring domain)
+15:8    arm and fetch writes refused (ring domain)
+23:16   events refused by the core because their kind was pending (core)
+31:24   commands dropped in flight by a resync (ring domain)
+======  =================================================================
+
+SEARCH: bits 9:0 the lag of the latest result (signed), bits 23:12 its peak
+``|Re c| + |Im c|``, bit 28 result valid, bit 29 the latest search was
+aborted by a capture, bit 30 search running. All are cleared by a core reset.
+
+CAPTURE: bit 0 predistorted capture complete, bit 1 loopback capture
+complete, bit 2 predistorted capture running, bit 3 loopback capture running,
+bits 7:4 capture epoch, which advances at every capture start. The complete
+flags clear when a search starts or the capture restarts.
+
+Using the block
+---------------
+
+A tracker, delay or table update is written as payload and target, then armed:
+
+1. Write ``EVk_P0``, ``EVk_P1``, ``EVk_T0`` and ``EVk_T1``.
+2. Write the kind to ``ARM``. The response is OK when the event has been
+   handed to the command channel, or REFUSED.
+3. The event applies at its target, or ``C + 64`` if it arrived later than
+   64 cycles before its target, and its pending bit clears in the mirror.
+
+A table is loaded by writing all 128 words of the shadow bank through
+``TABLE``, then arming a table event that selects that bank. Writes are
+refused from the moment that event is armed until the mirror shows it applied.
+
+A capture word is read by writing ``FETCH``, then reading ``WORD1`` until
+valid or busy is set, then ``WORD0``.
+
+Conflicts and their outcomes
+----------------------------
+
+===============================================  ============================================
+case                                             outcome
+===============================================  ============================================
+``ARM`` of a kind the mirror shows pending       REFUSED, counted in DROPS 15:8
+``ARM`` or ``FETCH`` while the command channel   REFUSED, counted in DROPS 15:8
+is busy or no mirror has arrived since a resync
+an event reaches the core while its kind is      dropped, counted in DROPS 23:16
+pending (the mirror was stale)
+``ARM`` of kind 6 or 7                           REFUSED, counted in DROPS 15:8
+``TABLE`` write while no mirror has arrived      REFUSED, counted in DROPS 7:0
+since a resync (after either reset)
+``TABLE`` write from a table ``ARM`` until a     REFUSED, counted in DROPS 7:0
+mirror shows that event applied or dropped, or
+while a mirror shows a table event pending
+``TABLE`` write to table ``m >= M``              UNMAPPED
+table write meets a core read of the same word   the read returns the active half intact;
+                                                 the shadow half is not used
+any request while this node's ring domain is     RESET, not executed; other traffic passes
+in reset
+event target less than 64 cycles ahead, or       applied at ``C + 64`` on arrival, late flag
+past, on arrival                                 of its kind set
+delay accumulator leaves 0 to 2^40-1             held at the end of the range, clamp flag set
+a capture falls due during a search              the search ends without a result, aborted
+                                                 flag set, the capture runs
+a capture falls due while the same capture is    the capture restarts at word 0
+running
+a fetch meets a capture or search on its         dropped, WORD1 busy set, valid clear
+memory
+a capture starts while a word is prefetched      the prefetched word becomes invalid
+a core reset while events are pending            every pending event, capture and search is
+                                                 dropped
+a core reset while a command is in flight        dropped, counted in DROPS 31:24
+a ring reset while a command is in flight        lost with the ring registers, unless the
+                                                 core had taken it; an event that the core
+                                                 has taken stays pending and applies
+a core reset of any length, even shorter than    seen by the ring through the resync
+a ring period
+===============================================  ============================================

@@ -1,0 +1,345 @@
+Amboseli-DPD specification
+==========================
+
+Amboseli-DPD is the forward-link predistorter and Doppler precompensator of a
+satellite hub modulator. It rotates two carrier streams to their offsets with
+Doppler-tracking oscillators, adds them, applies the feeder-path delay with one
+fractional-delay interpolator and predistorts the sum with a memory-polynomial
+lookup-table predistorter. It runs at one complex sample per cycle on a
+1.0625 GHz core clock and is hardened as one flat ASAP7 macro,
+``amboseli_dpd``. A capture unit and a sign correlator measure the loop, and a
+daisy-chained register ring on its own 125 MHz clock carries configuration,
+timed tracker updates and capture readout.
+
+The predistorter follows the band-limited memory-polynomial structure of the
+reference paper on remote pre-compensation of multicarrier transparent
+satellite links (International Journal of Satellite Communications and
+Networking, 2015), Section 4.2, reduced to one lookup table per memory tap.
+
+The ports, registers and the outcome of every conflict seen at them are given
+in the interface specification (doc/interface.rst). The reference model in
+model/ is the executable form of the arithmetic below, and the RTL is
+bit-exact against it.
+
+Numbers and notation
+--------------------
+
+Every sample is complex, with I in bits 15:0 and Q in bits 31:16, each a 16-bit
+two's complement number. ``sat_n(v)`` limits ``v`` to the range of an n-bit
+two's complement number. ``rnd_k(v)`` is ``(v + 2^(k-1)) >> k`` with an
+arithmetic shift, which rounds half up. ``>>`` on a signed value is always an
+arithmetic shift (floor division by a power of two).
+
+The sample count ``C`` is a 48-bit counter in the core domain. It is zero in
+the first core cycle after the core reset ends and advances by one every core
+cycle. Sample ``N`` is the carrier transfer taken at the carrier ports in the
+cycle in which ``C = N``. The same index names the output slot that carries it:
+``y[N]`` leaves the DAC pins in the cycle ``C = N + 22``.
+
+Datapath
+--------
+
+Carrier input
+~~~~~~~~~~~~~
+
+``x_c[N]`` is ``car<c>_tdata`` when ``car<c>_tvalid`` is high, and zero
+otherwise. The datapath never stalls: ``car<c>_tready`` is high in every cycle
+in which the core domain is out of reset.
+
+Numerically controlled oscillators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier has a 32-bit phase ``P``, a 64-bit frequency accumulator ``A``
+and a 32-bit signed rate ``R``. The phase of sample ``N`` is ``P[N]``, and
+
+.. code-block:: text
+
+   P[N+1] = (P[N] + A[N][63:32]) mod 2^32
+   A[N+1] = (A[N] + sext64(R[N])) mod 2^64
+
+A tracker update with target ``N`` sets ``A[N] = {F, 32'b0}`` and ``R[N] = R``
+before both sums are formed, and leaves ``P[N]`` unchanged, so the phase is
+continuous. One rate step is ``fs^2 / 2^64`` per second, or 0.061 Hz/s at
+1.0625 GS/s. After a core reset ``P``, ``A`` and ``R`` are zero.
+
+Sine and cosine come from a quarter-wave table with a first-order correction.
+The table holds 256 entries sampled at the middle of each step of a 1,024-step
+circle, with amplitude ``K = 131071``:
+
+.. code-block:: text
+
+   T[k]  = floor(K * sin((k + 0.5) * pi / 512) + 0.5)      k = 0..255
+   TS[k] = floor(T[k] * 2 * pi / 16 + 0.5)
+
+For the phase ``p = P[N]`` let ``q = p[31:30]``, ``k = p[29:22]``, ``k' = 255 -
+k`` and ``e = {~p[21], p[20:9]}`` as a 13-bit signed number (the offset from
+the middle of the step, in units of 2^9 phase LSBs). The base values and their
+scaled copies are
+
+========  =========  =========  ==========  ==========
+``q``     ``s0``     ``c0``     ``ks``      ``kc``
+========  =========  =========  ==========  ==========
+0         ``T[k]``   ``T[k']``  ``TS[k]``   ``TS[k']``
+1         ``T[k']``  ``-T[k]``  ``TS[k']``  ``-TS[k]``
+2         ``-T[k]``  ``-T[k']`` ``-TS[k]``  ``-TS[k']``
+3         ``-T[k']`` ``T[k]``   ``-TS[k']`` ``TS[k]``
+========  =========  =========  ==========  ==========
+
+and the oscillator outputs are
+
+.. code-block:: text
+
+   sin[N] = clip(s0 + rnd_19(kc * e))
+   cos[N] = clip(c0 - rnd_19(ks * e))
+
+where ``clip`` limits to -131071..131071. The largest error of the first-order
+correction is ``(pi/1024)^2 / 2`` of full scale, 106 dB below it, which is
+below the quantisation noise of the 16-bit output. The oscillator runs ahead of
+the data, so its pipeline adds no latency, and its accumulators are never
+clock-gated.
+
+Rotator
+~~~~~~~
+
+.. code-block:: text
+
+   r_c[N].I = sat16(rnd_17(x.I * cos - x.Q * sin))
+   r_c[N].Q = sat16(rnd_17(x.I * sin + x.Q * cos))
+
+with ``x = x_c[N]`` and the oscillator outputs of carrier ``c`` for sample
+``N``.
+
+Carrier sum
+~~~~~~~~~~~
+
+``s[N] = sat16(r_0[N] + r_1[N])`` for I and Q separately.
+
+Fractional delay
+~~~~~~~~~~~~~~~~
+
+All carriers share the feeder path, so one interpolator applies the delay to
+the sum. The whole programmed delay, integer and fractional part, is applied
+after the carrier sum, so the carrier phase is delayed with the modulation and
+a change of the integer part never makes the carrier phase jump. A history of
+the last 19 sums feeds the interpolator, and the integer part selects its
+window in the same cycle as the fraction is applied.
+
+The delay is a 40-bit unsigned accumulator ``D`` in units of 2^-36 sample, so
+the range is 0 to under 16 samples. With a 32-bit signed rate ``V``:
+
+.. code-block:: text
+
+   D[N+1] = clamp(D[N] + sext(V[N]))
+
+where ``clamp`` limits to 0..2^40-1 and sets the sticky clamp flag whenever it
+acts. A delay update with target ``N`` sets ``D[N] = {delay[31:0], 8'b0}`` and
+``V[N] = rate``. After a core reset ``D`` and ``V`` are zero.
+
+For slot ``N`` let ``k = D[N][39:36]`` and ``u = D[N][35:24]`` (12 bits). The
+window is ``a = s[N-k]``, ``b = s[N-k-1]``, ``c = s[N-k-2]``, ``d = s[N-k-3]``,
+where sums before sample 0 are zero. The cubic Lagrange interpolator in Farrow
+form evaluates, for I and Q separately,
+
+.. code-block:: text
+
+   C1 = -2a - 3b + 6c - d
+   C2 =  3a - 6b + 3c
+   C3 =  -a + 3b - 3c + d
+   t2 = C2 + rnd_12(u * C3)
+   t1 = C1 + rnd_12(u * t2)
+   t0 = rnd_12(u * t1)
+   x[N] = sat16(b + rnd_16(t0 * 10923))
+
+``10923 / 2^16`` is 1/6. At zero delay ``x[N] = s[N-1]``: the interpolator
+needs one sample after the interpolation point, which adds one cycle to the
+latency.
+
+Predistorter
+~~~~~~~~~~~~
+
+For ``M`` memory taps (``M = 3``)
+
+.. code-block:: text
+
+   y[N] = sum over m = 0..M-1 of x[N-m] * G_m(a_m[N])
+   a_m[N] = min(127, p[N-m] >> shift[N])
+   p[n] = x[n].I^2 + x[n].Q^2
+
+``G_m(a)`` is word ``a`` of table ``m`` in the bank that is active for output
+``N``, read as a complex gain with 14 fraction bits (16384 is unity).
+``shift[N]`` and the bank are the settings that belong to output ``N``, so
+every tap of one output uses the same bank and the same shift, also across a
+table event that changes both. The unshifted power ``p`` is delayed by ``m``
+for tap ``m``, and the shift and clamp follow the delay. The products are
+kept at full precision and summed:
+
+.. code-block:: text
+
+   acc.I = sum of (x.I * G.I - x.Q * G.Q)
+   acc.Q = sum of (x.I * G.Q + x.Q * G.I)
+   w[N]  = sat18(rnd_14(acc))
+   y[N]  = sat16(w[N])
+
+With the predistorter off, ``y[N] = x[N]`` through a bypass of equal latency,
+and ``w[N]`` is ``x[N]`` sign-extended. The predistorter is off after reset.
+``x[n]`` before sample 0 is zero.
+
+Pipeline and latency
+--------------------
+
+Latency is the fixed number of core cycles from a carrier transfer to the DAC
+cycle that carries it through tap 0 at zero programmed delay. Sample ``N``
+reaches the interpolator as ``b`` of slot ``N+1``, so it leaves the DAC pins
+at ``C = N + 23``. The latency is 23 cycles, against a bound of 26.
+
+=========================  ==============  ======
+unit                       stage (end of)  cycles
+=========================  ==============  ======
+carrier input registers    1               1
+rotator                    2 to 5          4
+carrier sum                6               1
+window select and C1..C3   7               1
+Farrow steps and output    8 to 11         4
+power ``p``                12 to 13        2
+table address register     14              1
+table read, memory         15              1
+table read, output reg.    16              1
+predistorter multiply      17 to 19        3
+tap sum and saturation     20 to 21        2
+DAC output registers       22              1
+=========================  ==============  ======
+
+Stage ``s`` holds slot ``N`` in the cycle ``C = N + s``. Every unit that takes a
+setting from a timed event applies it to the slot that the event names by
+comparing against the count at its own stage.
+
+Timed events
+------------
+
+Everything the core uses from the ring arrives as a timed event, so no
+configuration bit crosses from the ring clock without a handshake. The kinds
+are:
+
+====  ==============  =====================================  =================
+kind  name            payload                                applies to
+====  ==============  =====================================  =================
+0     tracker 0       frequency ``F`` (32), rate ``R`` (32)  phase of sample N
+1     tracker 1       frequency ``F`` (32), rate ``R`` (32)  phase of sample N
+2     delay           delay (32), rate ``V`` (32)            slot N
+3     table           bank (1), predistorter on (1), shift   output y[N]
+                      (5)
+4     capture pd      none                                   DAC pin count N
+5     capture lb      none                                   loopback pin count N
+====  ==============  =====================================  =================
+
+The host writes the payload and a 48-bit target count, then arms the kind. One
+event of each kind can be pending in the core. An event that reaches the core
+while its kind is pending is refused and counted.
+
+An event whose target is less than ``LEAD = 64`` cycles ahead of the count
+when it reaches the core, or already past, is given the target ``C + 64`` and
+its late flag is set. The test is ``(target - C - 64) mod 2^48 >= 2^47``. The
+lead covers the earliest unit (the oscillators, which run ahead of the data)
+and the opening of the predistorter clock gate, so every unit applies a late
+event to the same slot, and the gate is open before an on-event applies.
+
+A core reset drops every pending event. A ring reset keeps them.
+
+Capture and correlator
+----------------------
+
+The predistorted capture records ``w`` of the outputs that leave the DAC pins
+at counts ``T_pd`` to ``T_pd + 2047``, and the loopback capture records the
+loopback transfers taken at counts ``T_lb`` to ``T_lb + 2047`` (zero where
+``lb_tvalid`` is low). Word ``i`` of each memory holds the sample of count
+``T + i``:
+
+=======  ===============================================
+bits     predistorted / loopback word
+=======  ===============================================
+17:0     I, 18 bits (``w.I``; loopback I sign-extended)
+35:18    Q, 18 bits
+36       ``w`` was saturated to 16 bits (loopback: 0)
+37       predistorter on (loopback: 0)
+38       1
+=======  ===============================================
+
+The host sets ``T_lb - T_pd`` to the predicted loop delay, 265,625,000 samples
+for a quarter second, so a lag of zero means exactly that prediction. A search
+starts in the cycle after both captures have completed, and computes
+
+.. code-block:: text
+
+   c(l) = sum over n = 256..1791 of sg(pd[n]) * conj(sg(lb[n + l]))
+
+for ``l = -256..256``, where ``sg`` takes the signs of I and Q as +1 or -1
+(bit 17 and bit 35, 1 meaning -1). It reports the lag with the largest
+``|Re c| + |Im c|``, the lowest lag on a tie, and that largest value. Every lag
+uses the same 1,536 terms. The search reads one word of each memory per cycle
+and takes 787,968 cycles plus a pipeline of a few cycles.
+
+Each capture memory has one port, owned in this order by a capture, the
+search and readout. A capture that falls due during a search ends the search
+without a result and sets the aborted flag. A readout fetch that meets a
+capture or a search on its memory is dropped and answered busy, and every
+capture start invalidates the prefetched word.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` is 941 ps and ``ring_clk`` 8 ns, asynchronous to each other. In
+scan shift mode (``shift``) both run at 10 ns, ``scan_en`` and ``test_mode``
+are 1, and every chain stays within one clock domain.
+
+Each domain has its own reset input, synchronised in its domain by a two-flop
+chain without an asynchronous reset pin, because no ASAP7 scan flop has one.
+Every register therefore uses a synchronous reset or none. In ``test_mode``
+the synchroniser output is replaced by the port, so that test controls reset.
+
+A core reset flushes the datapath, drops every pending event, capture and
+search, restarts the count at zero, and holds ``dac_tvalid`` and the
+``tready`` outputs low. ``dac_tvalid`` rises at ``C = 22``, with ``y[0]``. A
+ring reset returns the ring registers to their defaults. The core keeps its
+applied configuration and its pending events and keeps streaming.
+
+The ring node's forwarding stage (valid, hop decrement, response pass-through)
+has no reset and loads ``ring_in`` every ring cycle, so traffic for other nodes
+passes while this node is in reset. A request addressed to this node while it
+is in reset is returned with the reset status and not executed.
+
+Clock-domain crossings
+----------------------
+
+Two handshakes cross the domains. The command channel carries an armed event
+or a fetch request from the ring to the core, and the mirror channel carries
+the core's state to the ring, continuously refreshed. Each is held data
+qualified by a toggle that a ``sync_2ff`` synchroniser carries across, and its
+acknowledge toggle returns the same way.
+
+Every handshake restarts with a resync. The side that leaves reset raises a
+resync request level and holds it until the other side acknowledges it, so a
+core reset shorter than a ring period is still seen. The other side then
+clears its half of both channels, drops what was in flight and counts it. No
+payload is taken while a resync is open. Until a mirror has arrived after the
+resync, the ring refuses table writes and arming.
+
+Table writes are refused, and counted, from the moment a table event is armed
+until a mirror shows it applied or dropped, and while a mirror shows a table
+event pending, so a write never reaches the bank that is about to become
+active. The table memory's two ports are the only crossing inside a macro.
+
+Memories
+--------
+
+=================  ======================  =====  =================================
+instance           macro                   count  use
+=================  ======================  =====  =================================
+``u_table[m]``     ``fakeregfile_128x64``  M      gain table of tap m, bank 0 in
+                                                  bits 31:0, bank 1 in 63:32
+``u_capture_pd``   ``fakeram7_2048x39``    1      predistorted capture
+``u_capture_lb``   ``fakeram7_2048x39``    1      loopback capture
+=================  ======================  =====  =================================
+
+The table's write port runs on ``ring_clk`` and writes the shadow half through
+the bit mask. Its read port runs on ``core_clk``. Both macros have one typical
+Liberty view, so every figure that rests on them is an estimate.
