@@ -343,3 +343,89 @@ instance           macro                   count  use
 The table's write port runs on ``ring_clk`` and writes the shadow half through
 the bit mask. Its read port runs on ``core_clk``. Both macros have one typical
 Liberty view, so every figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+The sample flow runs from west to east, and the through-bus crosses it from
+north to south. The outline is a rectangle of about 1.6:1 with its long edges
+north and south, sized for 53% starting utilisation, counted as the standard
+cell area of the synthesised netlist plus the macro area over the core area.
+
+The plan's estimate is 6,400 um2 of cells. The macros add 3 x 8.36 x 33.6 =
+843 um2 of tables and 2 x 20.33 x 166.6 = 6,774 um2 of capture memory, so the
+core needs (6,400 + 7,617) / 0.53 = 26,450 um2, or 206 x 129 um at 1.6:1. The
+outline is fixed from the measured cell area at RTL freeze.
+
+- The capture memories lie along the long edges, flush with the west core
+  edge and turned a quarter, so that their pin edges face the core:
+  ``u_capture_lb`` along the north edge in R90 and ``u_capture_pd`` along the
+  south edge in R270. Upright, a 166.6 um memory would need a core about
+  170 um tall, which at 1.6:1 gives near 30% utilisation.
+- Between them lies a band of 129 - 2 x 20.33 - 2 x 2 = 84 um for the sample
+  flow: ring node and registers, carrier input registers, oscillators and
+  rotators, sum, interpolator, table address, the table row, the predistorter
+  multipliers and the DAC registers at the east edge.
+- The table memories stand side by side in one row near the middle of the
+  band, each with its pin edge facing its own channel of about 6 um, which
+  holds its address, write and read registers and the hold buffers that the
+  memory pins need. The address register that feeds every read port sits at
+  the centre of the row.
+- The through-bus uses the strip east of the capture memories, 206 - 166.6 =
+  39 um wide. Its north pins lie beside ``u_capture_lb`` and its south pins
+  beside ``u_capture_pd``, in the neighbours' bit order and at the same x on
+  both edges. The first register stage sits at the north pins and the second
+  at the south pins, so each stage drives about 129 um of wire. The DAC path
+  crosses the strip on horizontal layers.
+- Pins. The west edge has the carriers, loopback, ring, clocks, resets and
+  test ports, within the band. The east edge has the DAC stream. Signal pins
+  are on M4 to M7 and supply pins on M9.
+- Every macro has a 2 um halo. The channels between a memory and the core
+  edge carry soft placement blockages, and no standard cell row is narrower
+  than 14 um, because the flow places no tap cell in a shorter row.
+
+Power grid
+----------
+
+=======  ===========  ==========================================================
+layer    direction    use
+=======  ===========  ==========================================================
+M1, M2   horizontal   followpins on every row
+M5       vertical     straps over the standard cells
+M6       horizontal   straps over the standard cells
+M7       vertical     signals only; via stacks from M6 to M8
+M8       horizontal   mesh, every strap over an M6 strap
+M9       vertical     mesh and supply pins
+=======  ===========  ==========================================================
+
+M6 and M8 are both horizontal, so the M8 pitch is a whole multiple of the M6
+pitch at the same offset, and every M8 strap drops to the M6 strap below it
+through an M7 via stack. The cut pitches follow the kit's rules, 0.078 um
+between M6 and M7 and 0.114 um between M8 and M9. Each memory has a macro grid
+that reaches its M4 supply pins.
+
+Static IR drop is held to 3% per rail at the workload's power, with 4 mW for
+each capture memory and 2 mW for each table memory added to the simulated
+power. The supply enters at the block's M9 pins, which stand for the hub
+chip's supply straps above the block.
+
+Clocks and test
+---------------
+
+``core_clk`` enters at the west edge and is built as one balanced tree. The
+memory clock pins are taken off the macro tree and hung on the register tree,
+so that memories and registers are balanced and the registers on port paths
+lie within 47 ps of the mean arrival, the larger of 5% of the period and 30 ps.
+``ring_clk`` has its own small tree to the ring registers and the table write
+clocks.
+
+Clock gates (``ICGx1``, test enable from ``scan_en``) are used on the register
+groups with an enable. The predistorter's gate opens while an on-event is
+pending, at least 64 cycles ahead of the first on-output, and closes only
+after the last on-sample has left, so no output reads a stale register.
+
+Full scan uses 16 chains, balanced in length, each within one clock domain,
+with chain counts in proportion to each domain's registers. Registers are
+swapped to ``SDFH`` and stitched by location after placement, because the
+flow's scan insertion does not serve ASAP7. No chain ends on a synchroniser's
+first stage.
