@@ -1,0 +1,184 @@
+module event_unit (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+
+    input  wire        command_take,
+    input  wire [2:0]  command_kind,
+    input  wire [31:0] command_word0,
+    input  wire [31:0] command_word1,
+    input  wire [47:0] command_target,
+    output wire        event_done,
+
+    output reg  [47:0] count,
+
+    output wire        trk0_pending,
+    output wire [31:0] trk0_freq,
+    output wire [31:0] trk0_rate,
+    output wire [47:0] trk0_target,
+    input  wire        trk0_taken,
+    output wire        trk1_pending,
+    output wire [31:0] trk1_freq,
+    output wire [31:0] trk1_rate,
+    output wire [47:0] trk1_target,
+    input  wire        trk1_taken,
+    output wire        dly_pending,
+    output wire [31:0] dly_delay,
+    output wire [31:0] dly_rate,
+    output wire [47:0] dly_target,
+    input  wire        dly_taken,
+    output wire        tbl_pending,
+    output wire        tbl_bank,
+    output wire        tbl_pd_on,
+    output wire [4:0]  tbl_shift,
+    output wire [47:0] tbl_target,
+    input  wire        tbl_taken,
+    output wire        capture_pd_pending,
+    output wire [47:0] capture_pd_target,
+    input  wire        capture_pd_start,
+    output wire        capture_lb_pending,
+    output wire [47:0] capture_lb_target,
+    input  wire        capture_lb_start,
+
+    output reg  [5:0]  pending,
+    output reg  [5:0]  late,
+    output reg  [7:0]  refused
+);
+
+    localparam [47:0] LEAD = 48'd64;
+
+    // sample count
+    always @(posedge clk) begin
+        if (rst)
+            count <= 48'd0;
+        else
+            count <= count + 48'd1;
+    end
+
+    // arrival register
+    reg        arrival_valid;
+    reg [2:0]  arrival_kind;
+    reg [31:0] arrival_word0;
+    reg [31:0] arrival_word1;
+    reg [47:0] arrival_target;
+    wire       arrival_clk;
+    wire       is_event = command_kind < 3'd6;
+
+    always @(posedge clk) begin
+        if (rst)
+            arrival_valid <= 1'b0;
+        else
+            arrival_valid <= command_take && is_event;
+    end
+
+    clock_gate u_arrival_gate (
+        .clk         (clk),
+        .enable      (command_take),
+        .test_enable (scan_en),
+        .gated_clk   (arrival_clk)
+    );
+
+    always @(posedge arrival_clk) begin
+        arrival_kind <= command_kind;
+        arrival_word0 <= command_word0;
+        arrival_word1 <= command_word1;
+        arrival_target <= command_target;
+    end
+
+    // lead rule: late when (target - C - 64) mod 2^48 >= 2^47
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [47:0] ahead = arrival_target - count;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        late_arrival = ahead[47:6] == 42'd0 || (ahead[47] && ahead[46:6] != 41'd0);
+    wire [47:0] lead_target = count + LEAD;
+    wire [47:0] applied_target = late_arrival ? lead_target : arrival_target;
+
+    wire [5:0] kind_select = 6'd1 << arrival_kind;
+    wire [5:0] arriving = arrival_valid ? kind_select : 6'd0;
+    wire [5:0] accept = arriving & ~pending;
+    wire       refuse = (arriving & pending) != 6'd0;
+    wire [5:0] taken = {capture_lb_start, capture_pd_start, tbl_taken, dly_taken, trk1_taken, trk0_taken};
+
+    assign event_done = arrival_valid;
+
+    always @(posedge clk) begin
+        if (rst)
+            pending <= 6'd0;
+        else
+            pending <= accept | (pending & ~taken);
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            late <= 6'd0;
+        else if (late_arrival)
+            late <= late | accept;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            refused <= 8'd0;
+        else if (refuse && refused != 8'hff)
+            refused <= refused + 8'd1;
+    end
+
+    // payload and target of each kind
+    wire [5:0] kind_clk;
+
+    genvar k;
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : u_kind
+            reg [47:0] target;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (accept[k]),
+                .test_enable (scan_en),
+                .gated_clk   (kind_clk[k])
+            );
+
+            always @(posedge kind_clk[k]) begin
+                target <= applied_target;
+            end
+        end
+
+        for (k = 0; k < 3; k = k + 1) begin : u_payload
+            reg [31:0] word0;
+            reg [31:0] word1;
+
+            always @(posedge kind_clk[k]) begin
+                word0 <= arrival_word0;
+                word1 <= arrival_word1;
+            end
+        end
+    endgenerate
+
+    reg [6:0] table_setting;
+
+    always @(posedge kind_clk[3]) begin
+        table_setting <= {arrival_word0[12:8], arrival_word0[1:0]};
+    end
+
+    assign trk0_pending = pending[0];
+    assign trk0_freq = u_payload[0].word0;
+    assign trk0_rate = u_payload[0].word1;
+    assign trk0_target = u_kind[0].target;
+    assign trk1_pending = pending[1];
+    assign trk1_freq = u_payload[1].word0;
+    assign trk1_rate = u_payload[1].word1;
+    assign trk1_target = u_kind[1].target;
+    assign dly_pending = pending[2];
+    assign dly_delay = u_payload[2].word0;
+    assign dly_rate = u_payload[2].word1;
+    assign dly_target = u_kind[2].target;
+    assign tbl_pending = pending[3];
+    assign tbl_bank = table_setting[0];
+    assign tbl_pd_on = table_setting[1];
+    assign tbl_shift = table_setting[6:2];
+    assign tbl_target = u_kind[3].target;
+    assign capture_pd_pending = pending[4];
+    assign capture_pd_target = u_kind[4].target;
+    assign capture_lb_pending = pending[5];
+    assign capture_lb_target = u_kind[5].target;
+
+endmodule
