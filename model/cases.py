@@ -13,8 +13,11 @@ import dpd  # noqa: E402
 RING = 8.0 / 0.941
 MAGIC = 0xA3B0D9D0
 SENTINEL = 0xE0F0E0F0
-MAX_EPOCHS = 32
-MAX_WINDOWS = 16
+CONFIG_WORDS = 512
+EPOCH_TABLE, MAX_EPOCHS = 16, 32
+WINDOW_TABLE, MAX_WINDOWS = 144, 16
+SPAN_TABLE, MAX_SPANS = 256, 64
+CONSTANT_SPAN = 4096
 
 # ring op codes and flags (tb/amboseli_dpd_tb.sv reads the same)
 OP_END, OP_SEND, OP_POLL, OP_CORE_RESET, OP_RING_RESET, OP_PROBE, OP_PROBE_CHECK, OP_COUNT, OP_WAIT = range(9)
@@ -459,23 +462,31 @@ class Run:
         def resolve(value):
             return int(value()) if callable(value) else int(value)
 
-        dac, alternates, epochs, windows = [], [], [], []
+        dac, alternates, epochs, windows, spans = [], [], [], [], []
         for index, plan in enumerate(self.epochs):
             model = plan.model
-            slots = plan.length - dpd.DAC_STAGE
-            values = [int(v) & 0xFFFFFFFF for v in model.y[:slots]]
-            tail = values[-1]
-            stored = len(values)
-            while stored > 1 and values[stored - 1] == tail:
-                stored -= 1
-            if len(values) - stored < 4096:
-                stored = len(values)
-            epochs.append((len(dac), stored, tail, plan.length))
-            dac.extend(values[:stored])
+            values = np.asarray(model.y[:plan.length - dpd.DAC_STAGE], dtype=np.int64) & 0xFFFFFFFF
+            epochs.append((len(spans), 0, plan.length, 0))
+            # stretches of one value longer than CONSTANT_SPAN are stored once
+            edges = np.flatnonzero(np.diff(values)) + 1
+            starts = np.concatenate(([0], edges))
+            ends = np.concatenate((edges, [len(values)]))
+            stored_from = 0
+            for start, end in zip(starts, ends):
+                if end - start >= CONSTANT_SPAN:
+                    if start > stored_from:
+                        spans.append((stored_from, 0, len(dac)))
+                        dac.extend(int(v) for v in values[stored_from:start])
+                    spans.append((int(start), 1, int(values[start])))
+                    stored_from = int(end)
+            if stored_from < len(values):
+                spans.append((stored_from, 0, len(dac)))
+                dac.extend(int(v) for v in values[stored_from:])
+            epochs[-1] = (epochs[-1][0], len(spans) - epochs[-1][0], plan.length, 0)
             for lo, hi, alt in model.alternates:
                 windows.append((index, lo, hi, len(alternates)))
                 alternates.extend(int(v) & 0xFFFFFFFF for v in alt)
-        assert len(epochs) <= MAX_EPOCHS and len(windows) <= MAX_WINDOWS
+        assert len(epochs) <= MAX_EPOCHS and len(windows) <= MAX_WINDOWS and len(spans) <= MAX_SPANS
 
         ring = []
         for code, wait, flit_value, expect, mask, param in self.ops:
@@ -490,13 +501,15 @@ class Run:
                 segments += [index, start, car0[0], car0[1], car1[0], car1[1], loopback[0], loopback[1]]
 
         total = sum(plan.length for plan in self.epochs) + 20000
-        config = [0] * 256
-        config[0:9] = [MAGIC, total, len(epochs), len(windows), len(segments) // 8, len(ring) // 10,
-                       int(self.workload), len(dac), len(alternates)]
+        config = [0] * CONFIG_WORDS
+        config[0:10] = [MAGIC, total, len(epochs), len(windows), len(segments) // 8, len(ring) // 10,
+                        int(self.workload), len(dac), len(alternates), len(spans)]
         for index, entry in enumerate(epochs):
-            config[16 + 4 * index:20 + 4 * index] = entry
+            config[EPOCH_TABLE + 4 * index:EPOCH_TABLE + 4 * index + 4] = entry
         for index, entry in enumerate(windows):
-            config[144 + 4 * index:148 + 4 * index] = entry
+            config[WINDOW_TABLE + 4 * index:WINDOW_TABLE + 4 * index + 4] = entry
+        for index, entry in enumerate(spans):
+            config[SPAN_TABLE + 4 * index:SPAN_TABLE + 4 * index + 3] = entry
 
         for name, words in (("stim", segments), ("ring", ring), ("dac", dac), ("alt", alternates), ("cfg", config)):
             with open(os.path.join(folder, name + ".hex"), "w") as handle:
@@ -546,40 +559,48 @@ def workload():
     return run
 
 
-def rate_loop(name, lag, seed, long_run):
-    """Loop of the DAC to the loopback, T_lb - T_pd = 600, and small NCO rates."""
+def search(name, seed, lags, small_rates):
+    """DAC looped to the loopback input with T_lb - T_pd + lag, one search per lag."""
     run = Run(name, seed)
     gap = 600
-    pd_target, lb_target = 5000, 5000 + gap
-    startup(run, (NOISE, noise_param(seed, 1)), (NOISE, noise_param(seed + 1, 1)), (LOOP, gap + lag))
-    if long_run:
+    carriers = (NOISE, noise_param(seed, 1)), (NOISE, noise_param(seed + 1, 1))
+    startup(run, *carriers, (LOOP, gap + lags[0]))
+    if small_rates:
         run.tracker(0, 0x12345678, 3, 1000, 600)
         run.tracker(1, -0x1F0E5D4D, -3, 1200, 800)
     else:
         run.tracker(0, 0x12345678, 2_000_000, 1000, 600)
         run.tracker(1, -0x1F0E5D4D, -7_000_000, 1200, 800)
-    run.capture(CAPTURE_PD, pd_target, 4000)
-    run.capture(CAPTURE_LB, lb_target, 4300)
-    if not long_run:
-        run.stimulus(8000, (IDLE, 0), (IDLE, 0), (LOOP, gap + lag))
-    start = lb_target + dpd.CAPTURE_WORDS
-    run.at(start + 2000)
-    run.read(SEARCH, 1 << 30, 0x70000000)
-    run.fetch_busy(0, 5)
-    done = start + dpd.SEARCH_CYCLES + 200
-    run.at(done)
-    run.poll(SEARCH, 1 << 28, 1 << 28, 400, 4)
-    run.at(done + 400)
-    run.read(SEARCH, run.search_value(pd_target, lb_target, lag))
-    run.read(CAPTURE, 0x20)
-    for memory, target, word in ((0, pd_target, run.pd_word), (1, lb_target, run.lb_word)):
-        for address in (0, 1, 1000, 2047):
-            run.fetch(memory, address, word(target, address))
+    pd_target = 5000
+    for index, lag in enumerate(lags):
+        lb_target = pd_target + gap
+        if index > 0:
+            run.stimulus(pd_target - 1000, *carriers, (LOOP, gap + lag))
+        run.capture(CAPTURE_PD, pd_target, pd_target - 1000)
+        run.capture(CAPTURE_LB, lb_target, pd_target - 700)
+        if not small_rates:
+            run.stimulus(lb_target + 2500, (IDLE, 0), (IDLE, 0), (LOOP, gap + lag))
+        start = lb_target + dpd.CAPTURE_WORDS
+        run.at(start + 2000)
+        run.read(SEARCH, 1 << 30, 0x70000000)
+        run.fetch_busy(0, 5)
+        done = start + dpd.SEARCH_CYCLES + 200
+        run.at(done)
+        run.poll(SEARCH, 1 << 28, 1 << 28, 400, 4)
+        run.at(done + 400)
+        run.read(SEARCH, run.search_value(pd_target, lb_target, lag))
+        run.read(CAPTURE, 0x20 * (index + 1))
+        for memory, target, word in ((0, pd_target, run.pd_word), (1, lb_target, run.lb_word)):
+            for address in (0, 1, 1000, 2047):
+                run.fetch(memory, address, word(target, address))
+        pd_target = int(run.t) + 2000
     run.check_status()
     run.check_drops()
-    run.end(max(run.t + 400, 1200 + (1 << 20) + 200) if long_run else run.t + 400)
-    run.plan.length = int(run.plan.length)
-    run.ops[-1][1] = (run.epoch, int(run.ops[-1][1][1]))
+    # the small rates are held bit-exact over at least 2^20 samples
+    finish = int(run.t + 400)
+    if small_rates:
+        finish = max(finish, 1200 + (1 << 20) + 200)
+    run.end(finish)
     return run
 
 
@@ -629,69 +650,16 @@ def capture():
     return run
 
 
-def core_reset():
-    run = Run("core_reset", 31)
+def resets():
+    run = Run("resets", 31)
     traffic = (NOISE, noise_param(311, 1)), (NOISE, noise_param(312, 1)), (NOISE, noise_param(313, 1))
     startup(run, *traffic)
-    run.tracker(0, 0x0A000000, 1_000_000, 1000, 600)
-    run.tracker(1, 0x7F000000, -2_000_000, 1100, 700)
-    run.delay(fraction(0.6), 0, 1200, 850)
-    run.at(1000)
-    run.load_table(gains_compressive(7))
-    run.table_event(1, True, 22, 4800, 4400)
-    run.at(5100)
-    run.poll(STATUS, 0x800, 0, 200, 4)
-    run.load_table(gains_random(8))
-    # a swap and a tracker update pending at the core reset are dropped
-    run.table_event(0, True, 21, 12000, 8600)
-    run.tracker(0, 0x05000000, 0, 12500, 8800)
-    run.at(9000)
-    run.poll(STATUS, 0x900, 0x900, 200, 4)
-    run.table_write(0, 5, 0x12345678, REFUSED)
-    run.core_reset(300, 9200)
-    run.idle(8)
-    run.read(STATUS, 0x2, 0x3)
-    run.table_write(1, 9, 0x0BADF00D, REFUSED)
-    run.write(ARM, DELAY, REFUSED)
-    run.drops[1] += 1
-
-    # epoch 1: a carrier transfer at C = 0, writes go to the shadow bank again
-    run.stimulus(0, *traffic)
-    run.enter_epoch(0)
-    run.wait_mirror()
-    run.at(600)
-    run.check_status()
-    run.check_drops()
-    run.count_check(400)
-    run.load_table(gains_random(9))
-    run.tracker(0, 0x09000000, 0, 4600, 4200)
-    run.table_event(1, True, 22, 5000, 4400)
-    run.at(5400)
-    run.poll(STATUS, 0x800, 0, 200, 4)
-    run.at(5600)
-    run.check_status()
-    # three-cycle core reset while an arm is in flight to the core
-    run.tracker(1, 0x11000000, 0, 20000, 14000)
-    run.arm(DELAY, fraction(3.0), 0, 30000, 14200, align_reset=3)
-    run.drops[3] += 1
-
-    run.stimulus(0, *traffic)
-    run.enter_epoch(0)
-    run.wait_mirror()
-    run.at(600)
-    run.check_status()
-    run.check_drops()
-    run.count_check(400)
-    run.tracker(0, 0x03000000, 5_000_000, 1200, 800)
-    run.at(1600)
-    run.check_status()
-    run.end(31000)
+    ring_resets(run)
+    core_resets(run, traffic, 18000)
     return run
 
 
-def ring_reset():
-    run = Run("ring_reset", 41)
-    startup(run, (NOISE, noise_param(411, 1)), (NOISE, noise_param(412, 1)), (IDLE, 0))
+def ring_resets(run):
     run.tracker(0, 0x0B000000, 0, 1000, 600)
     run.tracker(1, 0x75000000, 0, 1100, 700)
     run.at(900)
@@ -750,8 +718,64 @@ def ring_reset():
     run.check_drops()
     run.at(17400)
     run.check_status()
-    run.end(18500)
-    return run
+
+
+def core_resets(run, traffic, base):
+    run.tracker(0, 0x0A000000, 1_000_000, base + 1000, base + 600)
+    run.tracker(1, 0x7F000000, -2_000_000, base + 1100, base + 700)
+    run.delay(fraction(0.6), 0, base + 1200, base + 850)
+    run.at(base + 1000)
+    run.load_table(gains_compressive(7))
+    run.table_event(1, True, 22, base + 4800, base + 4400)
+    run.at(base + 5100)
+    run.poll(STATUS, 0x800, 0, 200, 4)
+    run.load_table(gains_random(8))
+
+    # a swap and a tracker update pending at the core reset are dropped
+    run.table_event(0, True, 21, base + 12000, base + 8600)
+    run.tracker(0, 0x05000000, 0, base + 12500, base + 8800)
+    run.at(base + 9000)
+    run.poll(STATUS, 0x900, 0x900, 200, 4)
+    run.table_write(0, 5, 0x12345678, REFUSED)
+    run.core_reset(300, base + 9200)
+    run.idle(8)
+    run.read(STATUS, 0x2, 0x3)
+    run.table_write(1, 9, 0x0BADF00D, REFUSED)
+    run.write(ARM, DELAY, REFUSED)
+    run.drops[1] += 1
+
+    # a carrier transfer at C = 0, then writes go to the shadow bank that the mirror shows
+    run.stimulus(0, *traffic)
+    run.enter_epoch(0)
+    run.wait_mirror()
+    run.at(600)
+    run.check_status()
+    run.check_drops()
+    run.count_check(400)
+    run.load_table(gains_random(9))
+    run.tracker(0, 0x09000000, 0, 4600, 4200)
+    run.table_event(1, True, 22, 5000, 4400)
+    run.at(5400)
+    run.poll(STATUS, 0x800, 0, 200, 4)
+    run.at(5600)
+    run.check_status()
+
+    # three-cycle core reset while an arm is in flight to the core
+    run.tracker(1, 0x11000000, 0, 20000, 14000)
+    run.arm(DELAY, fraction(3.0), 0, 30000, 14200, align_reset=3)
+    run.drops[3] += 1
+
+    run.stimulus(0, *traffic)
+    run.enter_epoch(0)
+    run.wait_mirror()
+    run.at(600)
+    run.check_status()
+    run.check_drops()
+    run.count_check(400)
+    run.tracker(0, 0x03000000, 5_000_000, 1200, 800)
+    run.at(1600)
+    run.check_status()
+    run.end(31000)
 
 
 def late():
@@ -808,8 +832,8 @@ def table_gains(seed):
     return gains
 
 
-def table():
-    run = Run("table", 61)
+def tables():
+    run = Run("tables", 61)
     random_input = (NOISE, noise_param(611, 1)), (IDLE, 0), (IDLE, 0)
     startup(run, *random_input)
     run.at(700)
@@ -840,7 +864,8 @@ def table():
 def delay():
     run = Run("delay", 71)
     startup(run, (NOISE, noise_param(711, 1)), (NOISE, noise_param(712, 1)), (IDLE, 0))
-    run.tracker(0, 0x1C000000, 20_000_000, 1000, 600)
+    # carrier 0 at 50 MHz
+    run.tracker(0, 0x0C0C0C00, 0, 1000, 600)
     run.tracker(1, -0x31000000, -10_000_000, 1100, 700)
     run.delay(fraction(0.75), 0, 1200, 850)
     run.delay(fraction(2.25), 0, 2000, 1400)
@@ -907,14 +932,12 @@ def ring():
 
 RUNS = {
     "workload": workload,
-    "rate_loop0": lambda: rate_loop("rate_loop0", 0, 91, True),
-    "loop_plus256": lambda: rate_loop("loop_plus256", 256, 93, False),
-    "loop_minus256": lambda: rate_loop("loop_minus256", -256, 95, False),
+    "search_zero": lambda: search("search_zero", 91, [0], True),
+    "search_edges": lambda: search("search_edges", 93, [256, -256], False),
     "capture": capture,
-    "core_reset": core_reset,
-    "ring_reset": ring_reset,
+    "resets": resets,
     "late": late,
-    "table": table,
+    "tables": tables,
     "delay": delay,
     "ring": ring,
 }

@@ -1,4 +1,4 @@
-CASE_RUNS = workload rate_loop0 loop_plus256 loop_minus256 capture core_reset ring_reset late table delay ring
+CASE_RUNS = workload search_zero search_edges capture resets late tables delay ring
 CASE_FILES = $(foreach run,$(CASE_RUNS),tests/cases/$(run)/cfg.hex)
 MODEL_SOURCES = model/dpd.py model/cases.py
 

@@ -7,7 +7,10 @@ module amboseli_dpd_tb;
   localparam int unsigned NO_WAIT = 32'hFFFFFFFF;
   localparam int DAC_STAGE = 22;
   localparam int LOOP_DEPTH = 4096;
-  localparam int CONFIG_WORDS = 256;
+  localparam int CONFIG_WORDS = 512;
+  localparam int EPOCH_TABLE = 16;
+  localparam int WINDOW_TABLE = 144;
+  localparam int SPAN_TABLE = 256;
   localparam int SEGMENT_WORDS = 8 * 256;
   localparam int OP_WORDS = 10;
   localparam int RING_WORDS = OP_WORDS * 4096;
@@ -112,6 +115,7 @@ module amboseli_dpd_tb;
   int unsigned count;
   logic ready_seen;
   int segment_index;
+  int span_index;
   int core_reset_left;
   logic core_reset_request;
   int core_reset_length;
@@ -244,12 +248,17 @@ module amboseli_dpd_tb;
   end
 
   // core side: inputs, DAC, through-bus
+  // the expected stream of an epoch is a list of spans, stored or of one value
   function automatic logic [31:0] expected_dac(input int unsigned slot);
+    int last;
     int base;
-    base = 16 + 4 * epoch;
-    if (slot < config_words[base + 1])
-      return dac_expected[config_words[base] + slot];
-    return config_words[base + 2];
+    last = config_words[EPOCH_TABLE + 4 * epoch] + config_words[EPOCH_TABLE + 4 * epoch + 1] - 1;
+    while (span_index < last && slot >= config_words[SPAN_TABLE + 4 * (span_index + 1)])
+      span_index++;
+    base = SPAN_TABLE + 4 * span_index;
+    if (config_words[base + 1] != 0)
+      return config_words[base + 2];
+    return dac_expected[config_words[base + 2] + slot - config_words[base]];
   endfunction
 
   task automatic check_dac();
@@ -263,11 +272,11 @@ module amboseli_dpd_tb;
       return;
     end
     slot = count - DAC_STAGE;
-    if (count >= config_words[16 + 4 * epoch + 3])
+    if (count >= config_words[EPOCH_TABLE + 4 * epoch + 2])
       fail("epoch runs past its cases: the core reset that should end it was not seen");
     expected = expected_dac(slot);
     for (int w = 0; w < window_count; w++) begin
-      base = 144 + 4 * w;
+      base = WINDOW_TABLE + 4 * w;
       if (config_words[base] == epoch && slot >= config_words[base + 1] && slot < config_words[base + 2]) begin
         alternate = dac_alternate[config_words[base + 3] + slot - config_words[base + 1]];
         if (!window_switched[w] && dac_tdata === alternate && dac_tvalid === 1'b1)
@@ -324,6 +333,7 @@ module amboseli_dpd_tb;
     count = 0;
     ready_seen = 1'b0;
     segment_index = 0;
+    span_index = 0;
     core_reset_left = 0;
     core_reset_request = 1'b0;
     core_reset_length = 0;
@@ -379,6 +389,7 @@ module amboseli_dpd_tb;
           count = 0;
           if (epoch >= epoch_count)
             fail("more core epochs than the cases have");
+          span_index = config_words[EPOCH_TABLE + 4 * epoch];
         end else begin
           count++;
         end
