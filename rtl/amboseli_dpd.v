@@ -332,6 +332,7 @@ module amboseli_dpd (
     capture_control u_capture_control (
         .clk               (core_clk),
         .rst               (core_rst),
+        .scan_en           (scan_en),
         .count             (count),
         .pd_word           (pd_word),
         .lb_data           (lb_tdata),

@@ -1,6 +1,7 @@
 module capture_control (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire [47:0] count,
     input  wire [38:0] pd_word,
@@ -47,15 +48,54 @@ module capture_control (
         lb_pin_valid <= lb_valid;
     end
 
-    // due tests: the predistorted capture starts in the cycle C = T_pd and
-    // writes pd_word directly, the loopback capture starts one cycle after
-    // C = T_lb, when its sample has passed the pin register
-    wire [47:0] pd_distance = count - pd_target;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [47:0] lb_distance = count - lb_target;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire        pd_due_next = pd_distance == {48{1'b1}} || (!pd_distance[47] && pd_distance[46:0] != {47{1'b1}});
-    wire        lb_due = !lb_distance[47];
+    // due tests on the distance (C - T) registered one cycle earlier. The
+    // predistorted capture starts in the cycle C = T_pd and writes pd_word
+    // directly, the loopback capture one cycle after C = T_lb, when its
+    // sample has passed the pin register. A target is taken a cycle after it
+    // is set, because the distance still holds the old one.
+    reg        pd_armed;
+    reg        lb_armed;
+    reg [47:0] pd_distance;
+    reg [47:0] lb_distance;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pd_armed <= 1'b0;
+            lb_armed <= 1'b0;
+        end
+        else begin
+            pd_armed <= pd_pending;
+            lb_armed <= lb_pending;
+        end
+    end
+
+    wire pd_distance_clk;
+    wire lb_distance_clk;
+
+    clock_gate u_pd_distance_gate (
+        .clk         (clk),
+        .enable      (pd_pending),
+        .test_enable (scan_en),
+        .gated_clk   (pd_distance_clk)
+    );
+
+    clock_gate u_lb_distance_gate (
+        .clk         (clk),
+        .enable      (lb_pending),
+        .test_enable (scan_en),
+        .gated_clk   (lb_distance_clk)
+    );
+
+    always @(posedge pd_distance_clk) begin
+        pd_distance <= count - pd_target;
+    end
+
+    always @(posedge lb_distance_clk) begin
+        lb_distance <= count - lb_target;
+    end
+
+    wire pd_due_next = !pd_distance[47] || pd_distance[47:1] == {47{1'b1}};
+    wire lb_due = !lb_distance[47] || lb_distance == {48{1'b1}};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -63,8 +103,8 @@ module capture_control (
             lb_start <= 1'b0;
         end
         else begin
-            pd_start <= pd_pending && pd_due_next && !pd_start;
-            lb_start <= lb_pending && lb_due && !lb_start;
+            pd_start <= pd_pending && pd_armed && pd_due_next && !pd_start;
+            lb_start <= lb_pending && lb_armed && lb_due && !lb_start;
         end
     end
 

@@ -85,21 +85,46 @@ module event_unit (
         arrival_target <= command_target;
     end
 
-    // lead rule: late when (target - C - 64) mod 2^48 >= 2^47
+    // lead rule, split over two cycles: the distance to the count in the
+    // first, the test (target - C - 64) mod 2^48 >= 2^47 in the second
+    reg        decide;
+    reg [47:6] ahead;
+    reg [47:0] lead_target;
+    wire       decide_clk;
+
+    always @(posedge clk) begin
+        if (rst)
+            decide <= 1'b0;
+        else
+            decide <= arrival_valid;
+    end
+
+    clock_gate u_decide_gate (
+        .clk         (clk),
+        .enable      (arrival_valid),
+        .test_enable (scan_en),
+        .gated_clk   (decide_clk)
+    );
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [47:0] ahead = arrival_target - count;
+    wire [47:0] distance = arrival_target - count;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge decide_clk) begin
+        ahead <= distance[47:6];
+        lead_target <= count + LEAD;
+    end
+
     wire        late_arrival = ahead[47:6] == 42'd0 || (ahead[47] && ahead[46:6] != 41'd0);
-    wire [47:0] lead_target = count + LEAD;
     wire [47:0] applied_target = late_arrival ? lead_target : arrival_target;
 
     wire [5:0] kind_select = 6'd1 << arrival_kind;
-    wire [5:0] arriving = arrival_valid ? kind_select : 6'd0;
+    wire [5:0] arriving = decide ? kind_select : 6'd0;
     wire [5:0] accept = arriving & ~pending;
     wire       refuse = (arriving & pending) != 6'd0;
     wire [5:0] taken = {capture_lb_start, capture_pd_start, tbl_taken, dly_taken, trk1_taken, trk0_taken};
 
-    assign event_done = arrival_valid;
+    assign event_done = decide;
 
     always @(posedge clk) begin
         if (rst)
