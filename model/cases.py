@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the bench's cases into tests/cases/RUN/ from the reference model."""
-
 import argparse
 import os
 import sys
@@ -24,7 +22,6 @@ OP_END, OP_SEND, OP_POLL, OP_CORE_RESET, OP_RING_RESET, OP_PROBE, OP_PROBE_CHECK
 FLAG_VALID = 1 << 8
 FLAG_ALIGN = 1 << 9
 FLAG_TIMED = 1 << 10
-FLAG_OUT_VALID = 1 << 11
 FLAG_ANY = 1 << 12
 NO_WAIT = 0xFFFFFFFF
 
@@ -69,7 +66,7 @@ def noise(seed, counts, lane):
 
 
 def source(mode, param, counts, lane):
-    """(valid, word) of one input over counts; LOOP is filled in later."""
+    # LOOP is filled in from the model's DAC stream once it has run
     word = noise(param & 0xFFFF, counts, lane).astype(np.int64)
     valid = np.ones(len(counts), dtype=bool)
     if mode == IDLE:
@@ -104,12 +101,6 @@ def gains_compressive(seed, strength=0.3, memory=0.06):
     return np.clip(table, -32768, 32767)
 
 
-def gains_unity():
-    table = np.zeros((dpd.TAPS, 128, 2), dtype=np.int64)
-    table[0, :, 0] = 16384
-    return table
-
-
 def gains_random(seed, scale=12000):
     rng = np.random.default_rng(seed)
     return np.clip(np.round(rng.standard_normal((dpd.TAPS, 128, 2)) * scale), -32768, 32767).astype(np.int64)
@@ -142,9 +133,8 @@ class EpochPlan:
 
 
 class Run:
-    def __init__(self, name, seed, workload=False):
+    def __init__(self, name, workload=False):
         self.name = name
-        self.seed = seed
         self.workload = workload
         self.ops = []
         self.epochs = [EpochPlan()]
@@ -164,21 +154,19 @@ class Run:
     def plan(self):
         return self.epochs[self.epoch]
 
-    def at(self, count, epoch=None):
-        epoch = self.epoch if epoch is None else epoch
-        assert epoch == self.epoch, "waits go forward one epoch at a time"
+    def at(self, count):
         assert count >= self.t - 1, f"{self.name}: wait {count} before the ring gets there ({self.t:.0f})"
-        self.wait = (epoch, count)
+        self.wait = (self.epoch, count)
         self.t = float(count)
 
+    # inputs from a count of the newest epoch
     def stimulus(self, start, car0, car1, loopback):
-        """Inputs from count start of the newest epoch."""
         plan = self.epochs[-1]
         assert all(segment[0] != start for segment in plan.segments)
         plan.segments.append((start, car0, car1, loopback))
 
     def _op(self, code, flags=0, flit_value=0, expect=0, mask=0, param=0, timed=False):
-        wait = self.wait if self.wait is not None else None
+        wait = self.wait
         self.wait = None
         if timed:
             assert wait is not None
@@ -187,8 +175,8 @@ class Run:
 
     # ring transactions
 
-    def send(self, flit_value, expect, mask, out_valid=True, align_reset=0):
-        flags = FLAG_VALID | (FLAG_OUT_VALID if out_valid else 0)
+    def send(self, flit_value, expect, mask, align_reset=0):
+        flags = FLAG_VALID
         if align_reset:
             flags |= FLAG_ALIGN
         self._op(OP_SEND, flags, flit_value, expect, mask, align_reset, timed=self.wait is not None)
@@ -206,8 +194,8 @@ class Run:
         request = flit(0, 1, 0, 0, address, data)
         self.send(request, flit(1, 1, 0, status, address, data), (1 << 64) - 1, align_reset=align_reset)
 
+    # reads until (data & mask) == value, or until it is not zero for value None
     def poll(self, address, mask, value, timeout, estimate):
-        """Reads until (data & mask) == value, or until it is not zero for value None."""
         flags = FLAG_VALID | (FLAG_ANY if value is None else 0)
         self._op(OP_POLL, flags, flit(0, 0, 0, 0, address, 0), value or 0, mask, timeout)
         self.t += estimate * RING
@@ -231,7 +219,6 @@ class Run:
         self.poll(STATUS, 0x3, 0x1, timeout, estimate)
 
     def applied(self, kind, count):
-        """Latest applied event of a kind at a count of the current epoch."""
         done = [e for e in self.plan.events if e.kind == kind and e.applied <= count]
         return max(done, key=lambda e: e.applied) if done else None
 
@@ -242,8 +229,8 @@ class Run:
             assert not (event.armed <= count <= event.armed + margin), \
                 f"{self.name}: read at {count} too close to arming kind {event.kind} at {event.armed}"
 
+    # the clamp flag is known once the model has run
     def status_value(self, count):
-        """STATUS at a quiet count, filled in once the model has run."""
         self.quiet(count)
         plan = self.plan
         pending = 0
@@ -259,7 +246,9 @@ class Run:
         armed = any(e.ring_armed and e.applied > count for e in plan.events)
 
         def value():
-            clamp = plan.model.first_clamp is not None and plan.model.first_clamp < count
+            first = plan.model.first_clamp
+            assert first is None or not (count - 200 <= first <= count + 40), f"read at {count} near the clamp at {first}"
+            clamp = first is not None and first < count
             return 1 | (pending << 8) | (bank << 16) | (enabled << 17) | (int(clamp) << 18) | (late << 24) | (int(armed) << 31)
         return value
 
@@ -400,7 +389,6 @@ class Run:
         self.epochs.append(EpochPlan())
 
     def enter_epoch(self, count):
-        """Next wait is in the new epoch, at count."""
         self.epoch += 1
         self.t = 0.0
         self.at(count)
@@ -451,10 +439,6 @@ class Run:
                     inputs[1][2][c] = epoch.dac(c - delay) if c >= delay else 0
             epoch.loopback = (inputs[0][2], inputs[1][2])
             plan.model = epoch
-
-    def loopback_words(self, target):
-        valid, word = self.plan.model.loopback
-        return [dpd.loopback_word(valid[target + i], word[target + i]) for i in range(dpd.CAPTURE_WORDS)]
 
     def save(self, folder):
         os.makedirs(folder, exist_ok=True)
@@ -530,7 +514,7 @@ def fraction(value, bits=28):
 
 
 def workload():
-    run = Run("workload", 11, workload=True)
+    run = Run("workload", workload=True)
     startup(run, (NOISE, noise_param(101, 1)), (NOISE, noise_param(202, 1)), (NOISE, noise_param(303, 2)))
     run.tracker(0, 0x0C8A3F21, 50_000_000, 1000, 600)
     run.tracker(1, -0x1A2B3C4D, -30_000_000, 1100, 800)
@@ -560,8 +544,8 @@ def workload():
 
 
 def search(name, seed, lags, small_rates):
-    """DAC looped to the loopback input with T_lb - T_pd + lag, one search per lag."""
-    run = Run(name, seed)
+    # the DAC is looped to the loopback input with T_lb - T_pd + lag, one search per lag
+    run = Run(name)
     gap = 600
     carriers = (NOISE, noise_param(seed, 1)), (NOISE, noise_param(seed + 1, 1))
     startup(run, *carriers, (LOOP, gap + lags[0]))
@@ -605,7 +589,7 @@ def search(name, seed, lags, small_rates):
 
 
 def capture():
-    run = Run("capture", 21)
+    run = Run("capture")
     startup(run, (NOISE, noise_param(211, 0)), (NOISE, noise_param(212, 1)), (NOISE, noise_param(213, 0, True)))
     run.tracker(0, 0x01234567, 0, 1000, 600)
     run.at(800)
@@ -614,11 +598,11 @@ def capture():
     run.at(5000)
     run.poll(STATUS, 0x800, 0, 200, 4)
     run.capture(CAPTURE_PD, 7000, 5200)
-    run.capture(CAPTURE_LB, 7500, 5500)
     run.at(5900)
     run.write(FETCH, 17)
     run.poll(WORD1, 0x30000, None, 200, 6)
     run.read(WORD1, 1 << 16, 0x70000)
+
     # this fetch is in flight when the capture starts: it is busy or its word is dropped
     run.at(6990)
     run.write(FETCH, 18)
@@ -627,23 +611,34 @@ def capture():
     run.at(7400)
     run.read(CAPTURE, 0x14, 0xFF)
     run.fetch_busy(0, 40)
+
+    # the same capture again while it runs: it restarts at word 0
     run.capture(CAPTURE_PD, 8000, 7600)
     run.at(8300)
-    run.read(CAPTURE, 0x3C, 0xFF)
-    search = 8000 + dpd.CAPTURE_WORDS
+    run.read(CAPTURE, 0x24, 0xFF)
+    run.capture(CAPTURE_LB, 10500, 9000)
+    run.at(10200)
+    run.read(CAPTURE, 0x21, 0xFF)
+    for address in (0, 1, 1000, 2047):
+        run.fetch(0, address, run.pd_word(8000, address))
+    run.at(11200)
+    run.fetch_busy(1, 3)
+
+    # a capture during the search ends it
+    search = 10500 + dpd.CAPTURE_WORDS
     run.at(search + 300)
     run.read(CAPTURE, 0x30, 0xFF)
     run.read(SEARCH, 1 << 30, 0x70000000)
-    run.fetch_busy(1, 3)
-    run.capture(CAPTURE_PD, 12000, 11000)
-    run.at(12400)
+    run.fetch_busy(0, 9)
+    run.capture(CAPTURE_PD, 14000, 13200)
+    run.at(14400)
     run.read(SEARCH, 1 << 29, 0x70000000)
-    run.at(14500)
+    run.at(16500)
     run.read(CAPTURE, 0x41, 0xFF)
     for address in (0, 1, 2, 700, 1500, 2046, 2047) + tuple(range(100, 2000, 150)):
-        run.fetch(0, address, run.pd_word(12000, address))
+        run.fetch(0, address, run.pd_word(14000, address))
     for address in (0, 1, 1023, 2047) + tuple(range(50, 2000, 250)):
-        run.fetch(1, address, run.lb_word(7500, address))
+        run.fetch(1, address, run.lb_word(10500, address))
     run.check_status()
     run.check_drops()
     run.end(int(run.t + 400))
@@ -651,7 +646,7 @@ def capture():
 
 
 def resets():
-    run = Run("resets", 31)
+    run = Run("resets")
     traffic = (NOISE, noise_param(311, 1)), (NOISE, noise_param(312, 1)), (NOISE, noise_param(313, 1))
     startup(run, *traffic)
     ring_resets(run)
@@ -779,7 +774,7 @@ def core_resets(run, traffic, base):
 
 
 def late():
-    run = Run("late", 51)
+    run = Run("late")
     startup(run, (NOISE, noise_param(511, 1)), (NOISE, noise_param(512, 1)), (IDLE, 0))
     run.tracker(0, 0x0D000000, 0, 1000, 600)
     run.tracker(1, 0x63000000, 0, 1100, 700)
@@ -833,7 +828,7 @@ def table_gains(seed):
 
 
 def tables():
-    run = Run("tables", 61)
+    run = Run("tables")
     random_input = (NOISE, noise_param(611, 1)), (IDLE, 0), (IDLE, 0)
     startup(run, *random_input)
     run.at(700)
@@ -862,7 +857,7 @@ def tables():
 
 
 def delay():
-    run = Run("delay", 71)
+    run = Run("delay")
     startup(run, (NOISE, noise_param(711, 1)), (NOISE, noise_param(712, 1)), (IDLE, 0))
     # carrier 0 at 50 MHz
     run.tracker(0, 0x0C0C0C00, 0, 1000, 600)
@@ -891,7 +886,7 @@ def delay():
 
 
 def ring():
-    run = Run("ring", 81)
+    run = Run("ring")
     startup(run, (NOISE, noise_param(811, 2)), (IDLE, 0), (IDLE, 0))
     run.read(ID, ID_VALUE)
     run.read(COUNT1, 0, 0xFFFF)
@@ -923,10 +918,19 @@ def ring():
         response = flit(1, 1, hop, 2, 0x4000 | hop, 0xFEED0000 | hop)
         run.send(response, response, (1 << 64) - 1)
     run.read(ID, ID_VALUE)
-    run.at(3500)
+
+    # the command channel is still busy one ring cycle after an arm
+    run.delay(fraction(0.5), 0, 3600, 2600)
+    run.write(FETCH, 5, REFUSED)
+    run.drops[1] += 1
+    run.idle(20)
+    run.tracker(1, 0x30000000, 0, 3700, 2900)
+    run.write(ARM, CAPTURE_PD, REFUSED)
+    run.drops[1] += 1
+    run.at(4200)
     run.check_status()
     run.check_drops()
-    run.end(4000)
+    run.end(4600)
     return run
 
 

@@ -1,5 +1,3 @@
-"""Bit-exact reference model of amboseli_dpd (doc/specification.rst)."""
-
 import numpy as np
 
 TAPS = 3
@@ -37,8 +35,8 @@ def unpack(word):
     return sext(word, 16), sext(word >> 16, 16)
 
 
+# an event arriving at count moves to count + LEAD when this holds
 def late_test(target, count):
-    """True when an event arriving at count must move to count + LEAD."""
     span = 1 << COUNT_BITS
     return (target - count - LEAD) % span >= span // 2
 
@@ -76,8 +74,8 @@ def oscillator(phase):
     return sine, cosine
 
 
+# phase P[N] for N < count, updates (target, F, R)
 def phases(count, updates):
-    """Phase P[N] for N < count. updates: (target, F, R) in target order."""
     phase = np.zeros(count, dtype=np.uint64)
     starts = [(0, 0, 0)] + [u for u in updates if u[0] < count]
     current = np.uint64(0)
@@ -104,10 +102,8 @@ def rotate(x_i, x_q, sine, cosine):
     return r_i, r_q
 
 
+# delay D[N] for N < count and the first slot whose step clamped, updates (target, delay, V)
 def delays(count, updates):
-    """Delay D[N] for N < count, and the first slot whose step clamped (None if none).
-
-    updates: (target, delay, V) in target order."""
     value = np.zeros(count, dtype=np.int64)
     first_clamp = None
     starts = [(0, 0, 0)] + [u for u in updates if u[0] < count]
@@ -151,8 +147,8 @@ def interpolate(s_i, s_q, delay):
     return out[0], out[1]
 
 
+# settings (start, on, shift, gains) in start order, gains[m][a] = (I, Q)
 def predistort(x_i, x_q, settings):
-    """settings: (start, on, shift, gains) in start order, gains[m][a] = (I, Q)."""
     count = len(x_i)
     w_i = x_i.copy()
     w_q = x_q.copy()
@@ -184,7 +180,6 @@ def predistort(x_i, x_q, settings):
 
 
 def correlate(pd_words, lb_words):
-    """Lag and peak of the sign correlator over captured words."""
     def signs(words):
         words = np.asarray(words, dtype=np.int64)
         return (1 - 2 * ((words >> 17) & 1)) + 1j * (1 - 2 * ((words >> 35) & 1))
@@ -205,15 +200,11 @@ def capture_word(i, q, saturated, enabled):
     return (int(i) & 0x3FFFF) | ((int(q) & 0x3FFFF) << 18) | (int(saturated) << 36) | (int(enabled) << 37) | (1 << 38)
 
 
+# one epoch runs from the end of a core reset to the next one. A late table
+# event applies at one unknown slot of its window (lo, hi), so the main stream
+# applies it at lo and the alternate stream, which holds until the switch,
+# leaves it out.
 class Epoch:
-    """One core epoch: from the end of a core reset to the next one.
-
-    Carriers and loopback are (valid, word) arrays indexed by the count C. A
-    table event is (target, on, shift, gains) with gains[m][a] = (I, Q). A late
-    table event is given as a window (lo, hi, on, shift, gains): it applies at
-    one slot in [lo, hi), so the main stream applies it at lo and the alternate
-    stream, used until the switch, leaves it out.
-    """
 
     def __init__(self, length, car0, car1):
         self.length = length
@@ -260,16 +251,8 @@ class Epoch:
         return self
 
     def dac(self, count):
-        """dac_tdata at count C, zero before DAC_STAGE."""
         slot = count - DAC_STAGE
         return int(self.y[slot]) if slot >= 0 else 0
-
-    def capture_pd(self, target):
-        words = []
-        for i in range(CAPTURE_WORDS):
-            slot = target + i - DAC_STAGE
-            words.append(capture_word(self.w[0][slot], self.w[1][slot], self.saturated[slot], self.on[slot]))
-        return words
 
 
 def loopback_word(valid, word):

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Checks of the reference model against hand-worked values."""
-
 import os
 import sys
 

@@ -33,7 +33,6 @@ module amboseli_dpd_tb;
   localparam int FLAG_VALID = 1 << 8;
   localparam int FLAG_ALIGN = 1 << 9;
   localparam int FLAG_TIMED = 1 << 10;
-  localparam int FLAG_OUT_VALID = 1 << 11;
   localparam int FLAG_ANY = 1 << 12;
 
   localparam int IDLE = 0;
@@ -502,7 +501,7 @@ module amboseli_dpd_tb;
             end
           join_none
         ring_cycle(1'b1, flit);
-        expect_response((word[0] & FLAG_OUT_VALID) != 0, expected, mask, $sformatf("ring op %0d, %0s", index, flit_text(1'b1, flit)));
+        expect_response(1'b1, expected, mask, $sformatf("ring op %0d, %0s", index, flit_text(1'b1, flit)));
       end
       OP_POLL: begin
         done = 1'b0;
