@@ -930,7 +930,21 @@ def ring():
     run.at(4200)
     run.check_status()
     run.check_drops()
-    run.end(4600)
+
+    # refusal counters saturate at 255
+    for index in range(260):
+        run.write(ARM, 6 + index % 2, REFUSED)
+    run.drops[1] = 255
+    run.table_event(0, False, 0, 12000, 7000)
+    run.at(7400)
+    run.poll(STATUS, 0x800, 0x800, 200, 4)
+    for index in range(260):
+        run.table_write(index % 3, index % 128, index, REFUSED)
+    run.at(10000)
+    run.check_drops()
+    run.at(12400)
+    run.check_status()
+    run.end(12800)
     return run
 
 
