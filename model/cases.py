@@ -806,10 +806,11 @@ def late():
     run.at(17400)
     run.check_status()
 
-    # late updates that repeat the settings, for the flags alone
-    run.tracker(0, 0x0D000000, 0, 500, 17600, late=True)
+    # late updates that repeat the settings, for the flags alone: a target
+    # 2^47 ahead, one long past and one 20 cycles ahead
+    run.tracker(0, 0x0D000000, 0, 17600 + (1 << 47) + 777, 17600, late=True)
     run.tracker(1, 0x63000000, 0, 500, 17800, late=True)
-    run.delay(fraction(1.5), 0, 500, 18000, late=True)
+    run.delay(fraction(1.5), 0, 18020, 18000, late=True)
     run.capture(CAPTURE_PD, 500, 18200, late=True)
     run.at(18800)
     run.check_status()
