@@ -1,0 +1,155 @@
+module nco (
+  input clk,
+  input rst,
+  input [47:0] count,
+  input pending,
+  input [31:0] frequency,
+  input [31:0] rate,
+  input [47:0] target,
+  output taken,
+  output reg signed [17:0] sine,
+  output reg signed [17:0] cosine
+);
+
+  // The phase register holds P[C + 2], so an update that sets A[N] and R[N]
+  // is loaded in the cycle C = N - 3.
+  localparam [47:0] LEAD = 48'd3;
+
+  wire [47:0] lag = count - target + LEAD;
+
+  assign taken = pending & (lag < 48'h800000000000);
+
+  // accumulators
+  reg [31:0] phase;
+  reg [63:0] accumulator;
+  reg [31:0] rate_word;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      phase <= 32'd0;
+      accumulator <= 64'd0;
+      rate_word <= 32'd0;
+    end else begin
+      phase <= phase + accumulator[63:32];
+      if (taken) begin
+        accumulator <= {frequency, 32'd0};
+        rate_word <= rate;
+      end else begin
+        accumulator <= accumulator + {{32{rate_word[31]}}, rate_word};
+      end
+    end
+  end
+
+  // table lookup
+  wire [1:0] quadrant = phase[31:30];
+  wire [7:0] sine_address = phase[29:22] ^ {8{quadrant[0]}};
+  wire [7:0] cosine_address = ~sine_address;
+  wire [16:0] sine_level;
+  wire [15:0] sine_slope;
+  wire [16:0] cosine_level;
+  wire [15:0] cosine_slope;
+
+  nco_sine_rom u_sine_rom (
+    .address(sine_address),
+    .level(sine_level),
+    .slope(sine_slope)
+  );
+
+  nco_sine_rom u_cosine_rom (
+    .address(cosine_address),
+    .level(cosine_level),
+    .slope(cosine_slope)
+  );
+
+  reg [16:0] sine_base;
+  reg [16:0] cosine_base;
+  reg [15:0] sine_step;
+  reg [15:0] cosine_step;
+  reg [1:0] lookup_quadrant;
+  reg signed [12:0] offset;
+
+  always @(posedge clk) begin
+    sine_base <= sine_level;
+    cosine_base <= cosine_level;
+    sine_step <= sine_slope;
+    cosine_step <= cosine_slope;
+    lookup_quadrant <= quadrant;
+    offset <= {~phase[21], phase[20:9]};
+  end
+
+  // first-order correction products
+  reg signed [29:0] sine_correction;
+  reg signed [29:0] cosine_correction;
+  reg [16:0] sine_held;
+  reg [16:0] cosine_held;
+  reg negate_sine_base;
+  reg negate_sine_correction;
+  reg negate_cosine_base;
+  reg negate_cosine_correction;
+
+  always @(posedge clk) begin
+    sine_correction <= $signed({1'b0, cosine_step}) * offset;
+    cosine_correction <= $signed({1'b0, sine_step}) * offset;
+    sine_held <= sine_base;
+    cosine_held <= cosine_base;
+    negate_sine_base <= lookup_quadrant[1];
+    negate_sine_correction <= lookup_quadrant[1] ^ lookup_quadrant[0];
+    negate_cosine_base <= lookup_quadrant[1] ^ lookup_quadrant[0];
+    negate_cosine_correction <= ~lookup_quadrant[1];
+  end
+
+  // Sign, round and sum in one adder: -v is written as ~v + 1, with the ones
+  // folded into the constant. The cosine subtracts its rounded correction,
+  // so its constant is 2^18 - 1 in place of 2^18.
+  wire [37:0] sine_base_term = {{2{negate_sine_base}}, sine_held ^ {17{negate_sine_base}}, 19'd0};
+  wire [37:0] sine_correction_term = {{8{sine_correction[29]}}, sine_correction} ^ {38{negate_sine_correction}};
+  wire [37:0] sine_constant = {18'd0, negate_sine_base, 1'b1, 17'd0, negate_sine_correction};
+  wire [37:0] cosine_base_term = {{2{negate_cosine_base}}, cosine_held ^ {17{negate_cosine_base}}, 19'd0};
+  wire [37:0] cosine_correction_term = {{8{cosine_correction[29]}}, cosine_correction} ^ {38{negate_cosine_correction}};
+  wire [37:0] cosine_constant = {18'd0, negate_cosine_base, negate_cosine_correction, {18{~negate_cosine_correction}}};
+  // verilator lint_off UNUSEDSIGNAL
+  wire [37:0] sine_total = sine_base_term + sine_correction_term + sine_constant;
+  wire [37:0] cosine_total = cosine_base_term + cosine_correction_term + cosine_constant;
+  // verilator lint_on UNUSEDSIGNAL
+  wire signed [18:0] sine_rounded = sine_total[37:19];
+  wire signed [18:0] cosine_rounded = cosine_total[37:19];
+  wire signed [17:0] sine_clipped = clip(sine_rounded);
+  wire signed [17:0] cosine_clipped = clip(cosine_rounded);
+
+  // The two stages behind the phase register still hold samples from before
+  // the reset, so the outputs of samples 0 and 1 are forced to the value at
+  // phase zero.
+  reg [1:0] flush;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flush <= 2'b11;
+    end else begin
+      flush <= {1'b0, flush[1]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (flush[0]) begin
+      sine <= 18'sd0;
+      cosine <= 18'sd131071;
+    end else begin
+      sine <= sine_clipped;
+      cosine <= cosine_clipped;
+    end
+  end
+
+  function signed [17:0] clip;
+    input signed [18:0] value;
+    begin
+      if (value > 19'sd131071) begin
+        clip = 18'sd131071;
+      end else if (value < -19'sd131071) begin
+        clip = -18'sd131071;
+      end else begin
+        clip = value[17:0];
+      end
+    end
+  endfunction
+
+endmodule
