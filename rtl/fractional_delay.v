@@ -1,0 +1,192 @@
+module fractional_delay (
+  input clk,
+  input rst,
+  input [47:0] count,
+  input [31:0] sum,
+  input pending,
+  input [31:0] delay,
+  input [31:0] rate,
+  input [47:0] target,
+  output taken,
+  output reg clamp,
+  output [31:0] sample
+);
+
+  // The delay register holds D[C - 6], the value that selects the window of
+  // the slot now in the carrier sum register, so an update that sets D[N]
+  // is loaded in the cycle C = N + 5.
+  localparam [47:0] LEAD = 48'd5;
+
+  wire [47:0] lag = count - target - LEAD;
+
+  assign taken = pending & (lag < 48'h800000000000);
+
+  // delay accumulator
+  reg [39:0] delay_value;
+  reg signed [31:0] delay_rate;
+
+  wire signed [41:0] advanced = $signed({2'b00, delay_value}) + $signed({{10{delay_rate[31]}}, delay_rate});
+  wire below = advanced[41];
+  wire above = ~advanced[41] & advanced[40];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      delay_value <= 40'd0;
+      delay_rate <= 32'sd0;
+      clamp <= 1'b0;
+    end else if (taken) begin
+      delay_value <= {delay, 8'd0};
+      delay_rate <= rate;
+    end else begin
+      if (below) begin
+        delay_value <= 40'd0;
+      end else if (above) begin
+        delay_value <= {40{1'b1}};
+      end else begin
+        delay_value <= advanced[39:0];
+      end
+      if (below | above) begin
+        clamp <= 1'b1;
+      end
+    end
+  end
+
+  wire [3:0] whole = delay_value[39:36];
+  wire [11:0] fraction = delay_value[35:24];
+
+  // sum history, entry j holds s[N - j]
+  reg [18*32-1:0] history;
+
+  always @(posedge clk) begin
+    history <= {history[17*32-1:0], sum};
+  end
+
+  wire [19*32-1:0] line = {history, sum};
+
+  // window select: entry i of each level is line[i + the shift so far]
+  wire [11*32-1:0] by_8;
+  wire [7*32-1:0] by_4;
+  wire [5*32-1:0] by_2;
+  wire [4*32-1:0] window;
+
+  genvar i;
+
+  generate
+    for (i = 0; i < 11; i = i + 1) begin : g_by_8
+      assign by_8[i*32 +: 32] = whole[3] ? line[(i+8)*32 +: 32] : line[i*32 +: 32];
+    end
+    for (i = 0; i < 7; i = i + 1) begin : g_by_4
+      assign by_4[i*32 +: 32] = whole[2] ? by_8[(i+4)*32 +: 32] : by_8[i*32 +: 32];
+    end
+    for (i = 0; i < 5; i = i + 1) begin : g_by_2
+      assign by_2[i*32 +: 32] = whole[1] ? by_4[(i+2)*32 +: 32] : by_4[i*32 +: 32];
+    end
+    for (i = 0; i < 4; i = i + 1) begin : g_by_1
+      assign window[i*32 +: 32] = whole[0] ? by_2[(i+1)*32 +: 32] : by_2[i*32 +: 32];
+    end
+  endgenerate
+
+  // fraction follows its slot
+  reg [11:0] fraction_7;
+  reg [11:0] fraction_8;
+  reg [11:0] fraction_9;
+
+  always @(posedge clk) begin
+    fraction_7 <= fraction;
+    fraction_8 <= fraction_7;
+    fraction_9 <= fraction_8;
+  end
+
+  wire signed [12:0] u_7 = {1'b0, fraction_7};
+  wire signed [12:0] u_8 = {1'b0, fraction_8};
+  wire signed [12:0] u_9 = {1'b0, fraction_9};
+
+  // Farrow cubic, I in bits 15:0 and Q in bits 31:16
+  genvar part;
+
+  generate
+    for (part = 0; part < 2; part = part + 1) begin : g_part
+      wire signed [19:0] a = {{4{window[part*16+15]}}, window[part*16 +: 16]};
+      wire signed [19:0] b = {{4{window[32+part*16+15]}}, window[32+part*16 +: 16]};
+      wire signed [19:0] c = {{4{window[64+part*16+15]}}, window[64+part*16 +: 16]};
+      wire signed [19:0] d = {{4{window[96+part*16+15]}}, window[96+part*16 +: 16]};
+
+      // coefficients, stage 7
+      reg signed [19:0] c1;
+      reg signed [19:0] c2;
+      reg signed [18:0] c3;
+      reg signed [15:0] b_7;
+
+      wire signed [19:0] c1_sum = (c <<< 2) + (c <<< 1) - (a <<< 1) - (b <<< 1) - b - d;
+      wire signed [19:0] c2_sum = (a <<< 1) + a - (b <<< 2) - (b <<< 1) + (c <<< 1) + c;
+      // verilator lint_off UNUSEDSIGNAL
+      wire signed [19:0] c3_sum = (b <<< 1) + b - (c <<< 1) - c + d - a;
+      // verilator lint_on UNUSEDSIGNAL
+
+      always @(posedge clk) begin
+        c1 <= c1_sum;
+        c2 <= c2_sum;
+        c3 <= c3_sum[18:0];
+        b_7 <= b[15:0];
+      end
+
+      // t2 = C2 + rnd12(u C3), stage 8
+      // verilator lint_off UNUSEDSIGNAL
+      wire signed [31:0] t2_sum = u_7 * c3 + $signed({c2, 12'd0}) + 32'sd2048;
+      // verilator lint_on UNUSEDSIGNAL
+      reg signed [19:0] t2;
+      reg signed [19:0] c1_8;
+      reg signed [15:0] b_8;
+
+      always @(posedge clk) begin
+        t2 <= t2_sum[31:12];
+        c1_8 <= c1;
+        b_8 <= b_7;
+      end
+
+      // t1 = C1 + rnd12(u t2), stage 9
+      // verilator lint_off UNUSEDSIGNAL
+      wire signed [31:0] t1_sum = u_8 * t2 + $signed({c1_8, 12'd0}) + 32'sd2048;
+      // verilator lint_on UNUSEDSIGNAL
+      reg signed [19:0] t1;
+      reg signed [15:0] b_9;
+
+      always @(posedge clk) begin
+        t1 <= t1_sum[31:12];
+        b_9 <= b_8;
+      end
+
+      // t0 = rnd12(u t1), stage 10
+      // verilator lint_off UNUSEDSIGNAL
+      wire signed [31:0] t0_sum = u_9 * t1 + 32'sd2048;
+      // verilator lint_on UNUSEDSIGNAL
+      reg signed [19:0] t0;
+      reg signed [15:0] b_10;
+
+      always @(posedge clk) begin
+        t0 <= t0_sum[31:12];
+        b_10 <= b_9;
+      end
+
+      // x = sat16(b + rnd16(t0 / 6)), stage 11
+      // verilator lint_off UNUSEDSIGNAL
+      wire signed [32:0] x_sum = t0 * 33'sd10923 + $signed({b_10[15], b_10, 16'd0}) + 33'sd32768;
+      // verilator lint_on UNUSEDSIGNAL
+      wire signed [16:0] x_rounded = x_sum[32:16];
+      reg [15:0] x;
+
+      always @(posedge clk) begin
+        if (x_rounded > 17'sd32767) begin
+          x <= 16'h7fff;
+        end else if (x_rounded < -17'sd32768) begin
+          x <= 16'h8000;
+        end else begin
+          x <= x_rounded[15:0];
+        end
+      end
+
+      assign sample[part*16 +: 16] = x;
+    end
+  endgenerate
+
+endmodule
