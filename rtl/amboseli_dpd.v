@@ -53,10 +53,6 @@ module amboseli_dpd (
         .rst       (ring_rst)
     );
 
-    assign car0_tready = !core_rst;
-    assign car1_tready = !core_rst;
-    assign lb_tready = !core_rst;
-
     // scan_in and scan_out are connected when the chains are stitched after placement
     assign scan_out = 16'd0;
 
@@ -182,6 +178,7 @@ module amboseli_dpd (
 
     // timed events
     wire [47:0] count;
+    wire        ready;
     wire        event_done;
     wire        trk0_pending;
     wire [31:0] trk0_freq;
@@ -225,6 +222,7 @@ module amboseli_dpd (
         .command_target     (command_target),
         .event_done         (event_done),
         .count              (count),
+        .ready              (ready),
         .trk0_pending       (trk0_pending),
         .trk0_freq          (trk0_freq),
         .trk0_rate          (trk0_rate),
@@ -256,6 +254,10 @@ module amboseli_dpd (
         .late               (late),
         .refused            (refused)
     );
+
+    assign car0_tready = ready;
+    assign car1_tready = ready;
+    assign lb_tready = ready;
 
     // datapath
     wire [38:0] pd_word;

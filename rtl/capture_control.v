@@ -55,7 +55,7 @@ module capture_control (
     // is set, because the distance still holds the old one.
     reg        pd_armed;
     reg        lb_armed;
-    reg [47:0] pd_distance;
+    reg [47:1] pd_distance;
     reg [47:0] lb_distance;
 
     always @(posedge clk) begin
@@ -86,8 +86,12 @@ module capture_control (
         .gated_clk   (lb_distance_clk)
     );
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [47:0] pd_difference = count - pd_target;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge pd_distance_clk) begin
-        pd_distance <= count - pd_target;
+        pd_distance <= pd_difference[47:1];
     end
 
     always @(posedge lb_distance_clk) begin

@@ -11,6 +11,7 @@ module event_unit (
     output wire        event_done,
 
     output reg  [47:0] count,
+    output wire        ready,
 
     output wire        trk0_pending,
     output wire [31:0] trk0_freq,
@@ -54,6 +55,16 @@ module event_unit (
         else
             count <= count + 48'd1;
     end
+
+    // the ports are ready from C = 0 and not ready once the synchronous reset
+    // has acted, one cycle after it rises, the same cycle as the DAC valid
+    reg reset_acted;
+
+    always @(posedge clk) begin
+        reset_acted <= rst;
+    end
+
+    assign ready = !(rst && reset_acted);
 
     // arrival register
     reg        arrival_valid;
