@@ -18,7 +18,8 @@ SPAN_TABLE, MAX_SPANS = 256, 64
 CONSTANT_SPAN = 4096
 
 # ring op codes and flags (tb/amboseli_dpd_tb.sv reads the same)
-OP_END, OP_SEND, OP_POLL, OP_CORE_RESET, OP_RING_RESET, OP_PROBE, OP_PROBE_CHECK, OP_COUNT, OP_WAIT = range(9)
+(OP_END, OP_SEND, OP_POLL, OP_CORE_RESET, OP_RING_RESET, OP_PROBE, OP_PROBE_CHECK, OP_COUNT, OP_WAIT,
+ OP_STORM, OP_DROPS) = range(11)
 FLAG_VALID = 1 << 8
 FLAG_ALIGN = 1 << 9
 FLAG_TIMED = 1 << 10
@@ -350,6 +351,22 @@ class Run:
         self.read(WORD1, 0x20000, 0x70000)
         self.idle(8)
 
+    # one arm per ring cycle: the first is taken, later ones are refused, or
+    # dropped by the core because the kind is pending, as the bench counts them
+    def storm(self, kind, word0, word1, target, count, repeats):
+        for index, value in enumerate((word0, word1, target & 0xFFFFFFFF, (target >> 32) & 0xFFFF)):
+            self.write(event_register(kind, index), value)
+        self.at(count)
+        self._op(OP_STORM, FLAG_VALID, flit(0, 1, 0, 0, ARM, kind), 0, 0, repeats, timed=True)
+        self.t += repeats * RING
+        assert target - count >= 300 + repeats * RING
+        self.plan.events.append(Event(kind, word0, word1, target, count, False))
+
+    def check_drops_after_storm(self):
+        value = self.drops[0] | (self.drops[1] << 8) | (self.drops[2] << 16) | (self.drops[3] << 24)
+        self._op(OP_DROPS, FLAG_VALID, flit(0, 0, 0, 0, DROPS, 0), value, 0, 0)
+        self.t += RING
+
     def search_value(self, pd_target, lb_target, expected_lag):
         plan = self.plan
         run = self
@@ -378,13 +395,21 @@ class Run:
 
     # resets
 
-    def core_reset(self, length, count):
-        self.at(count)
-        self._op(OP_CORE_RESET, param=length, timed=True)
-        self.close_epoch(count)
+    # without a count the reset follows the ring ops before it, so the epoch's end is known less closely
+    def core_reset(self, length, count=None):
+        if count is not None:
+            self.at(count)
+        self._op(OP_CORE_RESET, param=length, timed=count is not None)
+        if count is None:
+            count = int(self.t)
+            for event in self.plan.events:
+                assert not (count - 50 <= event.applied <= count + 300), f"{self.name}: event near an untimed core reset"
+            self.close_epoch(count, 300)
+        else:
+            self.close_epoch(count)
 
-    def close_epoch(self, count):
-        self.plan.length = count + 64
+    def close_epoch(self, count, margin=64):
+        self.plan.length = count + margin
         self.plan.events = [e for e in self.plan.events if e.applied < count]
         self.epochs.append(EpochPlan())
 
@@ -770,7 +795,74 @@ def core_resets(run, traffic, base):
     run.tracker(0, 0x03000000, 5_000_000, 1200, 800)
     run.at(1600)
     run.check_status()
-    run.end(31000)
+
+    # a second three-cycle core reset as soon as the first one ends, while its resync is open
+    run.core_reset(3, 2000)
+    run.stimulus(0, *traffic)
+    run.enter_epoch(0)
+    run.core_reset(3, 0)
+    run.stimulus(0, *traffic)
+    run.enter_epoch(300)
+    run.wait_mirror()
+    run.at(800)
+    run.check_status()
+    run.check_drops()
+    run.tracker(1, 0x11000000, 0, 1500, 1000)
+
+    # a core reset inside a ring reset, and a ring reset inside a core reset
+    run.at(2000)
+    run.ring_reset(True)
+    run.idle(3)
+    run.core_reset(100)
+    run.stimulus(0, *traffic)
+    run.idle(30)
+    run.ring_reset(False)
+    run.enter_epoch(300)
+    run.wait_mirror()
+    run.at(800)
+    run.check_status()
+    run.check_drops()
+    run.core_reset(400)
+    run.stimulus(0, *traffic)
+    run.idle(4)
+    run.ring_reset(True)
+    run.idle(5)
+    run.ring_reset(False)
+    run.enter_epoch(300)
+    run.wait_mirror()
+    run.at(800)
+    run.check_status()
+    run.check_drops()
+    run.tracker(0, 0x0A000000, 3_000_000, 1500, 1000)
+    run.table_event(1, False, 0, 1700, 1200)
+    run.at(2000)
+    run.check_status()
+
+    # short resets of one domain in a row, each a little later in the resync of the one before
+    run.core_reset(3, 2400)
+    for gap in (10, 20, 30, 40, 50, 60):
+        run.stimulus(0, *traffic)
+        run.enter_epoch(gap)
+        run.core_reset(3, gap)
+    run.stimulus(0, *traffic)
+    run.enter_epoch(300)
+    run.wait_mirror()
+    run.at(800)
+    run.check_status()
+    run.check_drops()
+    for gap in range(1, 7):
+        run.ring_reset(True)
+        run.idle(1)
+        run.ring_reset(False)
+        run.idle(gap)
+    run.wait_mirror()
+    run.at(1500)
+    run.check_status()
+    run.check_drops()
+    run.tracker(1, 0x12000000, 0, 2300, 1800)
+    run.at(2600)
+    run.check_status()
+    run.end(3000)
 
 
 def late():
@@ -853,7 +945,18 @@ def tables():
     run.table_event(0, False, 31, 15000, 14200)
     run.at(15400)
     run.check_status()
-    run.end(16000)
+
+    # full-scale sums and large gains saturate w to 18 bits
+    run.load_table(np.full((dpd.TAPS, 128, 2), 32000, dtype=np.int64))
+    full_scale = (NOISE, noise_param(612, 0)), (NOISE, noise_param(613, 0)), (IDLE, 0)
+    run.stimulus(19000, *full_scale)
+    run.table_event(1, True, 22, 19500, 19000)
+    run.at(20000)
+    run.check_status()
+    run.storm(TRACKER0, 0, 0, 30000, 20200, 12)
+    run.at(20600)
+    run.check_drops_after_storm()
+    run.end(21000)
     return run
 
 

@@ -44,6 +44,16 @@ def check_oscillator():
         raise AssertionError(f"oscillator error {error} LSB")
 
 
+def check_oscillator_range():
+    # every step and offset of the first quadrant stays within +/-131071 before
+    # the clip, and the other quadrants negate it, so the clip never acts
+    k = np.repeat(np.arange(256), 8192)
+    offset = np.tile(np.arange(-4096, 4096), 256)
+    sine = dpd.TABLE[k] + dpd.rnd(dpd.SLOPE[255 - k] * offset, 19)
+    cosine = dpd.TABLE[255 - k] - dpd.rnd(dpd.SLOPE[k] * offset, 19)
+    expect("raw oscillator range", [sine.min(), sine.max(), cosine.min(), cosine.max()], [0, 131071, 0, 131071])
+
+
 def check_rate():
     phase = dpd.phases(6, [(2, 1 << 30, -3)])
     expect("phase across an update with a negative rate", phase,
@@ -102,7 +112,7 @@ def check_late():
     expect("late test", [dpd.late_test(t, 1000) for t in (1064, 1063, 999, 1064 + span // 2)], [False, True, True, True])
 
 
-CHECKS = [check_rounding, check_tables, check_oscillator, check_rate, check_interpolator, check_unity_gains,
+CHECKS = [check_rounding, check_tables, check_oscillator, check_oscillator_range, check_rate, check_interpolator, check_unity_gains,
           check_address, check_correlator, check_late]
 
 

@@ -30,6 +30,8 @@ module amboseli_dpd_tb;
   localparam int OP_PROBE_CHECK = 6;
   localparam int OP_COUNT = 7;
   localparam int OP_WAIT = 8;
+  localparam int OP_STORM = 9;
+  localparam int OP_DROPS = 10;
   localparam int FLAG_VALID = 1 << 8;
   localparam int FLAG_ALIGN = 1 << 9;
   localparam int FLAG_TIMED = 1 << 10;
@@ -136,6 +138,8 @@ module amboseli_dpd_tb;
   logic [31:0] probe_ok_data;
   logic [15:0] probe_reset_address;
   logic [31:0] probe_reset_data;
+  int storm_taken;
+  int storm_refused;
 
   task automatic fail(input string message);
     $display("BENCH FAIL test=%0s time=%0.3f ns cycle=%0d epoch=%0d C=%0d ring_cycle=%0d: %0s",
@@ -570,6 +574,28 @@ module amboseli_dpd_tb;
         for (int k = 0; k < word[9]; k++)
           ring_cycle(1'b0, idle_data());
       end
+      OP_STORM: begin
+        for (int k = 0; k < word[9]; k++) begin
+          ring_cycle(1'b1, flit);
+          expect_response(1'b1, {1'b1, flit[62:0]}, 64'hFF00FFFF_FFFFFFFF, $sformatf("ring op %0d, arm %0d of a burst", index, k));
+          if (got_data[55:48] == 8'd0)
+            storm_taken++;
+          else if (got_data[55:48] == 8'd1)
+            storm_refused++;
+          else
+            fail($sformatf("arm burst: status %0d", got_data[55:48]));
+          if (k == 0 && storm_taken != 1)
+            fail("arm burst: the first arm was not taken");
+        end
+        $display("note: arm burst of %0d: %0d taken, %0d refused", word[9], storm_taken, storm_refused);
+      end
+      OP_DROPS: begin
+        // every arm of a burst after the first that was taken reaches the core while its kind is pending
+        expected[15:8] = expected[15:8] + storm_refused > 255 ? 8'd255 : expected[15:8] + 8'(storm_refused);
+        expected[23:16] = expected[23:16] + storm_taken - 1 > 255 ? 8'd255 : expected[23:16] + 8'(storm_taken - 1);
+        ring_cycle(1'b1, flit);
+        expect_response(1'b1, {1'b1, 1'b0, 6'd0, 8'd0, flit[47:32], expected[31:0]}, 64'hFFFFFFFF_FFFFFFFF, "DROPS after an arm burst");
+      end
       default: fail($sformatf("unknown ring op code %0d", code));
     endcase
   endtask
@@ -583,6 +609,8 @@ module amboseli_dpd_tb;
     probe_ok_data = 32'h0;
     probe_reset_address = 16'h0;
     probe_reset_data = 32'h0;
+    storm_taken = 0;
+    storm_refused = 0;
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data = 64'h0;
