@@ -33,7 +33,7 @@ module correlator (
 
     wire stop = rst || abort;
 
-    // read addresses: lag l reads pd[n] and lb[n + l] for n = 256..1791
+    // lag l reads pd[n] and lb[n + l] for n = 256 to 1791
     reg  [9:0] lag_index;
     wire       last_term = pd_address == LAST_TERM;
     wire       last_lag = lag_index == LAST_LAG;
@@ -91,8 +91,8 @@ module correlator (
         signs <= {pd_signs, lb_signs};
     end
 
-    // one term, halved: Re = (ac + bd) / 2 and Im = (bc - ad) / 2 with
-    // a, b the signs of pd and c, d those of lb
+    // one term, halved, Re = (ac + bd) / 2 and Im = (bc - ad) / 2, with
+    // a and b the signs of pd, c and d those of lb
     wire pd_i = signs[2];
     wire pd_q = signs[3];
     wire lb_i = signs[0];
@@ -123,8 +123,8 @@ module correlator (
         end
     end
 
-    // |Re c| + |Im c| of the finished lag, then the comparison; a strict
-    // comparison keeps the lowest lag on a tie
+    // |Re c| + |Im c| of the finished lag, then the comparison. A strict
+    // comparison keeps the lowest lag on a tie.
     wire [11:0] magnitude_re = sum_re[11] ? -sum_re : sum_re;
     wire [11:0] magnitude_im = sum_im[11] ? -sum_im : sum_im;
 

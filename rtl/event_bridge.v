@@ -80,8 +80,8 @@ module event_bridge (
 
     assign command_busy = command_request != command_acknowledge_seen;
 
-    // counted once, in the first cycle that the core's resync is seen; while
-    // the ring's own request is up, whatever was in flight went with its reset
+    // counted once, in the first cycle that the core's resync is seen. While
+    // the ring's own request is up, whatever was in flight went with its reset.
     assign command_dropped = core_resync_seen && !ring_acknowledge && !ring_request && command_busy;
 
     wire launch = command_launch && !ring_open && !command_busy;

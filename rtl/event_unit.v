@@ -96,8 +96,8 @@ module event_unit (
         arrival_target <= command_target;
     end
 
-    // lead rule, split over two cycles: the distance to the count in the
-    // first, the test (target - C - 64) mod 2^48 >= 2^47 in the second
+    // lead rule over two cycles, the distance to the count first and then
+    // the test (target - C - 64) mod 2^48 >= 2^47
     reg        decide;
     reg [47:6] ahead;
     reg [47:0] lead_target;
