@@ -19,7 +19,7 @@ module fakeregfile_128x64 (
     end
   end
 
-  // A read in the same instant as a write of that word returns the old word.
+  // a read in the same instant as a write of that word returns the old word.
   // The unwritten half is then exact, and the written bits, which the macro
   // leaves undefined, keep their old value.
   always @(posedge rclk) begin

@@ -10,7 +10,7 @@ module complex_multiply #(
   output reg signed [WIDTH+16:0] product_q
 );
 
-  // Each coefficient is split at bit 9 into a signed upper part and an
+  // each coefficient is split at bit 9 into a signed upper part and an
   // unsigned lower part, so every partial product is at most 16 x 9.
   localparam UPPER = WIDTH - 9;
 

@@ -12,7 +12,7 @@ module fractional_delay (
   output [31:0] sample
 );
 
-  // The delay register holds D[C - 6], the value that selects the window of
+  // the delay register holds D[C - 6], the value that selects the window of
   // the slot now in the carrier sum register, so an update that sets D[N]
   // is loaded in the cycle C = N + 5.
   localparam [47:0] LEAD = 48'd5;
@@ -101,7 +101,7 @@ module fractional_delay (
   wire signed [12:0] u_8 = {1'b0, fraction_8};
   wire signed [12:0] u_9 = {1'b0, fraction_9};
 
-  // Farrow cubic, I in bits 15:0 and Q in bits 31:16
+  // interpolator in Farrow form, I in bits 15:0 and Q in bits 31:16
   genvar part;
 
   generate

@@ -11,7 +11,7 @@ module nco (
   output reg signed [17:0] cosine
 );
 
-  // The phase register holds P[C + 2], so an update that sets A[N] and R[N]
+  // the phase register holds P[C + 2], so an update that sets A[N] and R[N]
   // is loaded in the cycle C = N - 3.
   localparam [47:0] LEAD = 48'd3;
 
@@ -98,7 +98,7 @@ module nco (
     negate_cosine_correction <= ~lookup_quadrant[1];
   end
 
-  // Sign, round and sum in one adder: -v is written as ~v + 1, with the ones
+  // sign, round and sum in one adder: -v is written as ~v + 1, with the ones
   // folded into the constant. The cosine subtracts its rounded correction,
   // so its constant is 2^18 - 1 in place of 2^18.
   wire [37:0] sine_base_term = {{2{negate_sine_base}}, sine_held ^ {17{negate_sine_base}}, 19'd0};
@@ -116,7 +116,7 @@ module nco (
   wire signed [17:0] sine_clipped = clip(sine_rounded);
   wire signed [17:0] cosine_clipped = clip(cosine_rounded);
 
-  // The two stages behind the phase register still hold samples from before
+  // the two stages behind the phase register still hold samples from before
   // the reset, so the outputs of samples 0 and 1 are forced to the value at
   // phase zero.
   reg [1:0] flush;

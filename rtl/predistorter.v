@@ -13,7 +13,7 @@ module predistorter #(
   output reg shaped_enable
 );
 
-  // Delay line from stage 12 to stage 20. It carries the bypass, and its
+  // delay line from stage 12 to stage 20. It carries the bypass, and its
   // entries in stages 16 to 15 + TAPS are the taps x[N - m] of the slot
   // entering the multipliers.
   reg [9*32-1:0] line;

@@ -20,7 +20,7 @@ module rotator (
     end
   end
 
-  // The multiplier stages stop while no valid sample is in them. Their
+  // the multiplier stages stop while no valid sample is in them. Their
   // stale contents never reach the output, because the last stage writes
   // zero for an invalid sample.
   wire multiply_clk;

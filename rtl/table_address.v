@@ -21,7 +21,7 @@ module table_address #(
   output pd_on
 );
 
-  // The settings register holds the settings of the slot whose power is in
+  // the settings register holds the settings of the slot whose power is in
   // stage 13, so a table event for output N is loaded in the cycle C = N + 12.
   localparam [47:0] LEAD = 48'd12;
 
@@ -98,7 +98,7 @@ module table_address #(
     qq_lower <= sample_q * sample_q_lower;
   end
 
-  // The terms can be negative, but their sum is at most 2^31, so it is
+  // the terms can be negative, but their sum is at most 2^31, so it is
   // formed modulo 2^32.
   wire [31:0] power_sum = {ii_upper, 8'd0} + {{8{ii_lower[23]}}, ii_lower} + {qq_upper, 8'd0} + {{8{qq_lower[23]}}, qq_lower};
 
