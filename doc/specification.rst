@@ -238,7 +238,10 @@ while its kind is pending is refused and counted.
 
 An event whose target is less than ``LEAD = 64`` cycles ahead of the count
 when it reaches the core, or already past, is given the target ``C + 64`` and
-its late flag is set. The test is ``(target - C - 64) mod 2^48 >= 2^47``. The
+its late flag is set. An event is on time when ``(target - C) mod 2^48`` lies
+from 64 to 2^47 - 1, the window in which every unit's due test
+``(C' - target) mod 2^48 < 2^47`` still waits; any other target is late. ``C``
+is the count in the cycle after the command is taken from the channel. The
 lead covers the earliest unit (the oscillators, which run ahead of the data)
 and the opening of the predistorter clock gate, so every unit applies a late
 event to the same slot, and the gate is open before an on-event applies.

@@ -35,10 +35,12 @@ def unpack(word):
     return sext(word, 16), sext(word >> 16, 16)
 
 
-# an event arriving at count moves to count + LEAD when this holds
+# an event arriving at count moves to count + LEAD unless its target lies
+# LEAD to 2^47 - 1 cycles ahead, the window in which the due test still waits
 def late_test(target, count):
     span = 1 << COUNT_BITS
-    return (target - count - LEAD) % span >= span // 2
+    ahead = (target - count) % span
+    return ahead < LEAD or ahead >= span // 2
 
 
 # quarter-wave table

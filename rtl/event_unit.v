@@ -97,7 +97,7 @@ module event_unit (
     end
 
     // lead rule over two cycles, the distance to the count first and then
-    // the test (target - C - 64) mod 2^48 >= 2^47
+    // the test: on time only from 64 to 2^47 - 1 cycles ahead
     reg        decide;
     reg [47:6] ahead;
     reg [47:0] lead_target;
@@ -126,7 +126,7 @@ module event_unit (
         lead_target <= count + LEAD;
     end
 
-    wire        late_arrival = ahead[47:6] == 42'd0 || (ahead[47] && ahead[46:6] != 41'd0);
+    wire        late_arrival = ahead[47:6] == 42'd0 || ahead[47];
     wire [47:0] applied_target = late_arrival ? lead_target : arrival_target;
 
     wire [5:0] kind_select = 6'd1 << arrival_kind;
