@@ -459,9 +459,9 @@ class Run:
                         epoch.table_events.append((event.target,) + settings)
             epoch.run()
             for start, end, delay in loops:
-                for c in range(start, end):
-                    inputs[0][2][c] = True
-                    inputs[1][2][c] = epoch.dac(c - delay) if c >= delay else 0
+                slot = np.arange(start, end) - delay - dpd.DAC_STAGE
+                inputs[0][2][start:end] = True
+                inputs[1][2][start:end] = np.where(slot >= 0, epoch.y[np.maximum(slot, 0)], 0)
             epoch.loopback = (inputs[0][2], inputs[1][2])
             plan.model = epoch
 
@@ -591,13 +591,18 @@ def search(name, seed, lags, small_rates):
             run.stimulus(lb_target + 2500, (IDLE, 0), (IDLE, 0), (LOOP, gap + lag))
         start = lb_target + dpd.CAPTURE_WORDS
         run.at(start + 2000)
-        run.read(SEARCH, 1 << 30, 0x70000000)
+        # while a search runs, the fields keep the latest result
+        if index == 0:
+            run.read(SEARCH, 1 << 30)
+        else:
+            run.read(SEARCH, lambda latest=result: (1 << 30) | (latest() & 0x00FFF3FF), 0x40FFF3FF)
         run.fetch_busy(0, 5)
         done = start + dpd.SEARCH_CYCLES + 200
         run.at(done)
         run.poll(SEARCH, 1 << 28, 1 << 28, 400, 4)
         run.at(done + 400)
-        run.read(SEARCH, run.search_value(pd_target, lb_target, lag))
+        result = run.search_value(pd_target, lb_target, lag)
+        run.read(SEARCH, result)
         run.read(CAPTURE, 0x20 * (index + 1))
         for memory, target, word in ((0, pd_target, run.pd_word), (1, lb_target, run.lb_word)):
             for address in (0, 1, 1000, 2047):
@@ -653,17 +658,27 @@ def capture():
     search = 10500 + dpd.CAPTURE_WORDS
     run.at(search + 300)
     run.read(CAPTURE, 0x30, 0xFF)
-    run.read(SEARCH, 1 << 30, 0x70000000)
+    run.read(SEARCH, 1 << 30)
     run.fetch_busy(0, 9)
     run.capture(CAPTURE_PD, 14000, 13200)
     run.at(14400)
-    run.read(SEARCH, 1 << 29, 0x70000000)
+    run.read(SEARCH, 1 << 29)
     run.at(16500)
     run.read(CAPTURE, 0x41, 0xFF)
+
+    # a loopback capture ends the next search as well
+    run.capture(CAPTURE_LB, 17000, 16600)
+    run.at(17000 + dpd.CAPTURE_WORDS + 400)
+    run.read(SEARCH, 1 << 30, 0xDFFFFFFF)
+    run.capture(CAPTURE_LB, 20000, 19600)
+    run.at(20400)
+    run.read(SEARCH, 1 << 29)
+    run.at(22300)
+    run.read(CAPTURE, 0x62, 0xFF)
     for address in (0, 1, 2, 700, 1500, 2046, 2047) + tuple(range(100, 2000, 150)):
         run.fetch(0, address, run.pd_word(14000, address))
     for address in (0, 1, 1023, 2047) + tuple(range(50, 2000, 250)):
-        run.fetch(1, address, run.lb_word(10500, address))
+        run.fetch(1, address, run.lb_word(20000, address))
     run.check_status()
     run.check_drops()
     run.end(int(run.t + 400))

@@ -165,7 +165,7 @@ module amboseli_dpd_tb;
     return mix32(index * 32'h85EBCA77 + base);
   endfunction
 
-  // {valid, word} of one input; LOOP is taken from the DAC history by the caller
+  // valid and word of one input, LOOP comes from the DAC history instead
   function automatic logic [32:0] source(input int mode, input logic [31:0] param, input logic [31:0] index, input int lane);
     logic [31:0] hash;
     logic [15:0] i;
