@@ -176,10 +176,8 @@ module fractional_delay (
       reg [15:0] x;
 
       always @(posedge clk) begin
-        if (x_rounded > 17'sd32767) begin
-          x <= 16'h7fff;
-        end else if (x_rounded < -17'sd32768) begin
-          x <= 16'h8000;
+        if (x_rounded[16] != x_rounded[15]) begin
+          x <= {x_rounded[16], {15{~x_rounded[16]}}};
         end else begin
           x <= x_rounded[15:0];
         end

@@ -118,10 +118,8 @@ module predistorter #(
   function [17:0] saturate_18;
     input signed [19:0] value;
     begin
-      if (value > 20'sd131071) begin
-        saturate_18 = 18'h1ffff;
-      end else if (value < -20'sd131072) begin
-        saturate_18 = 18'h20000;
+      if (value[19:17] != {3{value[19]}}) begin
+        saturate_18 = {value[19], {17{~value[19]}}};
       end else begin
         saturate_18 = value[17:0];
       end

@@ -66,10 +66,8 @@ module rotator (
   function [15:0] saturate_16;
     input signed [17:0] value;
     begin
-      if (value > 18'sd32767) begin
-        saturate_16 = 16'h7fff;
-      end else if (value < -18'sd32768) begin
-        saturate_16 = 16'h8000;
+      if (value[17:15] != {3{value[17]}}) begin
+        saturate_16 = {value[17], {15{~value[17]}}};
       end else begin
         saturate_16 = value[15:0];
       end
