@@ -1,12 +1,13 @@
 CASE_RUNS = workload search_zero search_edges capture resets late tables delay ring
-CASE_FILES = $(foreach run,$(CASE_RUNS),tests/cases/$(run)/cfg.hex)
+CASE_FILES = $(foreach run,$(CASE_RUNS),tests/cases/$(run)/cfg.hex) tests/cases/search_zero/dac.hex
 MODEL_SOURCES = model/dpd.py model/cases.py
 
 .PHONY: cases model-test
 
+# search_zero/dac.hex is not kept in git, so it is a goal of its own
 cases: $(CASE_FILES)
 
-tests/cases/%/cfg.hex: $(MODEL_SOURCES)
+tests/cases/%/cfg.hex tests/cases/%/dac.hex: $(MODEL_SOURCES)
 	python3 model/cases.py --out tests/cases $*
 
 model-test:
