@@ -23,8 +23,8 @@ covers it.
      - high
      - 64-bit frequency accumulator with a 32-bit signed rate word, one step
        0.061 Hz/s.
-     - ``nco_rate``: a rate of a few steps over 2^20 samples, bit-exact. The
-       64-bit add is timed at synthesis.
+     - ``search_zero``: rates of +3 and -3 steps over 2^20 samples,
+       bit-exact. The 64-bit add is timed at synthesis.
    * - R2
      - A ring reset returns the request toggle to 0 while the core holds 1, so
        the core takes default payload and applies it. A 3-cycle core reset is
@@ -49,8 +49,8 @@ covers it.
      - medium
      - The forwarding stage has no reset. A request to a node in reset
        returns with the reset status.
-     - ``resets``: traffic for another hop and for this node during a ring
-       reset.
+     - ``resets`` and ``ring``: traffic for another hop and for this node
+       during a ring reset.
    * - R5
      - A readout fetch meets the first capture write, a prefetched word
        outlives a new capture, and a capture falls due during a search.
@@ -72,8 +72,8 @@ covers it.
        exactly ``T_lb - T_pd`` peaked at lag +22.
      - medium
      - Both triggers are counts at the block's pins.
-     - ``search_zero``, ``search_edges``: DAC looped to the loopback input
-       with ``T_lb - T_pd + k``, k = 0 and +/-256.
+     - ``search_zero`` (k = 0) and ``search_edges`` (k = +256, then -256):
+       the DAC looped to the loopback input with ``T_lb - T_pd + k``.
    * - R8
      - With the predistorter gated while bypassed, the first outputs after an
        on-target read stale history, and a gated oscillator loses phase.
