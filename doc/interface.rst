@@ -52,6 +52,11 @@ including the first cycle after the reset ends, which is ``C = 0``. A transfer
 in that cycle is sample 0. The sample count advances every core cycle whether
 ``tvalid`` is high or not.
 
+``core_rst_n`` reaches the core logic through a two-stage synchroniser. The
+``tready`` outputs and ``dac_tvalid`` fall in the cycle after the synchronised
+reset has acted, so a transfer accepted in the first cycle of a reset is
+flushed with the rest of the datapath.
+
 The DAC output carries ``y[N]`` in the cycle ``C = N + 22``. ``dac_tvalid`` is
 low during a core reset and for the first 22 cycles after it, and high after.
 ``dac_tdata`` is zero while ``dac_tvalid`` is low.
@@ -74,7 +79,9 @@ bits     field       meaning
 =======  ==========  ==========================================
 
 In every ring cycle the node loads ``ring_in_valid`` and ``ring_in_data``, and
-one cycle later drives:
+one cycle later drives the following. A response keeps the request's write
+bit and address, with hop 0. A write returns its write data, an UNMAPPED read
+returns 0, and a RESET response returns the request's data unchanged.
 
 ==========================================  =====================================
 flit at ``ring_in``                         flit at ``ring_out``
@@ -101,9 +108,13 @@ status   name      meaning
 Registers
 ---------
 
-Every register is in the ring domain and returns to its default at a ring
-reset. Values that the core owns are read from the latest mirror, which the
-core refreshes continuously. Counters saturate at their largest value.
+Every register is in the ring domain and returns to its default, zero, at a
+ring reset. Values that the core owns are read from the latest mirror, which
+the core refreshes continuously. After a resync the mirrored fields keep the
+latest mirror until a new one arrives, and only STATUS bit 0 clears. Counters
+saturate at their largest value. Payload words that a kind does not use are
+stored and read back like the others. After a core reset the active bank is 0
+and the predistorter is off.
 
 ==============  ======  ====  ===========================================================
 address         name    type  content
@@ -145,7 +156,7 @@ kind  event           word 0                       word 1
 5     capture lb      unused                       unused
 ====  ==============  ===========================  ==================================
 
-STATUS:
+STATUS (bit 1 is the core's resync request as the ring sees it):
 
 ======  ======================================================================
 bits    content
@@ -173,12 +184,18 @@ bits    count of
 
 SEARCH: bits 9:0 the lag of the latest result (signed), bits 23:12 its peak
 ``|Re c| + |Im c|``, bit 28 result valid, bit 29 the latest search was
-aborted by a capture, bit 30 search running. All are cleared by a core reset.
+aborted by a capture, bit 30 search running. A search start clears bits 28
+and 29, and the lag and peak keep the latest result until a new search
+completes. All are cleared by a core reset.
 
 CAPTURE: bit 0 predistorted capture complete, bit 1 loopback capture
 complete, bit 2 predistorted capture running, bit 3 loopback capture running,
-bits 7:4 capture epoch, which advances at every capture start. The complete
-flags clear when a search starts or the capture restarts.
+bits 7:4 capture epoch, which advances by one at every capture start (by two
+when both start in one cycle). The complete flags clear when a search starts
+or the capture restarts. A search does not start in a cycle in which a
+capture starts.
+
+A loopback word taken while ``lb_tvalid`` was low is ``{1, 0, 0, 36'b0}``.
 
 Using the block
 ---------------
@@ -196,7 +213,9 @@ A table is loaded by writing all 128 words of the shadow bank through
 refused from the moment that event is armed until the mirror shows it applied.
 
 A capture word is read by writing ``FETCH``, then reading ``WORD1`` until
-valid or busy is set, then ``WORD0``.
+valid or busy is set, then ``WORD0``. An accepted ``FETCH`` clears valid and
+busy and sets bit 18. A fetch dropped by a resync clears only bit 18, so a
+host that sees none of the three bits set fetches again.
 
 Conflicts and their outcomes
 ----------------------------
