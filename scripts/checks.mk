@@ -1,0 +1,24 @@
+# project checks that signoff does not make
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_OUT ?= build/checks
+CHECKS_KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECKS_RESULTS ?= build/flow/results/asap7/amboseli_dpd/base
+
+.PHONY: check-fourstate check-scan check-targets checks
+
+checks: check-fourstate check-scan check-targets
+
+# four-state simulation of the RTL
+# FOURSTATE_RTL points the check at another copy of the sources.
+FOURSTATE_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FOURSTATE_SEED ?= 1
+
+check-fourstate:
+	@mkdir -p $(CHECKS_OUT)/fourstate
+	rm -f $(CHECKS_OUT)/fourstate/sim $(CHECKS_OUT)/fourstate/sim.log
+	iverilog -g2012 -s fourstate_tb -o $(CHECKS_OUT)/fourstate/sim \
+	  scripts/fourstate/fourstate_tb.v $(FOURSTATE_RTL) models/*.v \
+	  $(CHECKS_KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  2>&1 | grep -v 'sorry: ifnone' ; test -f $(CHECKS_OUT)/fourstate/sim
+	vvp -n $(CHECKS_OUT)/fourstate/sim +seed=$(FOURSTATE_SEED) | tee $(CHECKS_OUT)/fourstate/sim.log
+	@grep -q '^FOURSTATE PASS' $(CHECKS_OUT)/fourstate/sim.log
