@@ -40,25 +40,22 @@ module nco (
     end
   end
 
-  // table lookup
+  // table lookup, steps j and 255 - j side by side for j below 128
   wire [1:0] quadrant = phase[31:30];
   wire [7:0] sine_address = phase[29:22] ^ {8{quadrant[0]}};
-  wire [7:0] cosine_address = ~sine_address;
-  wire [16:0] sine_level;
-  wire [15:0] sine_slope;
-  wire [16:0] cosine_level;
-  wire [15:0] cosine_slope;
+  wire swap = sine_address[7];
+  wire [6:0] rom_address = sine_address[6:0] ^ {7{swap}};
+  wire [16:0] level;
+  wire [15:0] slope;
+  wire [16:0] mirror_level;
+  wire [15:0] mirror_slope;
 
-  nco_sine_rom u_sine_rom (
-    .address(sine_address),
-    .level(sine_level),
-    .slope(sine_slope)
-  );
-
-  nco_sine_rom u_cosine_rom (
-    .address(cosine_address),
-    .level(cosine_level),
-    .slope(cosine_slope)
+  nco_sine_rom u_rom (
+    .address(rom_address),
+    .level(level),
+    .slope(slope),
+    .mirror_level(mirror_level),
+    .mirror_slope(mirror_slope)
   );
 
   reg [16:0] sine_base;
@@ -69,10 +66,10 @@ module nco (
   reg signed [12:0] offset;
 
   always @(posedge clk) begin
-    sine_base <= sine_level;
-    cosine_base <= cosine_level;
-    sine_step <= sine_slope;
-    cosine_step <= cosine_slope;
+    sine_base <= swap ? mirror_level : level;
+    cosine_base <= swap ? level : mirror_level;
+    sine_step <= swap ? mirror_slope : slope;
+    cosine_step <= swap ? slope : mirror_slope;
     lookup_quadrant <= quadrant;
     offset <= {~phase[21], phase[20:9]};
   end
