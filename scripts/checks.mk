@@ -22,3 +22,11 @@ check-fourstate:
 	  2>&1 | grep -v 'sorry: ifnone' ; test -f $(CHECKS_OUT)/fourstate/sim
 	vvp -n $(CHECKS_OUT)/fourstate/sim +seed=$(FOURSTATE_SEED) | tee $(CHECKS_OUT)/fourstate/sim.log
 	@grep -q '^FOURSTATE PASS' $(CHECKS_OUT)/fourstate/sim.log
+
+# scan shift through every chain of the stitched netlist
+# SCAN_SOURCE names a netlist or database, else the newest stitched one is used.
+SCAN_SOURCE ?=
+
+check-scan:
+	python3 scripts/scan_shift/scan_shift.py --results $(CHECKS_RESULTS) --out $(CHECKS_OUT)/scan \
+	  --flow-home $(FLOW_HOME) $(if $(SCAN_SOURCE),--source $(SCAN_SOURCE))
