@@ -9,7 +9,7 @@ CHECKS_RESULTS ?= build/flow/results/asap7/amboseli_dpd/base
 checks: check-fourstate check-scan check-targets
 
 # four-state simulation of the RTL
-# FOURSTATE_RTL points the check at another copy of the sources.
+# FOURSTATE_RTL points the check at another copy of the sources
 FOURSTATE_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FOURSTATE_SEED ?= 1
 
@@ -24,9 +24,20 @@ check-fourstate:
 	@grep -q '^FOURSTATE PASS' $(CHECKS_OUT)/fourstate/sim.log
 
 # scan shift through every chain of the stitched netlist
-# SCAN_SOURCE names a netlist or database, else the newest stitched one is used.
+# SCAN_SOURCE names a netlist or database, else the newest stitched one is used
 SCAN_SOURCE ?=
 
 check-scan:
 	python3 scripts/scan_shift/scan_shift.py --results $(CHECKS_RESULTS) --out $(CHECKS_OUT)/scan \
 	  --flow-home $(FLOW_HOME) $(if $(SCAN_SOURCE),--source $(SCAN_SOURCE))
+
+# targets of the specification that signoff does not judge
+# TARGETS_ODB may name an earlier stage's database, TARGETS_ECO=1 adds the RVT floor
+TARGETS_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+TARGETS_ECO ?= 0
+CHECKS_FLOW_VARS ?= build/flow/objects/asap7/amboseli_dpd/base/vars.tcl
+
+check-targets:
+	test -f $(CHECKS_FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
+	FLOW_VARS=$(CHECKS_FLOW_VARS) TARGETS_ECO=$(TARGETS_ECO) TARGETS_OUT=$(CHECKS_OUT)/targets \
+	  scripts/targets/check_targets.sh $(TARGETS_ODB)
