@@ -65,6 +65,12 @@ set_input_delay {*}$ring -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # resets
 # core_rst_n and ring_rst_n are asynchronous and reach only their reset_sync
-# stages here, so their wires are bounded to one core period without a hold check.
+# stages here. Each is launched from its own clock so that the path has an
+# endpoint, and a bound of one core period without a hold check replaces the
+# clock's requirement.
+set_input_delay {*}$core -max 0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring -max 0 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -1,0 +1,38 @@
+-include model/model.mk
+
+# physical flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+NUM_CORES ?= 8
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/base
+FLOW_VARS = $(CURDIR)/$(FLOW_WORK)/objects/asap7/amboseli_dpd/base/vars.tcl
+PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: synth floorplan place cts route final ci-place check-floorplan flow-vars
+
+synth floorplan place cts route:
+	$(FLOW) $@
+
+final:
+	$(FLOW) finish
+
+flow-vars:
+	$(FLOW) vars
+
+ci-place:
+	$(FLOW) 3_3_place_gp
+	$(MAKE) --no-print-directory flow-vars
+	for mode in func shift; do \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) CHECK_MODE=$$mode \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_check.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) CHECK_ODB=$(PLACED_ODB) openroad -exit -no_splash scripts/check_floorplan.tcl

@@ -1,0 +1,32 @@
+# memory clock pins
+# Each pin joins the leaf net of the nearest register that was on its clock
+# net before the tree, so the memory is clocked like its neighbours.
+set block [ord::get_db_block]
+foreach memory_clock $::memory_clocks {
+  lassign $memory_clock name mterm peers
+  set iterm [[$block findInst $name] getITerm $mterm]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set nearest ""
+  foreach peer $peers {
+    set box [[$block findInst $peer] getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $peer
+      set best $distance
+    }
+  }
+  set leaf [[[$block findInst $nearest] findITerm CLK] getNet]
+  $iterm connect $leaf
+  utl::info FLW 922 "$name/[$mterm getName] on [$leaf getName], beside $nearest"
+}
+
+# constraints after the tree
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_tns
+report_wns

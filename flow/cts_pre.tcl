@@ -1,0 +1,34 @@
+# The platform's clock wire estimate is 51 ohm/um, while the tree is routed
+# on M5 and above at about 19.
+set_wire_rc -clock -layer M5
+
+# memory clock pins
+# The tree builder gives macros a tree of their own, which left the memories
+# far earlier than the registers. Their clock pins are taken off the net here
+# and joined to a leaf of the register tree once it is built.
+set block [ord::get_db_block]
+set ::memory_clocks {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if { ![get_property [get_property $pin lib_pin] is_register_clock] } {
+      continue
+    }
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    set peers {}
+    foreach other [$net getITerms] {
+      if { [string match SDFH* [[[$other getInst] getMaster] getName]] } {
+        lappend peers [[$other getInst] getName]
+      }
+    }
+    if { ![llength $peers] } {
+      utl::error FLW 920 "no register shares the clock net of [get_full_name $pin]"
+    }
+    lappend ::memory_clocks [list [$inst getName] [$iterm getMTerm] $peers]
+    $iterm disconnect
+  }
+}
+utl::info FLW 921 "[llength $::memory_clocks] memory clock pins taken off the tree"
