@@ -86,20 +86,36 @@ module fractional_delay (
     end
   endgenerate
 
-  // fraction follows its slot
-  reg [11:0] fraction_7;
-  reg [11:0] fraction_8;
-  reg [11:0] fraction_9;
+  // the fraction is recoded once into seven radix-4 digits, each a sign and
+  // a choice of one or two times the multiplicand, so the three multiply-adds
+  // below sum seven rows of partial products instead of twelve
+  wire [13:0] fraction_bits = {2'b00, fraction};
+  wire [20:0] digits;
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 7; k = k + 1) begin : g_digit
+      wire upper = fraction_bits[2*k+1];
+      wire middle = fraction_bits[2*k];
+      wire lower = (k == 0) ? 1'b0 : fraction_bits[2*k-1];
+
+      assign digits[3*k] = middle ^ lower;
+      assign digits[3*k+1] = (upper & ~middle & ~lower) | (~upper & middle & lower);
+      assign digits[3*k+2] = upper;
+    end
+  endgenerate
+
+  // digits follow their slot
+  reg [20:0] digits_7;
+  reg [20:0] digits_8;
+  reg [20:0] digits_9;
 
   always @(posedge clk) begin
-    fraction_7 <= fraction;
-    fraction_8 <= fraction_7;
-    fraction_9 <= fraction_8;
+    digits_7 <= digits;
+    digits_8 <= digits_7;
+    digits_9 <= digits_8;
   end
-
-  wire signed [12:0] u_7 = {1'b0, fraction_7};
-  wire signed [12:0] u_8 = {1'b0, fraction_8};
-  wire signed [12:0] u_9 = {1'b0, fraction_9};
 
   // interpolator in Farrow form, I in bits 15:0 and Q in bits 31:16
   genvar part;
@@ -132,7 +148,7 @@ module fractional_delay (
 
       // t2 = C2 + rnd12(u C3), stage 8
       // verilator lint_off UNUSEDSIGNAL
-      wire signed [31:0] t2_sum = u_7 * c3 + $signed({c2, 12'd0}) + 32'sd2048;
+      wire signed [31:0] t2_sum = recoded_product({c3[18], c3}, digits_7) + $signed({c2, 12'd0}) + 32'sd2048;
       // verilator lint_on UNUSEDSIGNAL
       reg signed [19:0] t2;
       reg signed [19:0] c1_8;
@@ -146,7 +162,7 @@ module fractional_delay (
 
       // t1 = C1 + rnd12(u t2), stage 9
       // verilator lint_off UNUSEDSIGNAL
-      wire signed [31:0] t1_sum = u_8 * t2 + $signed({c1_8, 12'd0}) + 32'sd2048;
+      wire signed [31:0] t1_sum = recoded_product(t2, digits_8) + $signed({c1_8, 12'd0}) + 32'sd2048;
       // verilator lint_on UNUSEDSIGNAL
       reg signed [19:0] t1;
       reg signed [15:0] b_9;
@@ -158,7 +174,7 @@ module fractional_delay (
 
       // t0 = rnd12(u t1), stage 10
       // verilator lint_off UNUSEDSIGNAL
-      wire signed [31:0] t0_sum = u_9 * t1 + 32'sd2048;
+      wire signed [31:0] t0_sum = recoded_product(t1, digits_9) + 32'sd2048;
       // verilator lint_on UNUSEDSIGNAL
       reg signed [19:0] t0;
       reg signed [15:0] b_10;
@@ -186,5 +202,35 @@ module fractional_delay (
       assign sample[part*16 +: 16] = x;
     end
   endgenerate
+
+  // sum of the rows digit * multiplicand * 4^k; a negative row is the
+  // complement of its magnitude, and its +1 is added at the row's lowest bit
+  function signed [31:0] recoded_product;
+    input signed [19:0] multiplicand;
+    input [20:0] row_digits;
+    integer row;
+    reg signed [20:0] magnitude;
+    reg signed [31:0] term;
+    reg signed [31:0] carry;
+    begin
+      recoded_product = 32'sd0;
+      for (row = 0; row < 7; row = row + 1) begin
+        if (row_digits[3*row+1]) begin
+          magnitude = {multiplicand, 1'b0};
+        end else if (row_digits[3*row]) begin
+          magnitude = {multiplicand[19], multiplicand};
+        end else begin
+          magnitude = 21'sd0;
+        end
+        if (row_digits[3*row+2]) begin
+          term = {{11{~magnitude[20]}}, ~magnitude};
+        end else begin
+          term = {{11{magnitude[20]}}, magnitude};
+        end
+        carry = {31'd0, row_digits[3*row+2]};
+        recoded_product = recoded_product + (term <<< (2*row)) + (carry <<< (2*row));
+      end
+    end
+  endfunction
 
 endmodule
