@@ -132,7 +132,8 @@ the range is 0 to under 16 samples. With a 32-bit signed rate ``V``:
    D[N+1] = clamp(D[N] + sext(V[N]))
 
 where ``clamp`` limits to 0..2^40-1 and sets the sticky clamp flag whenever it
-acts. A delay update with target ``N`` sets ``D[N] = {delay[31:0], 8'b0}`` and
+acts on a sum that is kept. A step whose result a delay update replaces sets
+no flag. A delay update with target ``N`` sets ``D[N] = {delay[31:0], 8'b0}`` and
 ``V[N] = rate``. After a core reset ``D`` and ``V`` are zero.
 
 For slot ``N`` let ``k = D[N][39:36]`` and ``u = D[N][35:24]`` (12 bits). The
@@ -181,7 +182,8 @@ kept at full precision and summed:
    y[N]  = sat16(w[N])
 
 With the predistorter off, ``y[N] = x[N]`` through a bypass of equal latency,
-and ``w[N]`` is ``x[N]`` sign-extended. The predistorter is off after reset.
+and ``w[N]`` is ``x[N]`` sign-extended. The capture word's saturation bit is
+set when ``w`` lies outside the 16-bit range on I or Q, and is 0 in bypass. The predistorter is off after reset.
 ``x[n]`` before sample 0 is zero.
 
 Pipeline and latency
@@ -372,8 +374,8 @@ outline is fixed from the measured cell area at RTL freeze.
 - The table memories stand side by side in one row near the middle of the
   band, each with its pin edge facing its own channel of about 6 um, which
   holds its address, write and read registers and the hold buffers that the
-  memory pins need. The address register that feeds every read port sits at
-  the centre of the row.
+  memory pins need. Each tap reads its own address, so the M 7-bit address
+  registers sit together at the centre of the row.
 - The through-bus uses the strip east of the capture memories, 206 - 166.6 =
   39 um wide. Its north pins lie beside ``u_capture_lb`` and its south pins
   beside ``u_capture_pd``, in the neighbours' bit order and at the same x on
@@ -423,9 +425,12 @@ lie within 47 ps of the mean arrival, the larger of 5% of the period and 30 ps.
 clocks.
 
 Clock gates (``ICGx1``, test enable from ``scan_en``) are used on the register
-groups with an enable. The predistorter's gate opens while an on-event is
-pending, at least 64 cycles ahead of the first on-output, and closes only
-after the last on-sample has left, so no output reads a stale register.
+groups with an enable. The predistorter's gate covers the power and address
+stages, the table output registers and the multiply and tap-sum stages. It
+opens while an on-event is pending, at least 64 cycles ahead of the first
+on-output, and closes only after the last on-sample has left, so no output
+reads a stale register. The tap history is the bypass delay line, which is
+never gated.
 
 Full scan uses 16 chains, balanced in length, each within one clock domain,
 with chain counts in proportion to each domain's registers. Registers are
