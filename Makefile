@@ -13,19 +13,26 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/base
 FLOW_VARS = $(CURDIR)/$(FLOW_WORK)/objects/asap7/amboseli_dpd/base/vars.tcl
 PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
+CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
 .PHONY: synth floorplan place cts route final ci-place check-floorplan flow-vars
 
-synth floorplan place cts route:
+synth floorplan place cts route: $(CAPTURE_LEF)
 	$(FLOW) $@
 
-final:
+final: $(CAPTURE_LEF)
 	$(FLOW) finish
+
+$(CAPTURE_LEF): flow/capture_abstract.tcl flow/config.mk
+	mkdir -p $(dir $@)
+	tclsh flow/capture_abstract.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $@ \
+	  $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl $(CORE_X)
 
 flow-vars:
 	$(FLOW) vars
 
-ci-place:
+ci-place: $(CAPTURE_LEF)
 	$(FLOW) 3_3_place_gp
 	$(MAKE) --no-print-directory flow-vars
 	for mode in func shift; do \

@@ -9,11 +9,15 @@ export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
 # FLOW_RTL overrides the list in design.json
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))" 2>/dev/null)
 export VERILOG_FILES = $(if $(FLOW_RTL),$(FLOW_RTL),$(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES)))
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # memories
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# The capture memory is read from its own abstract in the wide outline, which
+# the top Makefile writes from the kit's view (flow/capture_abstract.tcl).
+export CAPTURE_LEF = $(WORK_HOME)/abstract/fakeram7_2048x39.lef
+export ADDITIONAL_LEFS = $(CAPTURE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -13,10 +13,10 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    if { ![get_property [get_property $pin lib_pin] is_register_clock] } {
+    if { ![get_property $pin is_register_clock] && ![get_property $pin is_clock] } {
       continue
     }
-    set iterm [$block findITerm [get_full_name $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
     set peers {}
     foreach other [$net getITerms] {

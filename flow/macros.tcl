@@ -16,9 +16,8 @@ foreach inst [$block getInsts] {
 }
 
 # capture memories
-# Both are turned a quarter so that their pin edge, the left edge upright,
-# faces the band: R90 puts it at the bottom, R270 at the top. odb places the
-# turned outline, where place_macro would check the upright one.
+# The abstract lies wide with its pins on the bottom edge, so the north memory
+# is upright and the south one mirrored to face the band.
 proc fix_macro { inst orient x y } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -30,11 +29,11 @@ proc fix_macro { inst orient x y } {
 
 foreach inst $captures {
   set name [$inst getName]
-  set height [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   if { [string match *u_capture_lb* $name] } {
-    fix_macro $inst R90 $core_llx [expr {$core_ury - $height}]
+    fix_macro $inst R0 $core_llx [expr {$core_ury - $height}]
   } elseif { [string match *u_capture_pd* $name] } {
-    fix_macro $inst R270 $core_llx $core_lly
+    fix_macro $inst MX $core_llx $core_lly
   } else {
     utl::error FLW 900 "capture memory $name is neither u_capture_lb nor u_capture_pd"
   }
@@ -74,10 +73,9 @@ foreach inst $tables {
   $blockage setSoft
 }
 
-# The flow calls rtl_macro_placer next, which checks every macro's upright
-# outline against the core even when all are fixed, and the 166.6 um memories
-# turned a quarter fail that check (MPL-0006). Every macro is fixed above, so
-# the call is replaced by a note.
+# The flow calls rtl_macro_placer next, which checks every macro against the
+# core even when all are fixed, and fails on the kit's upright capture memory
+# (MPL-0006). Every macro is fixed above, so the call is replaced by a note.
 proc rtl_macro_placer { args } {
   utl::info FLW 905 "macros placed by script, rtl_macro_placer not run"
 }

@@ -31,8 +31,8 @@ add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M6}
 
 # capture memories
-# Turned a quarter, their M4 rails run north-south beside the M5 straps, so
+# In the wide outline their M4 rails run north-south beside the M5 straps, so
 # they are joined to the M6 straps above by stacks through M5 instead.
 define_pdn_grid -name captures -voltage_domains CORE -macro -cells fakeram7_2048x39 \
-  -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2} -grid_over_boundary
+  -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid captures -layers {M4 M6}

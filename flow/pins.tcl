@@ -63,10 +63,10 @@ proc place_edge { block edge names layers first last } {
   }
 }
 
-# band between the capture memories, which lie turned a quarter
+# band between the capture memories, which lie along the long edges
 set capture [[ord::get_db] findMaster fakeram7_2048x39]
-set capture_height [expr {[$capture getWidth] / double($dbu)}]
-set capture_length [expr {[$capture getHeight] / double($dbu)}]
+set capture_height [expr {min([$capture getWidth], [$capture getHeight]) / double($dbu)}]
+set capture_length [expr {max([$capture getWidth], [$capture getHeight]) / double($dbu)}]
 set band_bottom [expr {[$core yMin] / double($dbu) + $capture_height + 2}]
 set band_top [expr {[$core yMax] / double($dbu) - $capture_height - 2}]
 

@@ -88,18 +88,34 @@ foreach inst $macros {
 if { [llength $captures] != 2 } {
   finding "[llength $captures] capture memories, not 2"
 }
+proc pin_side { inst } {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      set pin [$iterm getBBox]
+      if { [$pin yMin] == [$box yMin] } { return south }
+      if { [$pin yMax] == [$box yMax] } { return north }
+      if { [$pin xMin] == [$box xMin] } { return west }
+      return east
+    }
+  }
+}
+
 foreach inst $captures {
   set name [$inst getName]
   set box [$inst getBBox]
   if { [string match *u_capture_lb* $name] } {
-    set orient R90
+    set facing south
     set flush [expr {[$box yMax] == [$core yMax]}]
   } else {
-    set orient R270
+    set facing north
     set flush [expr {[$box yMin] == [$core yMin]}]
   }
-  if { [$inst getOrient] ne $orient } {
-    finding "$name is [$inst getOrient], not $orient"
+  if { [pin_side $inst] ne $facing } {
+    finding "$name ([$inst getOrient]) has its pins on the [pin_side $inst] edge, not facing $facing into the band"
+  }
+  if { [$box dx] < [$box dy] } {
+    finding "$name stands upright along the west edge"
   }
   if { !$flush || [$box xMin] != [$core xMin] } {
     finding "$name is not flush with the west core edge and its long edge"
@@ -109,8 +125,8 @@ set tables [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 set previous ""
 foreach inst $tables {
   set box [$inst getBBox]
-  if { [$inst getOrient] ne "R0" } {
-    finding "[$inst getName] is [$inst getOrient], not R0 with its pins to the west"
+  if { [pin_side $inst] ne "west" } {
+    finding "[$inst getName] ([$inst getOrient]) has its pins on the [pin_side $inst] edge, not the west"
   }
   if { $previous ne "" } {
     set previous_box [$previous getBBox]
