@@ -114,7 +114,7 @@ foreach inst $captures {
   if { [pin_side $inst] ne $facing } {
     finding "$name ([$inst getOrient]) has its pins on the [pin_side $inst] edge, not facing $facing into the band"
   }
-  if { [$box dx] < [$box dy] } {
+  if { [$box getDX] < [$box getDY] } {
     finding "$name stands upright along the west edge"
   }
   if { !$flush || [$box xMin] != [$core xMin] } {
