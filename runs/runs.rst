@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run that decided something. Times are slow-corner (SS,
+0.63 V, 100 C) setup figures unless stated. Figures that rest on the
+memories' typical-only timing views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - core area (um2)
+     - record
+   * - first synthesis
+     - c526dda
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 89,755
+     - 35,492
+     - first_synthesis.rst
+   * - first placement
+     - c526dda
+     - detailed placement
+     - -301
+     - -174.8
+     - not run
+     - not run
+     - not run
+     - 89,755 before placement buffers
+     - 35,492
+     - first_placement.rst
