@@ -25,7 +25,7 @@ Timing
 worst setup slack       -265.1 ps
 total negative slack    -178.4 ns
 failing endpoints       1,265
-ring_clk worst slack    +3,922 ps
+ring_clk worst slack    +3,909 ps
 ======================  ==============
 
 The failing endpoints fall into three groups, all of them single-stage
