@@ -249,9 +249,9 @@ if { $corner eq "" } {
       }
       set clock $clock_of([lindex $registers 0])
       figure port_skew_${group}_${corner}_ps [format %.1f $worst]
-      puts "TARGETS: $group, [llength $registers] registers on $clock, worst [format %.1f $worst] ps at $worst_register"
+      puts "TARGETS: $group at $corner, [llength $registers] registers on $clock, worst [format %.1f $worst] ps at $worst_register"
       if { abs($worst) > $window_of($clock) } {
-        miss "$group register $worst_register is [format %.1f $worst] ps from the mean arrival of $clock, beyond [format %.1f $window_of($clock)] ps"
+        miss "$group register $worst_register is [format %.1f $worst] ps from the mean arrival of $clock at $corner, beyond [format %.1f $window_of($clock)] ps"
       }
     }
   }
