@@ -79,13 +79,17 @@ module capture_readout (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (reading),
+        .enable      (reading | rst),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
     );
 
+    // the word reaches the ring through the mirror, so it starts at zero
     always @(posedge word_clk) begin
-        word <= read_memory ? lb_data : pd_data;
+        if (rst)
+            word <= 39'd0;
+        else
+            word <= read_memory ? lb_data : pd_data;
     end
 
 endmodule
