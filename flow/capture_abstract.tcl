@@ -1,9 +1,4 @@
-# Writes the capture memory's abstract in its wide outline: the kit's view
-# turned a quarter (R90), with every signal pin moved from M4 to an M5 stub on
-# the bottom edge, centred on the M5 track nearest to where R90 put it for a
-# macro placed at the core's west edge. Supply rails and obstructions follow
-# the turn unchanged.
-#   tclsh capture_abstract.tcl KIT_LEF OUT_LEF TRACKS_TCL CORE_X
+# usage: tclsh capture_abstract.tcl KIT_LEF OUT_LEF TRACKS_TCL CORE_X
 lassign $argv kit_lef out_lef tracks_tcl core_x
 
 set tracks [open $tracks_tcl]
@@ -14,6 +9,10 @@ set input [open $kit_lef]
 set lines [split [read $input] "\n"]
 close $input
 
+# The kit's view is turned a quarter (R90). Supply rails and obstructions
+# follow the turn, and every signal pin becomes an M5 stub on the bottom edge,
+# on the M5 track nearest to where the turn put it for a memory placed at the
+# core's west edge.
 proc turn { x1 y1 x2 y2 } {
   global height
   format "%.3f %.3f %.3f %.3f" [expr {$height - $y2}] $x1 [expr {$height - $y1}] $x2

@@ -1,6 +1,4 @@
-# Reads the design placed for CI under one mode's constraints and fails on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro
-# or an unconnected supply pin.
+# CHECK_MODE names the mode's constraints and FLOW_VARS the flow's settings.
 source $::env(FLOW_VARS)
 source $::env(FLOW_HOME)/scripts/util.tcl
 source $::env(PLATFORM_TCL)

@@ -1,10 +1,10 @@
-# Every DFFHQN becomes the SDFH of the same drive and Vt under its own name.
-# The masters differ in their pins, so each register is created afresh and
-# joined to its old nets. SI stays open until the chains are stitched.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Every DFFHQN becomes the SDFH of the same drive and Vt under its own name.
+# The masters differ in their pins, so each register is created afresh and
+# joined to its old nets. SI stays open until the chains are stitched.
 set registers {}
 foreach inst [$block getInsts] {
   if { [regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> drive vt] } {

@@ -1,6 +1,4 @@
-# Holds a placed database and the flow's settings to the floorplan and scan
-# targets of the specification. CHECK_ODB names the database and FLOW_VARS the
-# settings that the flow wrote (make vars).
+# CHECK_ODB names the database and FLOW_VARS the flow's settings (make flow-vars).
 source $::env(FLOW_VARS)
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
