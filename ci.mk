@@ -1,0 +1,27 @@
+# test command of the README: function, placement and early sign-off
+SIGNOFF_CONFIG = signoff/amboseli_dpd.toml
+CI_OUT = build/ci
+
+.PHONY: ci ci-function ci-early signoff
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/steps
+	@for step in cases ci-function check-fourstate ci-place ci-early; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(CI_OUT)/steps; \
+	  else echo "fail $$step" >> $(CI_OUT)/steps; fi; \
+	done
+	@cat $(CI_OUT)/steps
+	@echo "ci: $$(grep -c '^pass' $(CI_OUT)/steps) passed, $$(grep -c '^fail' $(CI_OUT)/steps) failed"
+	@! grep -q '^fail' $(CI_OUT)/steps
+
+ci-function: cases
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_ODB) --out $(CI_OUT)/early
+
+# the whole sign-off from a clean checkout: layout to GDS, the command and the project's own checks
+signoff: cases final
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory checks
