@@ -1,4 +1,6 @@
 -include model/model.mk
+include scripts/checks.mk
+include ci.mk
 
 # physical flow
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +18,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan flow-vars
+.PHONY: synth floorplan place cts route final eco ci-place check-floorplan flow-vars
 
 synth floorplan place cts route: $(CAPTURE_LEF)
 	$(FLOW) $@
@@ -31,6 +33,9 @@ $(CAPTURE_LEF): flow/capture_abstract.tcl flow/config.mk
 
 flow-vars:
 	$(FLOW) vars
+
+eco: final flow-vars
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl
 
 ci-place: $(CAPTURE_LEF)
 	$(FLOW) 3_3_place_gp
