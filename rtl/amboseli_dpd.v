@@ -183,29 +183,29 @@ module amboseli_dpd (
     wire        trk0_pending;
     wire [31:0] trk0_freq;
     wire [31:0] trk0_rate;
-    wire [47:0] trk0_target;
+    wire [47:0] trk0_match;
     wire        trk0_taken;
     wire        trk1_pending;
     wire [31:0] trk1_freq;
     wire [31:0] trk1_rate;
-    wire [47:0] trk1_target;
+    wire [47:0] trk1_match;
     wire        trk1_taken;
     wire        dly_pending;
     wire [31:0] dly_delay;
     wire [31:0] dly_rate;
-    wire [47:0] dly_target;
+    wire [47:0] dly_match;
     wire        dly_taken;
     wire        tbl_pending;
     wire        tbl_bank;
     wire        tbl_pd_on;
     wire [4:0]  tbl_shift;
-    wire [47:0] tbl_target;
+    wire [47:0] tbl_match;
     wire        tbl_taken;
     wire        capture_pd_pending;
-    wire [47:0] capture_pd_target;
+    wire [47:0] capture_pd_match;
     wire        capture_pd_start;
     wire        capture_lb_pending;
-    wire [47:0] capture_lb_target;
+    wire [47:0] capture_lb_match;
     wire        capture_lb_start;
     wire [5:0]  pending;
     wire [5:0]  late;
@@ -226,29 +226,29 @@ module amboseli_dpd (
         .trk0_pending       (trk0_pending),
         .trk0_freq          (trk0_freq),
         .trk0_rate          (trk0_rate),
-        .trk0_target        (trk0_target),
+        .trk0_match         (trk0_match),
         .trk0_taken         (trk0_taken),
         .trk1_pending       (trk1_pending),
         .trk1_freq          (trk1_freq),
         .trk1_rate          (trk1_rate),
-        .trk1_target        (trk1_target),
+        .trk1_match         (trk1_match),
         .trk1_taken         (trk1_taken),
         .dly_pending        (dly_pending),
         .dly_delay          (dly_delay),
         .dly_rate           (dly_rate),
-        .dly_target         (dly_target),
+        .dly_match          (dly_match),
         .dly_taken          (dly_taken),
         .tbl_pending        (tbl_pending),
         .tbl_bank           (tbl_bank),
         .tbl_pd_on          (tbl_pd_on),
         .tbl_shift          (tbl_shift),
-        .tbl_target         (tbl_target),
+        .tbl_match          (tbl_match),
         .tbl_taken          (tbl_taken),
         .capture_pd_pending (capture_pd_pending),
-        .capture_pd_target  (capture_pd_target),
+        .capture_pd_match   (capture_pd_match),
         .capture_pd_start   (capture_pd_start),
         .capture_lb_pending (capture_lb_pending),
-        .capture_lb_target  (capture_lb_target),
+        .capture_lb_match   (capture_lb_match),
         .capture_lb_start   (capture_lb_start),
         .pending            (pending),
         .late               (late),
@@ -277,23 +277,23 @@ module amboseli_dpd (
         .trk0_pending (trk0_pending),
         .trk0_freq    (trk0_freq),
         .trk0_rate    (trk0_rate),
-        .trk0_target  (trk0_target),
+        .trk0_match   (trk0_match),
         .trk0_taken   (trk0_taken),
         .trk1_pending (trk1_pending),
         .trk1_freq    (trk1_freq),
         .trk1_rate    (trk1_rate),
-        .trk1_target  (trk1_target),
+        .trk1_match   (trk1_match),
         .trk1_taken   (trk1_taken),
         .dly_pending  (dly_pending),
         .dly_delay    (dly_delay),
         .dly_rate     (dly_rate),
-        .dly_target   (dly_target),
+        .dly_match    (dly_match),
         .dly_taken    (dly_taken),
         .tbl_pending  (tbl_pending),
         .tbl_bank     (tbl_bank),
         .tbl_pd_on    (tbl_pd_on),
         .tbl_shift    (tbl_shift),
-        .tbl_target   (tbl_target),
+        .tbl_match    (tbl_match),
         .tbl_taken    (tbl_taken),
         .ring_clk     (ring_clk),
         .table_we     (table_we),
@@ -334,16 +334,15 @@ module amboseli_dpd (
     capture_control u_capture_control (
         .clk               (core_clk),
         .rst               (core_rst),
-        .scan_en           (scan_en),
         .count             (count),
         .pd_word           (pd_word),
         .lb_data           (lb_tdata),
         .lb_valid          (lb_tvalid),
         .pd_pending        (capture_pd_pending),
-        .pd_target         (capture_pd_target),
+        .pd_match          (capture_pd_match),
         .pd_start          (capture_pd_start),
         .lb_pending        (capture_lb_pending),
-        .lb_target         (capture_lb_target),
+        .lb_match          (capture_lb_match),
         .lb_start          (capture_lb_start),
         .search_start      (search_start),
         .search_running    (search_running),

@@ -1,7 +1,6 @@
 module capture_control (
     input  wire        clk,
     input  wire        rst,
-    input  wire        scan_en,
 
     input  wire [47:0] count,
     input  wire [38:0] pd_word,
@@ -9,10 +8,10 @@ module capture_control (
     input  wire        lb_valid,
 
     input  wire        pd_pending,
-    input  wire [47:0] pd_target,
+    input  wire [47:0] pd_match,
     output reg         pd_start,
     input  wire        lb_pending,
-    input  wire [47:0] lb_target,
+    input  wire [47:0] lb_match,
     output reg         lb_start,
 
     output wire        search_start,
@@ -48,67 +47,18 @@ module capture_control (
         lb_pin_valid <= lb_valid;
     end
 
-    // due tests on the distance (C - T) registered one cycle earlier. The
-    // predistorted capture starts in the cycle C = T_pd and writes pd_word
-    // directly, the loopback capture one cycle after C = T_lb, when its
-    // sample has passed the pin register. A target is taken a cycle after it
-    // is set, because the distance still holds the old one.
-    reg        pd_armed;
-    reg        lb_armed;
-    reg [47:1] pd_distance;
-    reg [47:0] lb_distance;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            pd_armed <= 1'b0;
-            lb_armed <= 1'b0;
-        end
-        else begin
-            pd_armed <= pd_pending;
-            lb_armed <= lb_pending;
-        end
-    end
-
-    wire pd_distance_clk;
-    wire lb_distance_clk;
-
-    clock_gate u_pd_distance_gate (
-        .clk         (clk),
-        .enable      (pd_pending),
-        .test_enable (scan_en),
-        .gated_clk   (pd_distance_clk)
-    );
-
-    clock_gate u_lb_distance_gate (
-        .clk         (clk),
-        .enable      (lb_pending),
-        .test_enable (scan_en),
-        .gated_clk   (lb_distance_clk)
-    );
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [47:0] pd_difference = count - pd_target;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    always @(posedge pd_distance_clk) begin
-        pd_distance <= pd_difference[47:1];
-    end
-
-    always @(posedge lb_distance_clk) begin
-        lb_distance <= count - lb_target;
-    end
-
-    wire pd_due_next = !pd_distance[47] || pd_distance[47:1] == {47{1'b1}};
-    wire lb_due = !lb_distance[47] || lb_distance == {48{1'b1}};
-
+    // the predistorted capture starts in the cycle C = T_pd and writes
+    // pd_word directly, the loopback capture one cycle after C = T_lb, when
+    // its sample has passed the pin register. Each start is registered from
+    // the cycle in which the count equals its match.
     always @(posedge clk) begin
         if (rst) begin
             pd_start <= 1'b0;
             lb_start <= 1'b0;
         end
         else begin
-            pd_start <= pd_pending && pd_armed && pd_due_next && !pd_start;
-            lb_start <= lb_pending && lb_armed && lb_due && !lb_start;
+            pd_start <= pd_pending && count == pd_match;
+            lb_start <= lb_pending && count == lb_match;
         end
     end
 

@@ -16,29 +16,29 @@ module event_unit (
     output wire        trk0_pending,
     output wire [31:0] trk0_freq,
     output wire [31:0] trk0_rate,
-    output wire [47:0] trk0_target,
+    output wire [47:0] trk0_match,
     input  wire        trk0_taken,
     output wire        trk1_pending,
     output wire [31:0] trk1_freq,
     output wire [31:0] trk1_rate,
-    output wire [47:0] trk1_target,
+    output wire [47:0] trk1_match,
     input  wire        trk1_taken,
     output wire        dly_pending,
     output wire [31:0] dly_delay,
     output wire [31:0] dly_rate,
-    output wire [47:0] dly_target,
+    output wire [47:0] dly_match,
     input  wire        dly_taken,
     output wire        tbl_pending,
     output wire        tbl_bank,
     output wire        tbl_pd_on,
     output wire [4:0]  tbl_shift,
-    output wire [47:0] tbl_target,
+    output wire [47:0] tbl_match,
     input  wire        tbl_taken,
     output wire        capture_pd_pending,
-    output wire [47:0] capture_pd_target,
+    output wire [47:0] capture_pd_match,
     input  wire        capture_pd_start,
     output wire        capture_lb_pending,
-    output wire [47:0] capture_lb_target,
+    output wire [47:0] capture_lb_match,
     input  wire        capture_lb_start,
 
     output reg  [5:0]  pending,
@@ -100,7 +100,8 @@ module event_unit (
     // the test: on time only from 64 to 2^47 - 1 cycles ahead
     reg        decide;
     reg [47:6] ahead;
-    reg [47:0] lead_target;
+    reg [47:0] arrival_match;
+    reg [47:0] lead_match;
     wire       decide_clk;
 
     always @(posedge clk) begin
@@ -121,13 +122,32 @@ module event_unit (
     wire [47:0] distance = arrival_target - count;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // each kind keeps its target as the count in which its unit sets a due
+    // register, one cycle before the unit acts, so the units compare for
+    // equality and need no subtract of the count. The oscillators load an
+    // update at C = N - 3, the delay at N + 5 and the table settings at
+    // N + 12, and the captures start at N and N + 1. A pending target is less
+    // than 2^47 ahead, so the count meets its match exactly once.
+    reg [47:0] match_offset;
+
+    always @(*) begin
+        case (arrival_kind)
+            3'd0, 3'd1: match_offset = -48'd4;
+            3'd2: match_offset = 48'd4;
+            3'd3: match_offset = 48'd11;
+            3'd4: match_offset = -48'd1;
+            default: match_offset = 48'd0;
+        endcase
+    end
+
     always @(posedge decide_clk) begin
         ahead <= distance[47:6];
-        lead_target <= count + LEAD;
+        arrival_match <= arrival_target + match_offset;
+        lead_match <= count + LEAD + match_offset;
     end
 
     wire        late_arrival = ahead[47:6] == 42'd0 || ahead[47];
-    wire [47:0] applied_target = late_arrival ? lead_target : arrival_target;
+    wire [47:0] applied_match = late_arrival ? lead_match : arrival_match;
 
     wire [5:0] kind_select = 6'd1 << arrival_kind;
     wire [5:0] arriving = decide ? kind_select : 6'd0;
@@ -158,13 +178,13 @@ module event_unit (
             refused <= refused + 8'd1;
     end
 
-    // payload and target of each kind
+    // payload and match count of each kind
     wire [5:0] kind_clk;
 
     genvar k;
     generate
         for (k = 0; k < 6; k = k + 1) begin : u_kind
-            reg [47:0] target;
+            reg [47:0] match;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -174,7 +194,7 @@ module event_unit (
             );
 
             always @(posedge kind_clk[k]) begin
-                target <= applied_target;
+                match <= applied_match;
             end
         end
 
@@ -198,23 +218,23 @@ module event_unit (
     assign trk0_pending = pending[0];
     assign trk0_freq = u_payload[0].word0;
     assign trk0_rate = u_payload[0].word1;
-    assign trk0_target = u_kind[0].target;
+    assign trk0_match = u_kind[0].match;
     assign trk1_pending = pending[1];
     assign trk1_freq = u_payload[1].word0;
     assign trk1_rate = u_payload[1].word1;
-    assign trk1_target = u_kind[1].target;
+    assign trk1_match = u_kind[1].match;
     assign dly_pending = pending[2];
     assign dly_delay = u_payload[2].word0;
     assign dly_rate = u_payload[2].word1;
-    assign dly_target = u_kind[2].target;
+    assign dly_match = u_kind[2].match;
     assign tbl_pending = pending[3];
     assign tbl_bank = table_setting[0];
     assign tbl_pd_on = table_setting[1];
     assign tbl_shift = table_setting[6:2];
-    assign tbl_target = u_kind[3].target;
+    assign tbl_match = u_kind[3].match;
     assign capture_pd_pending = pending[4];
-    assign capture_pd_target = u_kind[4].target;
+    assign capture_pd_match = u_kind[4].match;
     assign capture_lb_pending = pending[5];
-    assign capture_lb_target = u_kind[5].target;
+    assign capture_lb_match = u_kind[5].match;
 
 endmodule

@@ -6,20 +6,22 @@ module fractional_delay (
   input pending,
   input [31:0] delay,
   input [31:0] rate,
-  input [47:0] target,
-  output taken,
+  input [47:0] match,
+  output reg taken,
   output reg clamp,
   output [31:0] sample
 );
 
   // the delay register holds D[C - 6], the value that selects the window of
   // the slot now in the carrier sum register, so an update that sets D[N]
-  // is loaded in the cycle C = N + 5.
-  localparam [47:0] LEAD = 48'd5;
-
-  wire [47:0] lag = count - target - LEAD;
-
-  assign taken = pending & (lag < 48'h800000000000);
+  // is loaded in the cycle C = N + 5, the cycle after the count meets N + 4
+  always @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= pending & (count == match);
+    end
+  end
 
   // delay accumulator
   reg [39:0] delay_value;

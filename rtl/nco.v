@@ -5,19 +5,21 @@ module nco (
   input pending,
   input [31:0] frequency,
   input [31:0] rate,
-  input [47:0] target,
-  output taken,
+  input [47:0] match,
+  output reg taken,
   output reg signed [17:0] sine,
   output reg signed [17:0] cosine
 );
 
   // the phase register holds P[C + 2], so an update that sets A[N] and R[N]
-  // is loaded in the cycle C = N - 3.
-  localparam [47:0] LEAD = 48'd3;
-
-  wire [47:0] lag = count - target + LEAD;
-
-  assign taken = pending & (lag < 48'h800000000000);
+  // is loaded in the cycle C = N - 3, the cycle after the count meets N - 4
+  always @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= pending & (count == match);
+    end
+  end
 
   // accumulators
   reg [31:0] phase;

@@ -11,8 +11,8 @@ module table_address #(
   input bank,
   input enable,
   input [4:0] shift,
-  input [47:0] target,
-  output taken,
+  input [47:0] match,
+  output reg taken,
   output [TAPS*7-1:0] address,
   output reg read_bank,
   output reg tap_enable,
@@ -22,12 +22,15 @@ module table_address #(
 );
 
   // the settings register holds the settings of the slot whose power is in
-  // stage 13, so a table event for output N is loaded in the cycle C = N + 12.
-  localparam [47:0] LEAD = 48'd12;
-
-  wire [47:0] lag = count - target - LEAD;
-
-  assign taken = pending & (lag < 48'h800000000000);
+  // stage 13, so a table event for output N is loaded in the cycle C = N + 12,
+  // the cycle after the count meets N + 11
+  always @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= pending & (count == match);
+    end
+  end
 
   // settings and their flags along the pipeline
   reg setting_bank;
