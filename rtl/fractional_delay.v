@@ -30,30 +30,42 @@ module fractional_delay (
   wire signed [41:0] advanced = $signed({2'b00, delay_value}) + $signed({{10{delay_rate[31]}}, delay_rate});
   wire below = advanced[41];
   wire above = ~advanced[41] & advanced[40];
+  wire [39:0] delay_next = taken ? {delay, 8'd0} : below ? 40'd0 : above ? {40{1'b1}} : advanced[39:0];
 
+  (* keep *)
   always @(posedge clk) begin
     if (rst) begin
       delay_value <= 40'd0;
-      delay_rate <= 32'sd0;
-      clamp <= 1'b0;
-    end else if (taken) begin
-      delay_value <= {delay, 8'd0};
-      delay_rate <= rate;
     end else begin
-      if (below) begin
-        delay_value <= 40'd0;
-      end else if (above) begin
-        delay_value <= {40{1'b1}};
-      end else begin
-        delay_value <= advanced[39:0];
-      end
-      if (below | above) begin
-        clamp <= 1'b1;
-      end
+      delay_value <= delay_next;
     end
   end
 
-  wire [3:0] whole = delay_value[39:36];
+  always @(posedge clk) begin
+    if (rst) begin
+      delay_rate <= 32'sd0;
+      clamp <= 1'b0;
+    end else if (taken) begin
+      delay_rate <= rate;
+    end else if (below | above) begin
+      clamp <= 1'b1;
+    end
+  end
+
+  // the whole-sample select of the window drives some 350 multiplexers, so
+  // it is held in eight copies beside the accumulator, one for each 4-bit
+  // slice of I and Q. Keep stops synthesis from merging the equal registers.
+  reg [8*4-1:0] whole;
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (rst) begin
+      whole <= 32'd0;
+    end else begin
+      whole <= {8{delay_next[39:36]}};
+    end
+  end
+
   wire [11:0] fraction = delay_value[35:24];
 
   // sum history, entry j holds s[N - j]
@@ -72,19 +84,24 @@ module fractional_delay (
   wire [4*32-1:0] window;
 
   genvar i;
+  genvar slice;
 
   generate
-    for (i = 0; i < 11; i = i + 1) begin : g_by_8
-      assign by_8[i*32 +: 32] = whole[3] ? line[(i+8)*32 +: 32] : line[i*32 +: 32];
-    end
-    for (i = 0; i < 7; i = i + 1) begin : g_by_4
-      assign by_4[i*32 +: 32] = whole[2] ? by_8[(i+4)*32 +: 32] : by_8[i*32 +: 32];
-    end
-    for (i = 0; i < 5; i = i + 1) begin : g_by_2
-      assign by_2[i*32 +: 32] = whole[1] ? by_4[(i+2)*32 +: 32] : by_4[i*32 +: 32];
-    end
-    for (i = 0; i < 4; i = i + 1) begin : g_by_1
-      assign window[i*32 +: 32] = whole[0] ? by_2[(i+1)*32 +: 32] : by_2[i*32 +: 32];
+    for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice
+      wire [3:0] shift = whole[slice*4 +: 4];
+
+      for (i = 0; i < 11; i = i + 1) begin : g_by_8
+        assign by_8[i*32+slice*4 +: 4] = shift[3] ? line[(i+8)*32+slice*4 +: 4] : line[i*32+slice*4 +: 4];
+      end
+      for (i = 0; i < 7; i = i + 1) begin : g_by_4
+        assign by_4[i*32+slice*4 +: 4] = shift[2] ? by_8[(i+4)*32+slice*4 +: 4] : by_8[i*32+slice*4 +: 4];
+      end
+      for (i = 0; i < 5; i = i + 1) begin : g_by_2
+        assign by_2[i*32+slice*4 +: 4] = shift[1] ? by_4[(i+2)*32+slice*4 +: 4] : by_4[i*32+slice*4 +: 4];
+      end
+      for (i = 0; i < 4; i = i + 1) begin : g_by_1
+        assign window[i*32+slice*4 +: 4] = shift[0] ? by_2[(i+1)*32+slice*4 +: 4] : by_2[i*32+slice*4 +: 4];
+      end
     end
   endgenerate
 
