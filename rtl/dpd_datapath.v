@@ -44,14 +44,26 @@ module dpd_datapath #(
 );
 
   // carrier input registers, stage 1
+  // Each carrier is registered twice, once for the direct and once for the
+  // cross products of its rotator, and keep stops synthesis from merging the
+  // copies.
   reg [31:0] carrier0;
   reg [31:0] carrier1;
+  reg [31:0] cross_carrier0;
+  reg [31:0] cross_carrier1;
   reg carrier0_valid;
   reg carrier1_valid;
 
+  (* keep *)
   always @(posedge clk) begin
     carrier0 <= car0_data;
     carrier1 <= car1_data;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    cross_carrier0 <= car0_data;
+    cross_carrier1 <= car1_data;
   end
 
   always @(posedge clk) begin
@@ -69,6 +81,10 @@ module dpd_datapath #(
   wire signed [17:0] cosine0;
   wire signed [17:0] sine1;
   wire signed [17:0] cosine1;
+  wire signed [17:0] cross_sine0;
+  wire signed [17:0] cross_cosine0;
+  wire signed [17:0] cross_sine1;
+  wire signed [17:0] cross_cosine1;
   wire [31:0] rotated0;
   wire [31:0] rotated1;
 
@@ -82,7 +98,9 @@ module dpd_datapath #(
     .match(trk0_match),
     .taken(trk0_taken),
     .sine(sine0),
-    .cosine(cosine0)
+    .cosine(cosine0),
+    .cross_sine(cross_sine0),
+    .cross_cosine(cross_cosine0)
   );
 
   nco u_nco1 (
@@ -95,7 +113,9 @@ module dpd_datapath #(
     .match(trk1_match),
     .taken(trk1_taken),
     .sine(sine1),
-    .cosine(cosine1)
+    .cosine(cosine1),
+    .cross_sine(cross_sine1),
+    .cross_cosine(cross_cosine1)
   );
 
   rotator u_rotator0 (
@@ -103,9 +123,12 @@ module dpd_datapath #(
     .rst(rst),
     .scan_en(scan_en),
     .sample(carrier0),
+    .cross_sample(cross_carrier0),
     .valid(carrier0_valid),
     .sine(sine0),
     .cosine(cosine0),
+    .cross_sine(cross_sine0),
+    .cross_cosine(cross_cosine0),
     .rotated(rotated0)
   );
 
@@ -114,9 +137,12 @@ module dpd_datapath #(
     .rst(rst),
     .scan_en(scan_en),
     .sample(carrier1),
+    .cross_sample(cross_carrier1),
     .valid(carrier1_valid),
     .sine(sine1),
     .cosine(cosine1),
+    .cross_sine(cross_sine1),
+    .cross_cosine(cross_cosine1),
     .rotated(rotated1)
   );
 
@@ -182,6 +208,7 @@ module dpd_datapath #(
 
   // table read, stages 15 and 16
   wire [TAPS*32-1:0] gains;
+  wire [TAPS*32-1:0] cross_gains;
 
   genvar tap;
 
@@ -195,6 +222,7 @@ module dpd_datapath #(
         .read_address(address[tap*7 +: 7]),
         .read_bank(read_bank),
         .gain(gains[tap*32 +: 32]),
+        .cross_gain(cross_gains[tap*32 +: 32]),
         .write_enable(table_we[tap]),
         .write_address(table_waddr),
         .write_data(table_wdata),
@@ -216,6 +244,7 @@ module dpd_datapath #(
     .gate_open(gate_open),
     .sample(sample),
     .gains(gains),
+    .cross_gains(cross_gains),
     .tap_enable(tap_enable),
     .busy(multiply_busy),
     .shaped(shaped),

@@ -8,7 +8,9 @@ module nco (
   input [47:0] match,
   output reg taken,
   output reg signed [17:0] sine,
-  output reg signed [17:0] cosine
+  output reg signed [17:0] cosine,
+  output reg signed [17:0] cross_sine,
+  output reg signed [17:0] cross_cosine
 );
 
   // the phase register holds P[C + 2], so an update that sets A[N] and R[N]
@@ -128,6 +130,9 @@ module nco (
     end
   end
 
+  // the cross products of the rotator take a second copy of the outputs,
+  // and keep stops synthesis from merging the two
+  (* keep *)
   always @(posedge clk) begin
     if (flush[0]) begin
       sine <= 18'sd0;
@@ -135,6 +140,17 @@ module nco (
     end else begin
       sine <= sine_clipped;
       cosine <= cosine_clipped;
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (flush[0]) begin
+      cross_sine <= 18'sd0;
+      cross_cosine <= 18'sd131071;
+    end else begin
+      cross_sine <= sine_clipped;
+      cross_cosine <= cosine_clipped;
     end
   end
 

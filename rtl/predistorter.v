@@ -7,6 +7,7 @@ module predistorter #(
   input gate_open,
   input [31:0] sample,
   input [TAPS*32-1:0] gains,
+  input [TAPS*32-1:0] cross_gains,
   input tap_enable,
   output busy,
   output reg [35:0] shaped,
@@ -18,8 +19,18 @@ module predistorter #(
   // entering the multipliers.
   reg [9*32-1:0] line;
 
+  (* keep *)
   always @(posedge clk) begin
     line <= {line[8*32-1:0], sample};
+  end
+
+  // a copy of each tap entry feeds the cross products, and keep stops
+  // synthesis from merging it with the line
+  reg [TAPS*32-1:0] cross_taps;
+
+  (* keep *)
+  always @(posedge clk) begin
+    cross_taps <= line[3*32 +: TAPS*32];
   end
 
   // predistorter on, stages 17 to 20
@@ -63,6 +74,10 @@ module predistorter #(
         .a_q(line[(4+tap)*32+16 +: 16]),
         .b_i(gains[tap*32 +: 16]),
         .b_q(gains[tap*32+16 +: 16]),
+        .cross_a_i(cross_taps[tap*32 +: 16]),
+        .cross_a_q(cross_taps[tap*32+16 +: 16]),
+        .cross_b_i(cross_gains[tap*32 +: 16]),
+        .cross_b_q(cross_gains[tap*32+16 +: 16]),
         .product_i(product_i),
         .product_q(product_q)
       );

@@ -3,9 +3,12 @@ module rotator (
   input rst,
   input scan_en,
   input [31:0] sample,
+  input [31:0] cross_sample,
   input valid,
   input signed [17:0] sine,
   input signed [17:0] cosine,
+  input signed [17:0] cross_sine,
+  input signed [17:0] cross_cosine,
   output reg [31:0] rotated
 );
 
@@ -43,6 +46,10 @@ module rotator (
     .a_q(sample[31:16]),
     .b_i(cosine),
     .b_q(sine),
+    .cross_a_i(cross_sample[15:0]),
+    .cross_a_q(cross_sample[31:16]),
+    .cross_b_i(cross_cosine),
+    .cross_b_q(cross_sine),
     .product_i(product_i),
     .product_q(product_q)
   );

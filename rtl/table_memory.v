@@ -6,6 +6,7 @@ module table_memory (
   input [6:0] read_address,
   input read_bank,
   output reg [31:0] gain,
+  output reg [31:0] cross_gain,
   input write_enable,
   input [6:0] write_address,
   input [31:0] write_data,
@@ -38,8 +39,16 @@ module table_memory (
   );
 
   // output register, active half only
+  // A second copy feeds the cross products of the tap's multiplier, and
+  // keep stops synthesis from merging the two.
+  (* keep *)
   always @(posedge gated_clk) begin
     gain <= read_bank ? read_data[63:32] : read_data[31:0];
+  end
+
+  (* keep *)
+  always @(posedge gated_clk) begin
+    cross_gain <= read_bank ? read_data[63:32] : read_data[31:0];
   end
 
 endmodule
