@@ -158,6 +158,7 @@ module dpd_datapath #(
 
   // fractional delay, stages 7 to 11
   wire [31:0] sample;
+  wire [31:0] power_sample;
 
   fractional_delay u_delay (
     .clk(clk),
@@ -170,7 +171,8 @@ module dpd_datapath #(
     .match(dly_match),
     .taken(dly_taken),
     .clamp(delay_clamp),
-    .sample(sample)
+    .sample(sample),
+    .power_sample(power_sample)
   );
 
   // table address, stages 12 to 14
@@ -191,7 +193,7 @@ module dpd_datapath #(
     .scan_en(scan_en),
     .gate_open(gate_open),
     .count(count),
-    .sample(sample),
+    .sample(power_sample),
     .pending(tbl_pending),
     .bank(tbl_bank),
     .enable(tbl_pd_on),

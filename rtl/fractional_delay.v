@@ -9,7 +9,8 @@ module fractional_delay (
   input [47:0] match,
   output reg taken,
   output reg clamp,
-  output [31:0] sample
+  output [31:0] sample,
+  output [31:0] power_sample
 );
 
   // the delay register holds D[C - 6], the value that selects the window of
@@ -208,17 +209,24 @@ module fractional_delay (
       wire signed [32:0] x_sum = t0 * 33'sd10923 + $signed({b_10[15], b_10, 16'd0}) + 33'sd32768;
       // verilator lint_on UNUSEDSIGNAL
       wire signed [16:0] x_rounded = x_sum[32:16];
+      wire [15:0] x_saturated = x_rounded[16] != x_rounded[15] ? {x_rounded[16], {15{~x_rounded[16]}}} : x_rounded[15:0];
       reg [15:0] x;
+      reg [15:0] x_power;
 
+      // the power squares take their own copy of the output, and keep stops
+      // synthesis from merging the two
+      (* keep *)
       always @(posedge clk) begin
-        if (x_rounded[16] != x_rounded[15]) begin
-          x <= {x_rounded[16], {15{~x_rounded[16]}}};
-        end else begin
-          x <= x_rounded[15:0];
-        end
+        x <= x_saturated;
+      end
+
+      (* keep *)
+      always @(posedge clk) begin
+        x_power <= x_saturated;
       end
 
       assign sample[part*16 +: 16] = x;
+      assign power_sample[part*16 +: 16] = x_power;
     end
   endgenerate
 

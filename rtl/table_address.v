@@ -81,29 +81,37 @@ module table_address #(
     .gated_clk(gated_clk)
   );
 
-  // power in two stages, each square split at bit 8
+  // power in two stages, each square cut at bits 6 and 12 so that every
+  // partial product is at most 16 x 6
   wire signed [15:0] sample_i = sample[15:0];
   wire signed [15:0] sample_q = sample[31:16];
-  wire signed [8:0] sample_i_lower = {1'b0, sample[7:0]};
-  wire signed [8:0] sample_q_lower = {1'b0, sample[23:16]};
-  wire signed [7:0] sample_i_upper = sample[15:8];
-  wire signed [7:0] sample_q_upper = sample[31:24];
+  wire signed [3:0] sample_i_upper = sample[15:12];
+  wire signed [3:0] sample_q_upper = sample[31:28];
+  wire signed [6:0] sample_i_middle = {1'b0, sample[11:6]};
+  wire signed [6:0] sample_q_middle = {1'b0, sample[27:22]};
+  wire signed [6:0] sample_i_lower = {1'b0, sample[5:0]};
+  wire signed [6:0] sample_q_lower = {1'b0, sample[21:16]};
 
-  reg signed [23:0] ii_upper;
-  reg signed [23:0] qq_upper;
-  reg signed [23:0] ii_lower;
-  reg signed [23:0] qq_lower;
+  reg signed [19:0] ii_upper;
+  reg signed [19:0] qq_upper;
+  reg signed [21:0] ii_middle;
+  reg signed [21:0] qq_middle;
+  reg signed [21:0] ii_lower;
+  reg signed [21:0] qq_lower;
 
   always @(posedge gated_clk) begin
     ii_upper <= sample_i * sample_i_upper;
     qq_upper <= sample_q * sample_q_upper;
+    ii_middle <= sample_i * sample_i_middle;
+    qq_middle <= sample_q * sample_q_middle;
     ii_lower <= sample_i * sample_i_lower;
     qq_lower <= sample_q * sample_q_lower;
   end
 
   // the terms can be negative, but their sum is at most 2^31, so it is
   // formed modulo 2^32.
-  wire [31:0] power_sum = {ii_upper, 8'd0} + {{8{ii_lower[23]}}, ii_lower} + {qq_upper, 8'd0} + {{8{qq_lower[23]}}, qq_lower};
+  wire [31:0] power_sum = {ii_upper, 12'd0} + {{4{ii_middle[21]}}, ii_middle, 6'd0} + {{10{ii_lower[21]}}, ii_lower}
+    + {qq_upper, 12'd0} + {{4{qq_middle[21]}}, qq_middle, 6'd0} + {{10{qq_lower[21]}}, qq_lower};
 
   // power of slots N, N-1, ... in stage 13
   reg [TAPS*32-1:0] power;
