@@ -125,14 +125,15 @@ module event_unit (
     // each kind keeps its target as the count in which its unit sets a due
     // register, one cycle before the unit acts, so the units compare for
     // equality and need no subtract of the count. The oscillators load an
-    // update at C = N - 3, the delay at N + 5 and the table settings at
+    // update at C = N - 4, the delay at N + 5 and the table settings at
     // N + 12, and the captures start at N and N + 1. A pending target is less
     // than 2^47 ahead, so the count meets its match exactly once.
     reg [47:0] match_offset;
+    reg [47:0] lead_offset;
 
     always @(*) begin
         case (arrival_kind)
-            3'd0, 3'd1: match_offset = -48'd4;
+            3'd0, 3'd1: match_offset = -48'd5;
             3'd2: match_offset = 48'd4;
             3'd3: match_offset = 48'd11;
             3'd4: match_offset = -48'd1;
@@ -140,10 +141,20 @@ module event_unit (
         endcase
     end
 
+    always @(*) begin
+        case (arrival_kind)
+            3'd0, 3'd1: lead_offset = LEAD - 48'd5;
+            3'd2: lead_offset = LEAD + 48'd4;
+            3'd3: lead_offset = LEAD + 48'd11;
+            3'd4: lead_offset = LEAD - 48'd1;
+            default: lead_offset = LEAD;
+        endcase
+    end
+
     always @(posedge decide_clk) begin
         ahead <= distance[47:6];
         arrival_match <= arrival_target + match_offset;
-        lead_match <= count + LEAD + match_offset;
+        lead_match <= count + lead_offset;
     end
 
     wire        late_arrival = ahead[47:6] == 42'd0 || ahead[47];

@@ -13,8 +13,8 @@ module nco (
   output reg signed [17:0] cross_cosine
 );
 
-  // the phase register holds P[C + 2], so an update that sets A[N] and R[N]
-  // is loaded in the cycle C = N - 3, the cycle after the count meets N - 4
+  // the phase register holds P[C + 3], so an update that sets A[N] and R[N]
+  // is loaded in the cycle C = N - 4, the cycle after the count meets N - 5
   always @(posedge clk) begin
     if (rst) begin
       taken <= 1'b0;
@@ -78,9 +78,15 @@ module nco (
     offset <= {~phase[21], phase[20:9]};
   end
 
-  // first-order correction products
-  reg signed [29:0] sine_correction;
-  reg signed [29:0] cosine_correction;
+  // first-order correction products, each offset cut at bit 6 so that
+  // every partial product is at most 17 x 7
+  wire signed [6:0] offset_upper = offset[12:6];
+  wire signed [6:0] offset_lower = {1'b0, offset[5:0]};
+
+  reg signed [22:0] sine_correction_upper;
+  reg signed [22:0] sine_correction_lower;
+  reg signed [22:0] cosine_correction_upper;
+  reg signed [22:0] cosine_correction_lower;
   reg [16:0] sine_held;
   reg [16:0] cosine_held;
   reg negate_sine_base;
@@ -89,8 +95,10 @@ module nco (
   reg negate_cosine_correction;
 
   always @(posedge clk) begin
-    sine_correction <= $signed({1'b0, cosine_step}) * offset;
-    cosine_correction <= $signed({1'b0, sine_step}) * offset;
+    sine_correction_upper <= $signed({1'b0, cosine_step}) * offset_upper;
+    sine_correction_lower <= $signed({1'b0, cosine_step}) * offset_lower;
+    cosine_correction_upper <= $signed({1'b0, sine_step}) * offset_upper;
+    cosine_correction_lower <= $signed({1'b0, sine_step}) * offset_lower;
     sine_held <= sine_base;
     cosine_held <= cosine_base;
     negate_sine_base <= lookup_quadrant[1];
@@ -100,33 +108,43 @@ module nco (
   end
 
   // sign, round and sum in one adder: -v is written as ~v + 1, with the ones
-  // folded into the constant. The cosine subtracts its rounded correction,
-  // so its constant is 2^18 - 1 in place of 2^18.
+  // folded into the constant, two of them for a negated correction. The
+  // cosine subtracts its rounded correction, so its constant is 2^18 - 1 in
+  // place of 2^18.
   wire [37:0] sine_base_term = {{2{negate_sine_base}}, sine_held ^ {17{negate_sine_base}}, 19'd0};
-  wire [37:0] sine_correction_term = {{8{sine_correction[29]}}, sine_correction} ^ {38{negate_sine_correction}};
-  wire [37:0] sine_constant = {18'd0, negate_sine_base, 1'b1, 17'd0, negate_sine_correction};
+  wire [37:0] sine_upper_term = {{9{sine_correction_upper[22]}}, sine_correction_upper, 6'd0} ^ {38{negate_sine_correction}};
+  wire [37:0] sine_lower_term = {{15{sine_correction_lower[22]}}, sine_correction_lower} ^ {38{negate_sine_correction}};
+  wire [37:0] sine_constant = {18'd0, negate_sine_base, 1'b1, 16'd0, negate_sine_correction, 1'b0};
   wire [37:0] cosine_base_term = {{2{negate_cosine_base}}, cosine_held ^ {17{negate_cosine_base}}, 19'd0};
-  wire [37:0] cosine_correction_term = {{8{cosine_correction[29]}}, cosine_correction} ^ {38{negate_cosine_correction}};
-  wire [37:0] cosine_constant = {18'd0, negate_cosine_base, negate_cosine_correction, {18{~negate_cosine_correction}}};
+  wire [37:0] cosine_upper_term = {{9{cosine_correction_upper[22]}}, cosine_correction_upper, 6'd0} ^ {38{negate_cosine_correction}};
+  wire [37:0] cosine_lower_term = {{15{cosine_correction_lower[22]}}, cosine_correction_lower} ^ {38{negate_cosine_correction}};
+  wire [37:0] cosine_constant = {18'd0, negate_cosine_base, negate_cosine_correction, {17{~negate_cosine_correction}}, 1'b1};
   // verilator lint_off UNUSEDSIGNAL
-  wire [37:0] sine_total = sine_base_term + sine_correction_term + sine_constant;
-  wire [37:0] cosine_total = cosine_base_term + cosine_correction_term + cosine_constant;
+  wire [37:0] sine_total = sine_base_term + sine_upper_term + sine_lower_term + sine_constant;
+  wire [37:0] cosine_total = cosine_base_term + cosine_upper_term + cosine_lower_term + cosine_constant;
   // verilator lint_on UNUSEDSIGNAL
-  wire signed [18:0] sine_rounded = sine_total[37:19];
-  wire signed [18:0] cosine_rounded = cosine_total[37:19];
+
+  reg signed [18:0] sine_rounded;
+  reg signed [18:0] cosine_rounded;
+
+  always @(posedge clk) begin
+    sine_rounded <= sine_total[37:19];
+    cosine_rounded <= cosine_total[37:19];
+  end
+
   wire signed [17:0] sine_clipped = clip(sine_rounded);
   wire signed [17:0] cosine_clipped = clip(cosine_rounded);
 
-  // the two stages behind the phase register still hold samples from before
-  // the reset, so the outputs of samples 0 and 1 are forced to the value at
-  // phase zero.
-  reg [1:0] flush;
+  // the three stages behind the phase register still hold samples from
+  // before the reset, so the outputs of samples 0 to 2 are forced to the
+  // value at phase zero.
+  reg [2:0] flush;
 
   always @(posedge clk) begin
     if (rst) begin
-      flush <= 2'b11;
+      flush <= 3'b111;
     end else begin
-      flush <= {1'b0, flush[1]};
+      flush <= {1'b0, flush[2:1]};
     end
   end
 
