@@ -1,7 +1,7 @@
 First placement at 941 ps
 =========================
 
-The RTL of commit c526dda was placed on the floorplan of the plan (core
+The RTL of commit a602892 (89,511 cells) was placed on the floorplan of the plan (core
 238 x 149 um, 52.9% starting utilisation) and timed at the slow corner with
 placement parasitics, scan flops, clock gates, 5% OCV and 28 ps of
 uncertainty, before the flow's timing repair. The flow reported::

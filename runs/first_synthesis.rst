@@ -1,7 +1,7 @@
 First synthesis and the number of memory taps
 =============================================
 
-The first synthesis of the whole block ran on the RTL of commit c526dda with
+The first synthesis of the whole block ran on the RTL of commit ad24af8 with
 the project's synthesis script (flow/synth.tcl: flat, fast-adder map, ICG
 inference, DFFHQx4 barred so that every register has a scan twin, LVT, RVT and
 SLVT cells at the slow corner). It gave:

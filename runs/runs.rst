@@ -20,7 +20,7 @@ memories' typical-only timing views are estimates.
      - core area (um2)
      - record
    * - first synthesis
-     - c526dda
+     - ad24af8
      - synthesis
      - n/a
      - n/a
@@ -31,13 +31,24 @@ memories' typical-only timing views are estimates.
      - 35,492
      - first_synthesis.rst
    * - first placement
-     - c526dda
+     - a602892
      - detailed placement
      - -301
      - -174.8
      - not run
      - not run
      - not run
-     - 89,755 before placement buffers
+     - 89,511 synthesised
      - 35,492
      - first_placement.rst
+   * - placement, scan_en buffered
+     - a602892
+     - detailed placement, global route
+     - -265
+     - -178.4
+     - not run
+     - 0
+     - not run
+     - 89,511 synthesised
+     - 35,492
+     - place_first.rst
