@@ -4,9 +4,16 @@ source $::env(PLATFORM_TCL)
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+
+# A master swap drops the parasitics of the nets on the cell, so the routed
+# design's extraction is read again after every change. The wires stay as
+# they are and the footprints match, so the file still holds.
+proc refresh_parasitics { } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
+refresh_parasitics
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -24,7 +31,7 @@ proc vt_mix { block } {
 
 set start_setup [sta::worst_slack_cmd max]
 set start_hold [sta::worst_slack_cmd min]
-utl::info FLW 950 "before: [vt_mix $block], setup [format %.1f [sta::time_sta_ui $start_setup]] ps"
+utl::info FLW 950 "before: [vt_mix $block], setup [format %.1f [sta::time_sta_ui $start_setup]] ps, hold [format %.1f [sta::time_sta_ui $start_hold]] ps"
 
 # candidates
 # Clock tree cells keep their Vt so that skew and hold stay as built.
@@ -40,7 +47,7 @@ foreach inst [$block getInsts] {
   }
   set slack ""
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-    if { [get_property $pin is_clock] } {
+    if { [llength [get_property $pin clocks]] } {
       set slack ""
       break
     }
@@ -57,8 +64,10 @@ foreach inst [$block getInsts] {
 # swaps in rounds of falling slack
 # RVT masters have the same footprint, so no cell moves and no wire changes.
 # Each round takes the cells above its slack floor. A round that leaves the
-# worst setup slack below the start, or below zero, is undone and ends the ECO.
+# worst setup or hold slack below the start, or below zero, is undone and
+# ends the ECO.
 set floor_setup [expr {min(0.0, $start_setup)}]
+set floor_hold [expr {min(0.0, $start_hold)}]
 foreach threshold {300 200 150 100 70 50} {
   set round {}
   set remaining {}
@@ -72,12 +81,15 @@ foreach threshold {300 200 150 100 70 50} {
   foreach candidate $round {
     [lindex $candidate 1] swapMaster [lindex $candidate 2]
   }
+  refresh_parasitics
   set setup [sta::worst_slack_cmd max]
-  if { $setup < $floor_setup } {
+  set hold [sta::worst_slack_cmd min]
+  if { $setup < $floor_setup || $hold < $floor_hold } {
     foreach candidate $round {
       [lindex $candidate 1] swapMaster [lindex $candidate 3]
     }
-    utl::info FLW 951 "round above $threshold ps undone: setup [format %.1f [sta::time_sta_ui $setup]] ps"
+    refresh_parasitics
+    utl::info FLW 951 "round above $threshold ps undone: setup [format %.1f [sta::time_sta_ui $setup]] ps, hold [format %.1f [sta::time_sta_ui $hold]] ps"
     break
   }
   utl::info FLW 952 "round above $threshold ps: [llength $round] cells to RVT, setup [format %.1f [sta::time_sta_ui $setup]] ps"
