@@ -43,10 +43,9 @@ module dpd_datapath #(
   output delay_clamp
 );
 
-  // carrier input registers, stage 1
-  // Each carrier is registered twice, once for the direct and once for the
-  // cross products of its rotator, and keep stops synthesis from merging the
-  // copies.
+  // carrier input registers, stage 1, each carrier twice: once for the
+  // direct and once for the cross products of its rotator, and keep stops
+  // synthesis from merging the copies
   reg [31:0] carrier0;
   reg [31:0] carrier1;
   reg [31:0] cross_carrier0;

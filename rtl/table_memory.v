@@ -38,9 +38,9 @@ module table_memory (
     .gated_clk(gated_clk)
   );
 
-  // output register, active half only
-  // A second copy feeds the cross products of the tap's multiplier, and
-  // keep stops synthesis from merging the two.
+  // output register, active half only, with a second copy for the cross
+  // products of the tap's multiplier, and keep stops synthesis from merging
+  // the two
   (* keep *)
   always @(posedge gated_clk) begin
     gain <= read_bank ? read_data[63:32] : read_data[31:0];
