@@ -31,7 +31,12 @@ tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$::env(CLOCK_GA
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
-abc {*}$abc_args
+
+# one mapping pass with no restructuring rounds. The stock speed script's
+# rounds stretch short paths towards the depth of the deepest one, which
+# cost a placed 48-bit subtract 600 ps beside an unrelated multiplier.
+set map_args [lreplace $abc_args 1 1 $::env(FLOW_SCRIPTS)/abc_map.script]
+abc {*}$map_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
