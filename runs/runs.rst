@@ -52,3 +52,25 @@ memories' typical-only timing views are estimates.
      - 89,511 synthesised
      - 35,492
      - place_first.rst
+   * - placement, RTL timing fixes
+     - 62fc9d2
+     - detailed placement
+     - -189
+     - -49.9
+     - not run
+     - not run
+     - not run
+     - 90,367 synthesised
+     - 35,492
+     - rtl_timing.rst
+   * - placement, plain ABC mapping
+     - 62fc9d2
+     - detailed placement
+     - +68
+     - 0
+     - not run
+     - not run
+     - not run
+     - 90,367 synthesised
+     - 35,492
+     - rtl_timing.rst
