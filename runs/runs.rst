@@ -74,3 +74,14 @@ memories' typical-only timing views are estimates.
      - 90,367 synthesised
      - 35,492
      - rtl_timing.rst
+   * - placement, committed flow
+     - 81b888f
+     - detailed placement
+     - +68.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 92,280 synthesised, 95,574 placed
+     - 35,492
+     - place_plain_abc.rst
