@@ -11,8 +11,8 @@ carries configuration, timed tracker updates and capture readout.
 
 ![placed layout, registers coloured by unit](runs/layout.png)
 
-The picture shows the globally routed database of the run in
-`runs/place_second.rst`: the capture memories along the north and south
+The picture shows the placed database of the run in
+`runs/place_plain_abc.rst`: the capture memories along the north and south
 edges, the three table memories in one row in the middle of the band, and the
 registers of each unit (oscillators blue, rotators cyan, interpolator green,
 table address yellow, predistorter red, ring and events pink, through-bus
@@ -20,10 +20,12 @@ purple). Unnamed logic is grey.
 
 ## Status
 
-The figures below come from commit 62fc9d2 (RTL) and the runs named beside
-them. The block is not signed off. It has been taken through placement, the
-clock tree and global routing, but no run has reached a routed database with
-the current RTL, so the layout, timing with extracted parasitics, power, IR
+The figures below come from commit 6a16c7f (RTL of 62fc9d2, flow of
+81b888f) and the runs named beside them. The block is not signed off. The
+current RTL has been placed at 941 ps with every endpoint met. An earlier RTL
+was taken through the clock tree and global routing, and its detailed routing
+stopped at the table memories' pins (DRT-0255), so no routed database, GDS or
+whole sign-off run exists yet, and the layout, extracted timing, power, IR
 drop, DRC and LVS checks of the sign-off command have not been run.
 
 | target | specification | measured | run |
@@ -31,12 +33,13 @@ drop, DRC and LVS checks of the sign-off command have not been run.
 | throughput | 1 sample per cycle, 1,062.5 MS/s | 1 sample per cycle | bench, `workload` |
 | latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | bench, every run |
 | bit-exact against the model | every DAC word | 9 of 9 runs | `signoff run --only bench` |
-| core clock at SS | 941 ps | WNS -209 ps after the clock tree (RTL 8dbf7a0) | `runs/place_second.rst` |
-| hold at FF | met | -13.3 ps after repair (RTL 8dbf7a0) | `runs/place_second.rst` |
+| core clock at SS | 941 ps | +68 ps worst slack placed, ideal clocks | `runs/place_plain_abc.rst` |
+| core clock after the tree | 941 ps | -209 ps (earlier RTL 8dbf7a0) | `runs/place_second.rst` |
+| hold at FF | met | -13.3 ps after repair (earlier RTL 8dbf7a0) | `runs/place_second.rst` |
 | coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | pass | `signoff run --only mutants` |
-| cells | about 50,000 planned, 100,000 ceiling | 85,970 synthesised (RTL 8dbf7a0) | `runs/first_synthesis.rst` |
-| outline | about 1.6:1 at 53% | 240.3 x 151.2 um die, 238.1 x 149.0 um core, 52.0% | `runs/place_second.rst` |
+| cells | about 50,000 planned, 100,000 ceiling | 92,280 synthesised, 95,574 placed | `runs/place_plain_abc.rst` |
+| outline | about 1.6:1 at 53% | 240.3 x 151.2 um die, 238.1 x 149.0 um core, 54.3% | `runs/place_plain_abc.rst` |
 | scan | 16 chains, one domain each | 14 x 460 on `core_clk`, 566 and 567 on `ring_clk`, shift simulation passes | `make check-scan` |
 | four-state outputs after reset | none unknown | none | `make check-fourstate` |
 | SLVT share | at most 35% | 13.0% at global placement | `make check-targets` |
@@ -44,14 +47,18 @@ drop, DRC and LVS checks of the sign-off command have not been run.
 
 ## Open
 
-- Setup timing at 941 ps. The RTL of 62fc9d2 cuts every multiply into 16 x 6
-  partial products, registers each timed event's due decision one cycle ahead
-  and replicates the interpolator's window select. It passes the testbench and
-  the function checks, and has not yet been placed as a whole.
-- Routing, GDS and the whole sign-off run in both modes (`make signoff`).
+- Timing after the clock tree, hold at the fast corner and the shift mode, on
+  the current RTL.
+- Detailed routing. On the earlier RTL it stopped with DRT-0255 on the table
+  memories' pins and needed 32 GB. Routing, GDS and the whole sign-off run in
+  both modes (`make signoff`) follow it.
+- The through-bus's second register stage is not yet held at the south pins.
+- A late event's exact slot within its allowed window is not checked by the
+  testbench, because the arrival count is not visible at the pins; one mutant
+  of the event unit (`lead_match` stuck at 1) survives for that reason.
 - The leakage ECO (`make eco`) has run only on trial databases.
 - RTL freeze and the outline that follows from it.
-- Cells: the synthesised block is 72% over the plan's estimate of 50,000,
+- Cells: the synthesised block is 85% over the plan's estimate of 50,000,
   because of its 36 multipliers (`runs/first_synthesis.rst`).
 
 ## Layout of the repository
