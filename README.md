@@ -42,7 +42,7 @@ drop, DRC and LVS checks of the sign-off command have not been run.
 | outline | about 1.6:1 at 53% | 240.3 x 151.2 um die, 238.1 x 149.0 um core, 54.3% | `runs/place_plain_abc.rst` |
 | scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` on the placed database |
 | four-state outputs after reset | none unknown | none | `make check-fourstate` |
-| SLVT share | at most 35% | 13.0% at global placement (earlier RTL a602892) | `make check-targets` |
+| Vt mix | SLVT at most 35%; RVT at least 30% after the leakage ECO | SLVT 22.8%, LVT 16.1%, RVT 61.1% placed | `make check-targets` on the placed database |
 | IR drop, DRC, LVS, power | per the limits | not run | |
 
 ## Open
