@@ -85,3 +85,14 @@ memories' typical-only timing views are estimates.
      - 92,280 synthesised, 95,574 placed
      - 35,492
      - place_plain_abc.rst
+   * - clock tree, committed flow
+     - 81b888f
+     - clock tree with repair
+     - met
+     - 0
+     - met with 10 ps margin
+     - not run
+     - not run
+     - 98,382 placed
+     - 35,492
+     - cts_plain_abc.rst
