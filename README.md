@@ -22,8 +22,9 @@ purple). Unnamed logic is grey.
 
 The figures below come from commit 6a16c7f (RTL of 62fc9d2, flow of
 81b888f) and the runs named beside them. The block is not signed off. The
-current RTL has been placed at 941 ps with every endpoint met. An earlier RTL
-was taken through the clock tree and global routing, and its detailed routing
+current RTL has been placed and given its clock tree at 941 ps with every
+setup and hold endpoint met on placement parasitics. An earlier RTL was taken
+through global routing, and its detailed routing
 stopped at the table memories' pins (DRT-0255), so no routed database, GDS or
 whole sign-off run exists yet, and the layout, extracted timing, power, IR
 drop, DRC and LVS checks of the sign-off command have not been run.
@@ -34,8 +35,8 @@ drop, DRC and LVS checks of the sign-off command have not been run.
 | latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | bench, every run |
 | bit-exact against the model | every DAC word | 9 of 9 runs | `signoff run --only bench` |
 | core clock at SS | 941 ps | +68 ps worst slack placed, ideal clocks | `runs/place_plain_abc.rst` |
-| core clock after the tree | 941 ps | -209 ps (earlier RTL 8dbf7a0) | `runs/place_second.rst` |
-| hold at FF | met | -13.3 ps after repair (earlier RTL 8dbf7a0) | `runs/place_second.rst` |
+| core clock after the tree | 941 ps | met at SS after repair, placement parasitics | `runs/cts_plain_abc.rst` |
+| hold | met at FF | met with a 10 ps margin after repair (4,765 buffers), placement parasitics | `runs/cts_plain_abc.rst` |
 | coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | pass | `signoff run --only mutants` |
 | cells | about 50,000 planned, 100,000 ceiling | 92,280 synthesised, 95,574 placed | `runs/place_plain_abc.rst` |
@@ -47,8 +48,8 @@ drop, DRC and LVS checks of the sign-off command have not been run.
 
 ## Open
 
-- Timing after the clock tree, hold at the fast corner and the shift mode, on
-  the current RTL.
+- The shift mode and the port register window after the tree, and timing
+  with extracted parasitics, on the current RTL.
 - Detailed routing. On the earlier RTL it stopped with DRT-0255 on the table
   memories' pins and needed 32 GB. Routing, GDS and the whole sign-off run in
   both modes (`make signoff`) follow it.
