@@ -29,7 +29,19 @@ The step's own report (``4_cts_final.rpt``) is written before the hook's
 repair and shows -266.5 ps with 2,528 hold misses, so it is not the result of
 the step.
 
+Global routing of the same database finished with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              739418        273980           37.05%             0 /  0 /  0
+   M3              988900        277073           28.02%             0 /  0 /  0
+   M4              756397        103074           13.63%             0 /  0 /  0
+   M5              816622         23291            2.85%             0 /  0 /  0
+   M6              591965         16171            2.73%             0 /  0 /  0
+   M7              527584           126            0.02%             0 /  0 /  0
+   Total          4420886        693715           15.69%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 541874 um
+
 These figures come from placement parasitics with the clocks propagated. The
 shift mode, the port register window and extracted parasitics were not judged
-here, and global and detailed routing of this database had not finished when
-this record was written.
+here. The timing repair after global routing and detailed routing of this
+database had not finished when this record was written.

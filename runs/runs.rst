@@ -87,11 +87,11 @@ memories' typical-only timing views are estimates.
      - place_plain_abc.rst
    * - clock tree, committed flow
      - 81b888f
-     - clock tree with repair
+     - clock tree with repair, global route
      - met
      - 0
      - met with 10 ps margin
-     - not run
+     - 0
      - not run
      - 98,382 placed
      - 35,492
