@@ -20,10 +20,11 @@ purple). Unnamed logic is grey.
 
 ## Status
 
-The figures below come from commit 6a16c7f (RTL of 62fc9d2, flow of
+The figures below come from commit 6ec369a (RTL of 62fc9d2, flow of
 81b888f) and the runs named beside them. The block is not signed off. The
 current RTL has been placed and given its clock tree at 941 ps with every
-setup and hold endpoint met on placement parasitics. An earlier RTL was taken
+setup and hold endpoint met on placement parasitics, and globally routed with
+no overflow. An earlier RTL was taken
 through global routing, and its detailed routing
 stopped at the table memories' pins (DRT-0255), so no routed database, GDS or
 whole sign-off run exists yet, and the layout, extracted timing, power, IR
