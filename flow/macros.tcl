@@ -55,9 +55,17 @@ set row_x [expr {$core_llx + 0.55 * ($core_urx - $core_llx) - $row_width / 2}]
 set row_y [expr {($core_lly + $core_ury - $table_height) / 2}]
 set row_x [expr {$core_llx + round(($row_x - $core_llx) / $site_width) * $site_width}]
 set row_y [expr {$core_lly + round(($row_y - $core_lly) / $row_height) * $row_height}]
+
+# Every table's pin edge lies 12 nm east of an M5 track. The first route found
+# no path from the pins of the two tables whose edges fell elsewhere on the M5
+# grid (DRT-0255), while the third, 12 nm east of a track, routed.
+set m5 [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set track_offset [expr {[lindex $m5 0] / double($dbu)}]
+set track_pitch [expr {([lindex $m5 1] - [lindex $m5 0]) / double($dbu)}]
 set index 0
 foreach inst $tables {
   set x [expr {$row_x + $index * $pitch + $channel}]
+  set x [expr {$track_offset + 0.012 + round(($x - $track_offset - 0.012) / $track_pitch) * $track_pitch}]
   fix_macro $inst R0 $x $row_y
   incr index
 }
