@@ -62,7 +62,7 @@ pin edge, first route      109.782 um        137.592 um        165.402 um
 from the M5 track          -6 nm             +12 nm            +30 nm
 first route                DRT-0255          no error          DRT-0255
 pin edge now               109.800 um        137.592 um        165.384 um
-table nets alone, now      no DRT-0255, 1,151 violations after 12 passes
+table nets alone, now      no DRT-0255       no DRT-0255       no DRT-0255
 =========================  ================  ================  ================
 
 Also seen in that run: pdngen joins each M8 strap to the M6 strap below it
