@@ -52,6 +52,11 @@ The carrier input register ``u_datapath.carrier0`` sits at the west pins and
 drives the rotator's first multiply stage across the band, 171 ps from clock
 to output on a 24 fF load before placement repair.
 
+The placement was repeated once more with the table memories on their new
+M5 track phase and with the flow constraints no longer checking setup from
+``scan_en``, whose paths had led the timing-driven placer. It reached
+-185.1 ps, -89.2 ns and 1,082 failing endpoints before the tree.
+
 Global routing after the tree had no overflow, with 16.3% of the resources
 used (38% on M2) over 563 mm of wire.
 
