@@ -360,14 +360,18 @@ cell area of the synthesised netlist plus the macro area over the core area.
 The plan's estimate is 6,400 um2 of cells. The macros add 3 x 8.36 x 33.6 =
 843 um2 of tables and 2 x 20.33 x 166.6 = 6,774 um2 of capture memory, so the
 core needs (6,400 + 7,617) / 0.53 = 26,450 um2, or 206 x 129 um at 1.6:1. The
+first synthesis gave 11,155 um2 of cells, so the core is (11,155 + 7,617) /
+0.53 = 35,490 um2, 238.14 x 149.04 um inside a die of 240.30 x 151.20 um. The
 outline is fixed from the measured cell area at RTL freeze.
 
 - The capture memories lie along the long edges, flush with the west core
   edge and turned a quarter, so that their pin edges face the core:
-  ``u_capture_lb`` along the north edge in R90 and ``u_capture_pd`` along the
-  south edge in R270. Upright, a 166.6 um memory would need a core about
+  ``u_capture_lb`` along the north edge and ``u_capture_pd`` along the south
+  edge. The kit's view turned a quarter leaves its M4 pins without router
+  access, so the flow places a project abstract of the same memory in the wide
+  outline with its pins on M5 (R0 north, MX south). Upright, a 166.6 um memory would need a core about
   170 um tall, which at 1.6:1 gives near 30% utilisation.
-- Between them lies a band of 129 - 2 x 20.33 - 2 x 2 = 84 um for the sample
+- Between them lies a band of 149 - 2 x 20.33 - 2 x 2 = 104 um for the sample
   flow: ring node and registers, carrier input registers, oscillators and
   rotators, sum, interpolator, table address, the table row, the predistorter
   multipliers and the DAC registers at the east edge.
@@ -376,8 +380,8 @@ outline is fixed from the measured cell area at RTL freeze.
   holds its address, write and read registers and the hold buffers that the
   memory pins need. Each tap reads its own address, so the M 7-bit address
   registers sit together at the centre of the row.
-- The through-bus uses the strip east of the capture memories, 206 - 166.6 =
-  39 um wide. Its north pins lie beside ``u_capture_lb`` and its south pins
+- The through-bus uses the strip east of the capture memories, 238 - 166.6 =
+  71 um wide. Its north pins lie beside ``u_capture_lb`` and its south pins
   beside ``u_capture_pd``, in the neighbours' bit order and at the same x on
   both edges. The first register stage sits at the north pins and the second
   at the south pins, so each stage drives about 129 um of wire. The DAC path
