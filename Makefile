@@ -5,7 +5,7 @@ include ci.mk
 # physical flow
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -18,9 +18,9 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts route final eco ci-place check-floorplan flow-vars
+.PHONY: synth floorplan place cts grt route final eco ci-place check-floorplan flow-vars
 
-synth floorplan place cts route: $(CAPTURE_LEF)
+synth floorplan place cts grt route: $(CAPTURE_LEF)
 	$(FLOW) $@
 
 final: $(CAPTURE_LEF)

@@ -21,6 +21,10 @@ in the interface specification (doc/interface.rst). The reference model in
 model/ is the executable form of the arithmetic below, and the RTL is
 bit-exact against it.
 
+The RTL is frozen at commit b4e6dc9. A later change to rtl/ or models/ must
+name its cause in the commit message: a report line, a review finding or a
+failing test.
+
 Numbers and notation
 --------------------
 
@@ -360,9 +364,12 @@ cell area of the synthesised netlist plus the macro area over the core area.
 The plan's estimate is 6,400 um2 of cells. The macros add 3 x 8.36 x 33.6 =
 843 um2 of tables and 2 x 20.33 x 166.6 = 6,774 um2 of capture memory, so the
 core needs (6,400 + 7,617) / 0.53 = 26,450 um2, or 206 x 129 um at 1.6:1. The
-first synthesis gave 11,155 um2 of cells, so the core is (11,155 + 7,617) /
-0.53 = 35,490 um2, 238.14 x 149.04 um inside a die of 240.30 x 151.20 um. The
-outline is fixed from the measured cell area at RTL freeze.
+first synthesis gave 11,155 um2 of cells. The outline is fixed from the
+netlist of the frozen RTL (commit b4e6dc9), whose cells and macros take
+19,281 um2, so the core is 19,281 / 0.53 = 36,380 um2. On the placement grid
+of 0.054 um sites and 0.27 um rows, 4,468 sites by 558 rows give a core of
+241.272 x 150.66 um (1.60:1, 53.0%) inside a die of 243.432 x 152.82 um, or
+37,201 um2.
 
 - The capture memories lie along the long edges, flush with the west core
   edge and turned a quarter, so that their pin edges face the core:
@@ -371,7 +378,7 @@ outline is fixed from the measured cell area at RTL freeze.
   access, so the flow places a project abstract of the same memory in the wide
   outline with its pins on M5 (R0 north, MX south). Upright, a 166.6 um memory would need a core about
   170 um tall, which at 1.6:1 gives near 30% utilisation.
-- Between them lies a band of 149 - 2 x 20.33 - 2 x 2 = 104 um for the sample
+- Between them lies a band of 150.7 - 2 x 20.33 - 2 x 2 = 106 um for the sample
   flow: ring node and registers, carrier input registers, oscillators and
   rotators, sum, interpolator, table address, the table row, the predistorter
   multipliers and the DAC registers at the east edge.
@@ -380,8 +387,12 @@ outline is fixed from the measured cell area at RTL freeze.
   holds its address, write and read registers and the hold buffers that the
   memory pins need. Each tap reads its own address, so the M 7-bit address
   registers sit together at the centre of the row.
-- The through-bus uses the strip east of the capture memories, 238 - 166.6 =
-  71 um wide. Its north pins lie beside ``u_capture_lb`` and its south pins
+- The table pins are 24 nm squares on every third M4 track of the memory's
+  own grid, and the router reaches them only from on-track access points.
+  Every table is therefore placed with its pin centres on the block's M4
+  tracks and its pin edge 12 nm east of an M5 track.
+- The through-bus uses the strip east of the capture memories, 241.3 - 166.6
+  = 75 um wide. Its north pins lie beside ``u_capture_lb`` and its south pins
   beside ``u_capture_pd``, in the neighbours' bit order and at the same x on
   both edges. The first register stage sits at the north pins and the second
   at the south pins, so each stage drives about 129 um of wire. The DAC path

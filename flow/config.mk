@@ -36,9 +36,9 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 
 # floorplan
-# core of 238.14 x 149.04 um (4410 sites by 552 rows), 1.08 um to the die edge
-export DIE_AREA = 0 0 240.30 151.20
-export CORE_AREA = 1.08 1.08 239.22 150.12
+# core of 241.272 x 150.66 um (4468 sites by 558 rows), 1.08 um to the die edge
+export DIE_AREA = 0 0 243.432 152.82
+export CORE_AREA = 1.08 1.08 242.352 151.74
 # the placer and later repair size the netlist, so ABC's buffers are dropped
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl

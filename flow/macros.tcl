@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
 # is upright and the south one mirrored to face the band.
 proc fix_macro { inst orient x y } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus LOCKED
@@ -68,6 +69,33 @@ foreach inst $tables {
   set x [expr {$track_offset + 0.012 + round(($x - $track_offset - 0.012) / $track_pitch) * $track_pitch}]
   fix_macro $inst R0 $x $row_y
   incr index
+}
+
+# The pins are 24 nm squares every third M4 track of the memory's own grid.
+# With the row on the placement grid their centres fell 12 nm off the block's
+# M4 tracks, and the router reached them only by jogs that left spacing and
+# end-of-line violations on M4 and M5. The row is moved up to the next point
+# where every pin centre lies on an M4 track.
+set m4 [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_offset [expr {[lindex $m4 0] / double($dbu)}]
+set m4_pitch [expr {([lindex $m4 1] - [lindex $m4 0]) / double($dbu)}]
+set pin_centre {}
+foreach mterm [[[lindex $tables 0] getMaster] getMTerms] {
+  if { [$mterm getSigType] ne "SIGNAL" } {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pin_centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set pin_centre [lindex [lsort -real $pin_centre] 0]
+set phase [expr {fmod($row_y + $pin_centre - $m4_offset, $m4_pitch)}]
+set shift [expr {$phase < 1e-4 || $phase > $m4_pitch - 1e-4 ? 0.0 : $m4_pitch - $phase}]
+foreach inst $tables {
+  set box [$inst getBBox]
+  fix_macro $inst R0 [expr {[$box xMin] / double($dbu)}] [expr {$row_y + $shift}]
 }
 
 # pin channels
