@@ -28,8 +28,9 @@ final: $(CAPTURE_LEF)
 
 $(CAPTURE_LEF): flow/capture_abstract.tcl flow/config.mk
 	mkdir -p $(dir $@)
-	tclsh flow/capture_abstract.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $@ \
+	tclsh flow/capture_abstract.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $@.new \
 	  $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl $(CORE_X)
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 flow-vars:
 	$(FLOW) vars

@@ -70,4 +70,4 @@ export MAX_ROUTING_LAYER = M7
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
-export USE_FILL = 1
+

@@ -74,3 +74,29 @@ at discrete points needs another grid, which has not been tried.
 
 Not run yet: the whole block's detailed routing with the new table positions,
 and so no DRC count, antenna check or routed timing exists.
+
+M4 track phase
+--------------
+
+The remaining violations came from the other axis. The table pins are 24 nm
+squares centred 60 nm above the memory's origin and 144 nm apart, and the
+block's M4 tracks lie at 0.012 + 0.048 n um. With the row on the placement
+grid (origin at y = 59.67 um in the new outline) every pin centre fell 12 nm
+off an M4 track, so no pin could be left straight along its own track.
+``flow/macros.tcl`` now moves the row up to the next point where the pin
+centres lie on M4 tracks (42 nm, to y = 59.712 um), keeping the M5 phase of
+the pin edge.
+
+The 325 nets that reach a table were routed alone again on the placed
+database of commit 165c2d6 (all other signal nets removed, the same layer
+adjustment of 0.25, three threads)::
+
+   iteration   violations
+   0           1,269   (M2 288 shorts and 234 eolKeepOut at the cell pins, M5 14)
+   1           72
+   2           14
+   3           0
+
+The first pass still meets the far ends of those nets among the densely placed
+cells, but the router now clears everything within four passes, where the
+same run on the old phase stood at 1,151 violations after twelve.
