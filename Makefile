@@ -18,7 +18,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts grt route final eco ci-place check-floorplan flow-vars
+.PHONY: synth floorplan place cts grt route final closure eco ci-place check-floorplan flow-vars
 
 synth floorplan place cts grt route: $(CAPTURE_LEF)
 	$(FLOW) $@
@@ -34,6 +34,21 @@ $(CAPTURE_LEF): flow/capture_abstract.tcl flow/config.mk
 
 flow-vars:
 	$(FLOW) vars
+
+# closure: the scripted ECO on the routed database, then its GDS
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/eco
+
+closure: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_close.tcl
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_final.*
+	$(MAKE) --no-print-directory flow-vars
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) ECO_RESULTS=$(CURDIR)/$(ECO_RESULTS) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco_close.tcl 2>&1 | tee $(ECO_RESULTS)/eco_close.log
+	test -f $(ECO_RESULTS)/6_final.def
+	$(FLOW) FLOW_VARIANT=eco do-gds
 
 eco: final flow-vars
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl

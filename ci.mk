@@ -22,6 +22,6 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_ODB) --out $(CI_OUT)/early
 
 # the whole sign-off from a clean checkout: layout to GDS, the command and the project's own checks
-signoff: cases final
+signoff: cases closure
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory checks

@@ -34,6 +34,13 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
+# resets
+# core_rst_n and ring_rst_n are asynchronous in every mode, and the tester
+# holds them while scan_en is high. The registers they reach load their scan
+# input during shift, so the reset edge needs no hold check in this mode, as
+# in func.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
 # test controls reach both domains
 set_input_delay {*}$core -max 4000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]

@@ -2,14 +2,16 @@ include = "signoff/amboseli_dpd.limits.toml"
 design = "design.json"
 patience = 4
 
-# stage = 4_cts and the like judges an earlier database while working
+# the closure ECO's layout is signed off; variant = base with stage = 4_cts
+# and the like judges an earlier database while working
 [vars]
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/amboseli_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/amboseli_dpd/base/$stage.odb"
-gds = "build/flow/results/asap7/amboseli_dpd/base/6_final.gds"
+odb = "build/flow/results/asap7/amboseli_dpd/$variant/$stage.odb"
+gds = "build/flow/results/asap7/amboseli_dpd/$variant/$stage.gds"
 
 # the capture memory is placed from the project's wide abstract of the kit view
 [[macro]]
