@@ -41,13 +41,16 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/eco
 closure: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_close.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_close.tcl flow/eco_pdn.tcl
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_final.*
 	$(MAKE) --no-print-directory flow-vars
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) ECO_RESULTS=$(CURDIR)/$(ECO_RESULTS) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco_close.tcl 2>&1 | tee $(ECO_RESULTS)/eco_close.log
 	test -f $(ECO_RESULTS)/6_final.def
+	ECO_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb ECO_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash flow/eco_pdn.tcl 2>&1 | tee $(ECO_RESULTS)/eco_pdn.log
+	grep -q FLW-0970 $(ECO_RESULTS)/eco_pdn.log
 	$(FLOW) FLOW_VARIANT=eco do-gds
 
 eco: final flow-vars

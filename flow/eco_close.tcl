@@ -95,21 +95,22 @@ foreach pin $pins {
   incr index
 }
 
-# scan outputs
-# Each chain's last register drove its port directly. A buffer at the port
-# isolates the register from the pin load.
+# scan ports
+# The chains are stitched after the flow buffers its ports, so some scan
+# inputs reached their first register and some scan outputs shared the last
+# register's functional net. Each such port gets a buffer beside its pin.
 foreach bterm [$block getBTerms] {
-  if { ![string match scan_out* [$bterm getName]] } {
+  if { ![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]] } {
     continue
   }
   set net [$bterm getNet]
-  set driver ""
+  set registers 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
+    if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+      incr registers
     }
   }
-  if { $driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]] } {
+  if { !$registers } {
     continue
   }
   set name [string trimright [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
@@ -117,8 +118,13 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_buffer eco_${name}_buffer]
   $bterm disconnect
   $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
   set box [$bterm getBBox]
   place_near $buffer [$box xMin] [$box yMin]
   utl::info FLW 961 "[$bterm getName] buffered by eco_${name}_buffer"

@@ -1,0 +1,64 @@
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# M6 to M8 stacks
+# pdngen joins each M8 strap to the M6 strap under it with one via array as
+# long as the core, and its M7 enclosure is a wrong-way M7 bar 241 um wide,
+# which breaks the deck's limit of 0.64 um on the horizontal width of M7
+# (M7.W.2). Each array is cut into four-column stacks every 2.16 um inside its
+# old outline, so no signal wire meets a new shape.
+set pitch [expr {round(2.16 * $dbu)}]
+set columns 4
+set limit [expr {round(0.64 * $dbu)}]
+set replaced 0
+set placed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set arrays {}
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] || [$sbox getBlockVia] eq "NULL" } {
+        continue
+      }
+      set params [[$sbox getBlockVia] getViaParams]
+      set cut [[$params getCutLayer] getName]
+      if { ($cut eq "V6" || $cut eq "V7") && [$sbox xMax] - [$sbox xMin] > $limit } {
+        lappend arrays $sbox
+      }
+    }
+    foreach sbox $arrays {
+      set via [$sbox getBlockVia]
+      set name "[$via getName]_stack"
+      set stack [$block findVia $name]
+      if { $stack eq "NULL" } {
+        set params [$via getViaParams]
+        $params setNumCutCols $columns
+        set stack [odb::dbVia_create $block $name]
+        $stack setViaParams $params
+      }
+      set half [expr {([[$stack getBBox] xMax] - [[$stack getBBox] xMin]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      set x_first [expr {[$sbox xMin] + $half}]
+      set x_last [expr {[$sbox xMax] - $half}]
+      set shape [$sbox getWireShapeType]
+      for { set x $x_first } { $x <= $x_last } { incr x $pitch } {
+        odb::dbSBox_create $swire $stack $x $y $shape
+        incr placed
+      }
+      odb::dbSBox_destroy $sbox
+      incr replaced
+    }
+  }
+}
+utl::info FLW 970 "$replaced M6 to M8 via arrays replaced by $placed stacks"
+if { !$replaced } {
+  utl::warn FLW 971 "no via array wider than 0.64 um on V6 or V7"
+}
+
+write_db $::env(ECO_DB)
+source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(ECO_DEF)
