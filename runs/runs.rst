@@ -5,6 +5,10 @@ Each row is one run that decided something. Times are slow-corner (SS,
 0.63 V, 100 C) setup figures unless stated. Figures that rest on the
 memories' typical-only timing views are estimates.
 
+Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
+243.432 x 152.82 um (37,201 um2) around a core of 241.272 x 150.66 um
+(36,350 um2). Earlier runs used a die of 240.30 x 151.20 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -96,3 +100,14 @@ memories' typical-only timing views are estimates.
      - 98,382 placed
      - 35,492
      - cts_plain_abc.rst
+   * - full route, frozen RTL, new outline
+     - ab2f144
+     - detailed route (0 violations), GDS
+     - +42.2 (sign-off, extracted)
+     - 0
+     - +1.8 at FF
+     - 0
+     - 49 (M7.W.2)
+     - 92,280 synthesised, 98,768 placed
+     - 36,350
+     - route_freeze.rst, signoff_first.rst
