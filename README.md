@@ -9,59 +9,83 @@ one complex sample per cycle on a 1.0625 GHz core clock. A capture unit and a
 sign correlator measure the loop, and a register ring on its own 125 MHz clock
 carries configuration, timed tracker updates and capture readout.
 
-![placed layout, registers coloured by unit](runs/layout.png)
+![routed layout, registers coloured by unit](runs/layout.png)
 
-The picture shows the placed database of the run in
-`runs/place_plain_abc.rst`: the capture memories along the north and south
-edges, the three table memories in one row in the middle of the band, and the
-registers of each unit (oscillators blue, rotators cyan, interpolator green,
-table address yellow, predistorter red, ring and events pink, through-bus
-purple). Unnamed logic is grey.
+The picture shows the routed database of `runs/route_freeze.rst`: the
+capture memories along the north and south edges, the three table memories in
+one row in the middle of the band, and the registers of each unit
+(oscillators blue, rotators cyan, interpolator green, table address yellow,
+predistorter red, ring and events pink, through-bus purple). Unnamed logic is
+grey. `runs/layout_routed.png` shows the routing on M3 to M7 of the same
+layout.
 
 ## Status
 
-The figures below come from commit 6ec369a (RTL of 62fc9d2, flow of
-81b888f) and the runs named beside them. The block is not signed off. The
-current RTL has been placed and given its clock tree at 941 ps with every
-setup and hold endpoint met on placement parasitics, and globally routed with
-no overflow. An earlier RTL was taken
-through global routing, and its detailed routing
-stopped at the table memories' pins (DRT-0255), so no routed database, GDS or
-whole sign-off run exists yet, and the layout, extracted timing, power, IR
-drop, DRC and LVS checks of the sign-off command have not been run.
+The RTL is frozen at commit b4e6dc9, and the outline follows from its
+netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
+Floorplan). The block has been taken from RTL to a routed database and GDS at
+the specification's 941 ps, and the whole sign-off has been run on it.
+The figures below come from the first whole sign-off run
+(`runs/signoff_first.rst`, flow of commit ab2f144 with the RTL of b4e6dc9),
+which read the flow's own routed layout before the closure stage: 24 checks
+passed, and drc, slack, clocks and electrical failed. The closure stage
+(`make closure`, commit 809760e and later) carries a fix for each of those
+misses, but its layout has not yet been judged by a whole sign-off run, so the
+block is not signed off. The design has one level, so the flat timing of the
+sign-off command is the block's sign-off timing and no separate flat timing
+script is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1 sample per cycle, 1,062.5 MS/s | 1 sample per cycle | bench, `workload` |
-| latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | bench, every run |
-| bit-exact against the model | every DAC word | 9 of 9 runs | `signoff run --only bench` |
-| core clock at SS | 941 ps | +68 ps worst slack placed, ideal clocks | `runs/place_plain_abc.rst` |
-| core clock after the tree | 941 ps | met at SS after repair, placement parasitics | `runs/cts_plain_abc.rst` |
-| hold | met at FF | met with a 10 ps margin after repair (4,765 buffers), placement parasitics | `runs/cts_plain_abc.rst` |
-| coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | pass | `signoff run --only mutants` |
-| cells | about 50,000 planned, 100,000 ceiling | 92,280 synthesised, 95,574 placed | `runs/place_plain_abc.rst` |
-| outline | about 1.6:1 at 53% | 240.3 x 151.2 um die, 238.1 x 149.0 um core, 54.3% | `runs/place_plain_abc.rst` |
-| scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` on the placed database |
+| throughput | 1 sample per cycle, 1,062.5 MS/s | 1 sample per cycle, 1,062.7 MS/s | sign-off, goals |
+| latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | sign-off, bench |
+| bit-exact against the model | every DAC word | 9 of 9 runs, RTL and both netlists | sign-off, bench and gatesim |
+| core clock at SS | 941 ps | +42.2 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
+| hold | met at every corner | func: +1.8 ps at FF; shift: -62.9 ps at the reset synchronisers (fixed in the shift SDC since) | sign-off, slack |
+| port register window | 47 ps on `core_clk` | 29.7 ps at SS | sign-off, clocks |
+| clock slew at TT | at most 60 ps | 441.5 ps at five ring registers by the table write clocks (closure stage buffers them) | sign-off, clocks |
+| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.68% (4.8 mV), fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
+| power | reported | 82.6 mW at TT on the workload, 30.0 mW of it the memories | sign-off, power |
+| DRC | no class beyond a stock block's | 49 markers of M7.W.2 on the grid's M6 to M8 via arrays (closure stage replaces them) | sign-off, drc |
+| LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
+| coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
+| mutants | 26 of 30, 14 of 20 | pass (90% and 85%) | sign-off, mutants |
+| cells | about 50,000 planned, 100,000 ceiling | 92,275 synthesised, 98,768 placed | sign-off, size and placement |
+| outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 57.1% placed) | sign-off, placement |
+| scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` |
 | four-state outputs after reset | none unknown | none | `make check-fourstate` |
-| Vt mix | SLVT at most 35%; RVT at least 30% after the leakage ECO | SLVT 22.8%, LVT 16.1%, RVT 61.1% placed | `make check-targets` on the placed database |
-| IR drop, DRC, LVS, power | per the limits | not run | |
+| Vt mix | SLVT at most 35% | SLVT 21.5%, LVT 16.5%, RVT 62.1% | `make check-targets` |
 
 ## Open
 
-- The shift mode and the port register window after the tree, and timing
-  with extracted parasitics, on the current RTL.
-- Detailed routing. On the earlier RTL it stopped with DRT-0255 on the table
-  memories' pins and needed 32 GB. Routing, GDS and the whole sign-off run in
-  both modes (`make signoff`) follow it.
+- The closure stage's layout has not been through a whole sign-off run. Its
+  fixes are a clock buffer at each table write clock, buffers at eight scan
+  ports, slew repair, hold repair, and the M6 to M8 via arrays cut into short
+  stacks (`runs/signoff_first.rst`).
+- The two fixes of the closure stage that belong upstream are still made
+  there: the table write clocks should get their buffers in the clock tree
+  step (`flow/cts_post.tcl`), and the grid should be built with short M6 to
+  M8 stacks at the floorplan, so that routing sees them.
+- `make signoff` has not been run as one command from a clean checkout. The
+  results above come from its stage targets (`make synth`, `make grt`,
+  `make route`, `make final`, `make closure`) run in turn on an empty build
+  folder of this machine.
+- DRC ran on 80 of the die's 400 windows of 10 um, as the sign-off command
+  samples a large die; the other windows have not been checked.
+- The rtl equivalence check rests on 20,000 random cycles for 58 of its
+  26,238 compare points, all in the interpolator's products.
+- The memories have typical timing views only, so every path through them is
+  an estimate at SS and FF.
+- Six mutants survive the testbench although the mutant score passes: the
+  late event's exact slot (`lead_match` stuck at 1, not visible at the pins),
+  a constant in the table address reset, the rotator's saturation test, two
+  in the correlator's sign capture and one in the resync clear.
 - The through-bus's second register stage is not yet held at the south pins.
-- A late event's exact slot within its allowed window is not checked by the
-  testbench, because the arrival count is not visible at the pins; one mutant
-  of the event unit (`lead_match` stuck at 1) survives for that reason.
 - The leakage ECO (`make eco`) has run only on trial databases.
-- RTL freeze and the outline that follows from it.
 - Cells: the synthesised block is 85% over the plan's estimate of 50,000,
   because of its 36 multipliers (`runs/first_synthesis.rst`).
+- `make check-targets` also reports port skew and layers, which the sign-off
+  command measures; they stay as reports on intermediate databases.
 
 ## Layout of the repository
 
@@ -96,7 +120,16 @@ constraint and floorplan checks, and `signoff run --early` on the placed
 database. It ends with a line `ci: N passed, N failed`.
 
 Other targets: `make cases`, `make synth`, `make place`, `make cts`,
-`make route`, `make final` (GDS), `make eco`, `make checks` (four-state, scan
-shift and targets), and `make signoff`, which rebuilds everything from a clean
-checkout to GDS and runs the whole sign-off and the project's own checks.
-Build output goes to `build/`.
+`make grt`, `make route`, `make final` (GDS of the flow), `make closure` (the
+scripted ECO on the routed database, `flow/eco_close.tcl` and
+`flow/eco_pdn.tcl`, with its own GDS), `make eco` (the leakage ECO, not yet
+run on this layout), `make checks` (four-state, scan shift and targets), and
+`make signoff`, which rebuilds everything from a clean checkout through the
+closure stage and runs the whole sign-off and the project's own checks. On
+this machine's 15 cores the flow runs at 12 threads and takes about three
+hours to GDS, of which detailed routing is 83 minutes at 36 GB, and the whole
+sign-off takes about 50 minutes. Build output goes to `build/`.
+
+Sign-off reads the closure stage's layout. An earlier database can be judged
+while working, for example
+`signoff run signoff/amboseli_dpd.toml -D variant=base -D stage=5_1_grt --only placement,grid --out build/so-grt`.
