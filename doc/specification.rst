@@ -420,8 +420,10 @@ M9       vertical     mesh and supply pins
 
 M6 and M8 are both horizontal, so the M8 pitch is a whole multiple of the M6
 pitch at the same offset, and every M8 strap drops to the M6 strap below it
-through an M7 via stack. The cut pitches follow the kit's rules, 0.078 um
-between M6 and M7 and 0.114 um between M8 and M9. Each memory has a macro grid
+through M7 via stacks of four columns every 2.16 um. A stack's M7 enclosure
+stays under the 0.64 um that the rules allow for the horizontal width of M7,
+which one array along the whole strap would break. The cut pitches follow the
+kit's rules, 0.078 um between M6 and M7 and 0.114 um between M8 and M9. Each memory has a macro grid
 that reaches its M4 supply pins.
 
 Static IR drop is held to 3% per rail at the workload's power, with 4 mW for

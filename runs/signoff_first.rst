@@ -65,11 +65,23 @@ wide::
 Fixes
 -----
 
-Each miss has a fix in the closure stage (`make closure`) or the shift SDC.
-``flow/eco_close.tcl`` hangs each table write clock and its nearest register
-on a BUFx4 beside the pin, buffers the five scan outputs, repairs slew to 10%
-below the limit and hold to a 5 ps margin with the flow's extraction, and
-routes the 54 touched nets incrementally. ``flow/eco_pdn.tcl`` replaces each
-long array with four-column stacks every 2.16 um inside its old outline.
-``constraints/shift.sdc`` removes the hold check from the two reset ports.
-The result of these fixes is in ``signoff_closure.rst``.
+``constraints/shift.sdc`` now launches the two reset ports from their own
+clocks with a 4 ns bound and no hold check, as ``func.sdc`` does. A bare hold
+cut had failed the constrained check (``port_hold``) in the early run of CI.
+
+``flow/eco_pdn.tcl`` replaces each long array with four-column stacks every
+2.16 um inside its old outline (112 arrays, 12,544 stacks); every shape on
+VDD and VSS stays connected. It is the closure stage (`make closure`), whose
+layout the second whole run judges (``signoff_closure.rst``).
+
+``flow/eco_close.tcl`` (`make cell-eco`) hangs each table write clock and its
+nearest register on a BUFx4 beside the pin, buffers the eight scan ports,
+repairs slew to 10% below the limit and hold to a 5 ps margin with the flow's
+extraction (34 cells new or moved, 63 nets), and routes the touched nets
+incrementally. Its detailed routing ran the whole block again (870
+violations after the first pass, 393 after the second) and stopped in the
+third pass on a pin that the ECO had not touched::
+
+   [ERROR DRT-1231] Pin u_datapath.u_predistorter.g_tap\[0\].u_multiply.iq_upper\[12\]$_DFF_P_/SI does not have access point
+
+No database was written, so the slew and port misses stay open.
