@@ -46,6 +46,11 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
+# In test mode the reset bypass reaches the ready outputs without a register.
+# The resets are held through shift, so no edge of theirs reaches an output
+# while it is sampled.
+set_false_path -from [get_ports {core_rst_n ring_rst_n}] -to [all_outputs]
+
 # test controls reach both domains
 set_input_delay {*}$core -max 4000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
