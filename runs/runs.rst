@@ -111,3 +111,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,280 synthesised, 98,768 placed
      - 36,350
      - route_freeze.rst, signoff_first.rst
+   * - whole sign-off, closure layout
+     - b6ab017
+     - routed, grid ECO, GDS; whole sign-off
+     - +42.2 (sign-off, extracted)
+     - 0
+     - +1.8 at FF
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 98,768 placed
+     - 36,350
+     - signoff_closure.rst

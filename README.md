@@ -25,13 +25,14 @@ The RTL is frozen at commit b4e6dc9, and the outline follows from its
 netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
 Floorplan). The block has been taken from RTL to a routed database and GDS at
 the specification's 941 ps, and the whole sign-off has been run on it.
-The figures below come from the first whole sign-off run
-(`runs/signoff_first.rst`, flow of commit ab2f144 with the RTL of b4e6dc9),
-which read the flow's own routed layout before the closure stage: 24 checks
-passed, and drc, slack, clocks and electrical failed. The closure stage
-(`make closure`, commit 809760e and later) carries a fix for each of those
-misses, but its layout has not yet been judged by a whole sign-off run, so the
-block is not signed off. The design has one level, so the flat timing of the
+The figures below come from the whole sign-off run of
+`runs/signoff_closure.rst` on the closure stage's layout (flow and
+constraints of commit b6ab017, RTL of b4e6dc9): 26 checks pass, among them
+bench, gate simulation of both netlists, equivalence, crossings, setup and
+hold in both modes at SS, TT and FF, IR drop, routing, DRC and LVS. The block
+is not signed off: clocks and electrical fail on the clock slew at five ring
+registers and on eight scan ports without a buffer, and these stand in
+`signoff/pending`. The design has one level, so the flat timing of the
 sign-off command is the block's sign-off timing and no separate flat timing
 script is needed.
 
@@ -41,45 +42,49 @@ script is needed.
 | latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | sign-off, bench |
 | bit-exact against the model | every DAC word | 9 of 9 runs, RTL and both netlists | sign-off, bench and gatesim |
 | core clock at SS | 941 ps | +42.2 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
-| hold | met at every corner | func: +1.8 ps at FF; shift: -62.9 ps at the reset synchronisers (fixed in the shift SDC since) | sign-off, slack |
+| hold | met at every corner | func +1.8 ps at FF, shift +1.8 ps at FF | sign-off, slack |
 | port register window | 47 ps on `core_clk` | 29.7 ps at SS | sign-off, clocks |
-| clock slew at TT | at most 60 ps | 441.5 ps at five ring registers by the table write clocks (closure stage buffers them) | sign-off, clocks |
-| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.68% (4.8 mV), fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
+| clock slew at TT | at most 60 ps | 441.5 ps at five ring registers by the table write clocks (open) | sign-off, clocks |
+| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.70% (4.9 mV), fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
 | power | reported | 82.6 mW at TT on the workload, 30.0 mW of it the memories | sign-off, power |
-| DRC | no class beyond a stock block's | 49 markers of M7.W.2 on the grid's M6 to M8 via arrays (closure stage replaces them) | sign-off, drc |
+| DRC | no class beyond a stock block's | none, on the 80 windows that the command samples | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | pass (90% and 85%) | sign-off, mutants |
+| mutants | 26 of 30, 14 of 20 | pass (90% and 90%) | sign-off, mutants |
 | cells | about 50,000 planned, 100,000 ceiling | 92,275 synthesised, 98,768 placed | sign-off, size and placement |
 | outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 57.1% placed) | sign-off, placement |
-| scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` |
-| four-state outputs after reset | none unknown | none | `make check-fourstate` |
-| Vt mix | SLVT at most 35% | SLVT 21.5%, LVT 16.5%, RVT 62.1% | `make check-targets` |
+| scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` on the routed database |
+| four-state outputs after reset | none unknown | none, after either reset | `make check-fourstate` |
+| Vt mix | SLVT at most 35% | SLVT 21.5%, LVT 16.5%, RVT 62.1% | `make check-targets` on the routed database |
 
 ## Open
 
-- The closure stage's layout has not been through a whole sign-off run. Its
-  fixes are a clock buffer at each table write clock, buffers at eight scan
-  ports, slew repair, hold repair, and the M6 to M8 via arrays cut into short
-  stacks (`runs/signoff_first.rst`).
-- The two fixes of the closure stage that belong upstream are still made
-  there: the table write clocks should get their buffers in the clock tree
-  step (`flow/cts_post.tcl`), and the grid should be built with short M6 to
-  M8 stacks at the floorplan, so that routing sees them.
+- Clock slew at TT (441.5 ps at the table write-enable registers, 60 ps
+  allowed), data slew on the same `ring_clk` leaf and on one 118-pin ring
+  decode net, and eight scan ports with no buffer (`signoff/pending`). The
+  cell ECO (`make cell-eco`, `flow/eco_close.tcl`) carries a fix for each,
+  but its incremental detailed routing stopped with DRT-1231 on a pin it had
+  not touched, so no database came of it (`runs/signoff_first.rst`). The
+  next attempt destroys the wires of that pin's net too, or builds the table
+  write clock buffers in the clock tree step (`flow/cts_post.tcl`) and the
+  scan port buffers at stitching, on a full run.
+- The grid's short M6 to M8 stacks are made by the closure stage
+  (`flow/eco_pdn.tcl`) and belong in the floorplan's grid, so that routing
+  sees them.
 - `make signoff` has not been run as one command from a clean checkout. The
   results above come from its stage targets (`make synth`, `make grt`,
   `make route`, `make final`, `make closure`) run in turn on an empty build
-  folder of this machine.
+  folder of this machine, and from `signoff run` with `--record`.
+- Hold margin at FF is 1.8 ps in both modes.
 - DRC ran on 80 of the die's 400 windows of 10 um, as the sign-off command
   samples a large die; the other windows have not been checked.
 - The rtl equivalence check rests on 20,000 random cycles for 58 of its
   26,238 compare points, all in the interpolator's products.
 - The memories have typical timing views only, so every path through them is
   an estimate at SS and FF.
-- Six mutants survive the testbench although the mutant score passes: the
-  late event's exact slot (`lead_match` stuck at 1, not visible at the pins),
-  a constant in the table address reset, the rotator's saturation test, two
-  in the correlator's sign capture and one in the resync clear.
+- Mutants survive the testbench although the mutant score passes, the late
+  event's exact slot among them (`lead_match` stuck at 1, not visible at the
+  pins).
 - The through-bus's second register stage is not yet held at the south pins.
 - The leakage ECO (`make eco`) has run only on trial databases.
 - Cells: the synthesised block is 85% over the plan's estimate of 50,000,
