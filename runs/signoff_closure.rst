@@ -40,6 +40,12 @@ bypass to the ready outputs. Those paths are cut in ``constraints/shift.sdc``
 with a written reason, and `signoff run --only slack,constrained,exceptions,sdc`
 then passed before the whole run above.
 
+`signoff run --only electrical,clocks` on the same layout, with
+``signoff/pending`` in place, then marked both checks OPEN, each failing item
+matched by its row::
+
+   SIGNOFF PARTIAL amboseli_dpd (not signed off): 0 passed; open: clocks, electrical
+
 Still open, on ``signoff/pending``: the clock slew at the table write-enable
 registers (441.5 ps at TT against 60 ps), the data slew on the same ring
 leaf and on one 118-pin ring decode net, and the eight scan ports without a
