@@ -55,6 +55,12 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_RING_CHAINS = 2
+# Sign-off's extraction read one 118-pin ring decode net at 358 ps of slew at
+# FF where the flow's estimate had it within the Liberty limit of 320 ps, so
+# the flow's design repairs aim 20% below the slew limit and 10% below the
+# capacitance limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl

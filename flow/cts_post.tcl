@@ -20,6 +20,10 @@ foreach memory_clock $::memory_clocks {
   utl::info FLW 922 "$name/[$mterm getName] on [$leaf getName], beside $nearest"
 }
 
+# table write clocks, each on a buffer of its own beside the table
+source [file join [file dirname [info script]] table_clocks.tcl]
+detailed_placement
+
 # constraints after the tree
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -109,9 +109,42 @@ dict for {domain units} $domains {
   }
 }
 
+# port buffers
+# The flow buffers its ports before global placement, while scan_in is still
+# unread and scan_out still tied low, so neither gets a buffer there. A
+# chain end without one would meet a register at the port, which the
+# specification's port rule forbids: each gets a BUFx4 beside its pin, and
+# the detailed placer legalises it.
+proc scan_port_buffer { block bterm net } {
+  set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set name [string trimright [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  $bterm disconnect
+  $bterm connect $port_net
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  set width [$port_buffer getWidth]
+  set height [$port_buffer getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $height, [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 913 "[$bterm getName] buffered by ${name}_buffer"
+  return $buffer
+}
+
 # stitching
 # An inserted port buffer on scan_in or scan_out is kept: the chain joins its
-# far side. The tie cell that held scan_out low is removed.
+# far side, and a port without one gets one. The tie cell that held scan_out
+# low is removed.
 foreach k [lsort -integer [dict keys $chain_of]] {
   set registers [dict get $chain_of $k]
   if { ![llength $registers] } {
@@ -124,10 +157,16 @@ foreach k [lsort -integer [dict keys $chain_of]] {
     set input_net [odb::dbNet_create $block "scan_in\[$k\]"]
     $input connect $input_net
   }
+  set buffered 0
   foreach iterm [$input_net getITerms] {
     if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
       set input_net [[[$iterm getInst] findITerm Y] getNet]
+      set buffered 1
     }
+  }
+  if { !$buffered } {
+    set input_net [odb::dbNet_create $block "scan_in_${k}_chain"]
+    scan_port_buffer $block $input $input_net
   }
   set previous $input_net
   foreach inst $registers {
@@ -148,7 +187,12 @@ foreach k [lsort -integer [dict keys $chain_of]] {
     }
   }
   $sink disconnect
-  $sink connect $previous
+  if { $sink eq $output } {
+    $output connect $tie_net
+    scan_port_buffer $block $output $previous
+  } else {
+    $sink connect $previous
+  }
   foreach iterm [$tie_net getITerms] {
     if { [string match TIELO* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1 } {
       odb::dbInst_destroy [$iterm getInst]
