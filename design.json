@@ -70,7 +70,8 @@
    "+test=late",
    "+test=tables",
    "+test=delay",
-   "+test=ring"
+   "+test=ring",
+   "+test=full_scale"
   ]
  },
  "spec": "doc/specification.rst",

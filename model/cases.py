@@ -145,6 +145,7 @@ class Run:
         self.memory = np.zeros((2, dpd.TAPS, 128, 2), dtype=np.int64)
         self.written = np.zeros((2, dpd.TAPS, 128), dtype=bool)
         self.drops = [0, 0, 0, 0]
+        self.checks = []
         # first epoch: one impulse at C = 0 for the latency figure, then quiet
         self.stimulus(0, (CONST, 0x00004000), (IDLE, 0), (IDLE, 0))
         self.stimulus(1, (IDLE, 0), (IDLE, 0), (IDLE, 0))
@@ -464,6 +465,8 @@ class Run:
                 inputs[1][2][start:end] = np.where(slot >= 0, epoch.y[np.maximum(slot, 0)], 0)
             epoch.loopback = (inputs[0][2], inputs[1][2])
             plan.model = epoch
+        for check in self.checks:
+            check()
 
     def save(self, folder):
         os.makedirs(folder, exist_ok=True)
@@ -932,6 +935,49 @@ def late():
     return run
 
 
+# rotator products of one carrier before saturation, slots 0 to end - 1
+def rotation(model, carrier, end):
+    valid, word = (model.car0, model.car1)[carrier]
+    x_i, x_q = dpd.unpack(word[:end])
+    x_i = np.where(valid[:end], x_i, 0)
+    x_q = np.where(valid[:end], x_q, 0)
+    sine, cosine = dpd.oscillator(dpd.phases(end, sorted(model.trackers[carrier])))
+    return dpd.rnd(x_i * cosine - x_q * sine, 17), dpd.rnd(x_i * sine + x_q * cosine, 17)
+
+
+def clips(values):
+    return int(sum(np.count_nonzero(v != dpd.sat(v, 16)) for v in values))
+
+
+def full_scale():
+    run = Run("full_scale")
+    carrier0 = (NOISE, noise_param(911, 0))
+    carrier1 = (NOISE, noise_param(912, 0))
+    startup(run, (IDLE, 0), carrier1, (IDLE, 0))
+    run.tracker(0, -0x1C6E4A93, 0, 1000, 600)
+    run.tracker(1, 0x2D5B3C17, 40_000, 1100, 700)
+
+    # each rotator alone on the sum, then both
+    run.stimulus(2000, carrier0, (IDLE, 0), (IDLE, 0))
+    run.stimulus(3000, carrier0, carrier1, (IDLE, 0))
+    run.at(3600)
+    run.check_status()
+    run.check_drops()
+    run.end(4000)
+
+    # at zero phase no rotator saturates, so the case holds each one to saturating once its offset applies
+    def check_saturation():
+        model = run.epochs[0].model
+        for carrier, start, end in ((1, 1100, 2000), (0, 2000, 3000)):
+            alone = clips(v[start:end] for v in rotation(model, carrier, end))
+            assert alone >= 50, f"full_scale: rotator {carrier} saturates {alone} times alone"
+        rotated = [[dpd.sat(v, 16) for v in rotation(model, carrier, 4000)] for carrier in (0, 1)]
+        both = clips(rotated[0][k][3000:] + rotated[1][k][3000:] for k in (0, 1))
+        assert both >= 50, f"full_scale: the sum saturates {both} times"
+    run.checks.append(check_saturation)
+    return run
+
+
 def table_gains(seed):
     gains = gains_random(seed, 6000)
     gains[:, :, 0] += 16384 // 2
@@ -1083,6 +1129,7 @@ RUNS = {
     "tables": tables,
     "delay": delay,
     "ring": ring,
+    "full_scale": full_scale,
 }
 
 
