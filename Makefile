@@ -18,7 +18,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts grt route final closure cell-eco eco ci-place check-floorplan flow-vars
+.PHONY: synth floorplan place cts grt route final closure eco ci-place check-floorplan flow-vars
 
 synth floorplan place cts grt route: $(CAPTURE_LEF)
 	$(FLOW) $@
@@ -49,15 +49,6 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_pdn.tcl
 	  openroad -exit -no_splash flow/eco_pdn.tcl 2>&1 | tee $(ECO_RESULTS)/eco_pdn.log
 	grep -q FLW-0970 $(ECO_RESULTS)/eco_pdn.log
 	$(FLOW) FLOW_VARIANT=eco do-gds
-
-# cell ECO for the clock slew and scan port misses, not yet part of closure:
-# its detailed route stopped with DRT-1231 on an untouched pin
-CELL_ECO_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/cell_eco
-
-cell-eco: final flow-vars
-	mkdir -p $(CELL_ECO_RESULTS)
-	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) ECO_RESULTS=$(CURDIR)/$(CELL_ECO_RESULTS) \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco_close.tcl 2>&1 | tee $(CELL_ECO_RESULTS)/eco_close.log
 
 eco: final flow-vars
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl

@@ -439,7 +439,10 @@ memory clock pins are taken off the macro tree and hung on the register tree,
 so that memories and registers are balanced and the registers on port paths
 lie within 47 ps of the mean arrival, the larger of 5% of the period and 30 ps.
 ``ring_clk`` has its own small tree to the ring registers and the table write
-clocks.
+clocks. Each table's write clock (25 fF) hangs on a ``BUFx8`` beside its pin,
+fed from the nearest ring leaf, together with the ring registers within 30 um
+of it, so that no leaf runs along the table row and the clock slew stays
+under 60 ps at TT.
 
 Clock gates (``ICGx1``, test enable from ``scan_en``) are used on the register
 groups with an enable. The predistorter's gate covers the power and address
@@ -453,4 +456,5 @@ Full scan uses 16 chains, balanced in length, each within one clock domain,
 with chain counts in proportion to each domain's registers. Registers are
 swapped to ``SDFH`` and stitched by location after placement, because the
 flow's scan insertion does not serve ASAP7. No chain ends on a synchroniser's
-first stage.
+first stage. Every ``scan_in`` and ``scan_out`` port has its own buffer beside
+its pin, as the other ports do.
