@@ -21,7 +21,10 @@ ci-function: cases
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_ODB) --out $(CI_OUT)/early
 
-# the whole sign-off from a clean checkout: layout to GDS, the command and the project's own checks
+# the whole sign-off from a clean checkout: layout to GDS, the command and the project's own checks,
+# both run whatever the other gives; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv
 signoff: cases closure
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -2,7 +2,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_OUT ?= build/checks
 CHECKS_KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CHECKS_RESULTS ?= build/flow/results/asap7/amboseli_dpd/base
+# the closure stage's layout, which sign-off reads
+CHECKS_RESULTS ?= build/flow/results/asap7/amboseli_dpd/eco
 
 .PHONY: check-fourstate check-scan check-targets checks
 
