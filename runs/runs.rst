@@ -122,3 +122,25 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 98,768 placed
      - 36,350
      - signoff_closure.rst
+   * - clean checkout, make signoff
+     - ebc66d4
+     - synthesis to GDS, closure, whole sign-off
+     - +37.3 (sign-off, extracted)
+     - 0
+     - -1.1 at FF
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 98,441 placed
+     - 36,350
+     - signoff_pass.rst
+   * - closure cell ECO, whole sign-off
+     - 1e3e3eb
+     - closure stage, whole sign-off (PASS)
+     - +37.3 (sign-off, extracted)
+     - 0
+     - +1.1 at FF
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 98,441 placed
+     - 36,350
+     - signoff_pass.rst

@@ -11,7 +11,7 @@ carries configuration, timed tracker updates and capture readout.
 
 ![routed layout, registers coloured by unit](runs/layout.png)
 
-The picture shows the routed database of `runs/route_freeze.rst`: the
+The picture shows the signed-off layout of `runs/signoff_pass.rst`: the
 capture memories along the north and south edges, the three table memories in
 one row in the middle of the band, and the registers of each unit
 (oscillators blue, rotators cyan, interpolator green, table address yellow,
@@ -23,74 +23,66 @@ layout.
 
 The RTL is frozen at commit b4e6dc9, and the outline follows from its
 netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
-Floorplan). The block has been taken from RTL to a routed database and GDS at
-the specification's 941 ps, and the whole sign-off has been run on it.
-The figures below come from the whole sign-off run of
-`runs/signoff_closure.rst` on the closure stage's layout (flow and
-constraints of commit b6ab017, RTL of b4e6dc9): 26 checks pass, among them
-bench, gate simulation of both netlists, equivalence, crossings, setup and
-hold in both modes at SS, TT and FF, IR drop, routing, DRC and LVS. The block
-is not signed off: clocks and electrical fail on the clock slew at five ring
-registers and on eight scan ports without a buffer, and these stand in
-`signoff/pending`. The design has one level, so the flat timing of the
-sign-off command is the block's sign-off timing and no separate flat timing
-script is needed.
+Floorplan). The block is signed off: `signoff run` gave SIGNOFF PASS on the
+closure layout at commit 1e3e3eb, with every check passing and nothing
+pending, and the project's own checks (`make checks`) passed on the same
+layout. The figures below come from that run (`runs/signoff_pass.rst`). Its
+stages up to the routed database were built by `make signoff` from a clean
+checkout at commit ebc66d4, whose flow files are the same, and the closure
+stage was rebuilt by `make closure` at 1e3e3eb. The design has one level, so
+the flat timing of the sign-off command is the block's sign-off timing and no
+separate flat timing script is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 sample per cycle, 1,062.5 MS/s | 1 sample per cycle, 1,062.7 MS/s | sign-off, goals |
 | latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | sign-off, bench |
-| bit-exact against the model | every DAC word | 9 of 9 runs, RTL and both netlists | sign-off, bench and gatesim |
-| core clock at SS | 941 ps | +42.2 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
-| hold | met at every corner | func +1.8 ps at FF, shift +1.8 ps at FF | sign-off, slack |
-| port register window | 47 ps on `core_clk` | 29.7 ps at SS | sign-off, clocks |
-| clock slew at TT | at most 60 ps | 441.5 ps at five ring registers by the table write clocks (open) | sign-off, clocks |
-| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.70% (4.9 mV), fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
-| power | reported | 82.6 mW at TT on the workload, 30.0 mW of it the memories | sign-off, power |
-| DRC | no class beyond a stock block's | none, on the 80 windows that the command samples | sign-off, drc |
+| bit-exact against the model | every DAC word | 10 of 10 runs, RTL and both netlists | sign-off, bench and gatesim |
+| core clock at SS | 941 ps | +37.3 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
+| hold | met at every corner | func +1.1 ps at FF, shift +1.1 ps at FF | sign-off, slack |
+| port register window | 47 ps on `core_clk` | 24.3 ps at SS | sign-off, clocks |
+| clock slew at TT | at most 60 ps | 47.8 ps | sign-off, clocks |
+| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.58% (4.1 mV) on VDD, 0.48% on VSS, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
+| power | reported | 82.5 mW at TT on the workload, 30.0 mW of it the memories | sign-off, power |
+| DRC | no class beyond a stock block's | none, on the windows that the command samples | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | pass (90% and 90%) | sign-off, mutants |
-| cells | about 50,000 planned, 100,000 ceiling | 92,275 synthesised, 98,768 placed | sign-off, size and placement |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, mutants |
+| cells | about 50,000 planned, 100,000 ceiling | 92,275 synthesised, 98,441 placed | sign-off, size and placement |
 | outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 57.1% placed) | sign-off, placement |
-| scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` on the routed database |
+| scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` on the closure layout |
 | four-state outputs after reset | none unknown | none, after either reset | `make check-fourstate` |
-| Vt mix | SLVT at most 35% | SLVT 21.5%, LVT 16.5%, RVT 62.1% | `make check-targets` on the routed database |
+| Vt mix | SLVT at most 35% | SLVT 21.5%, LVT 16.6%, RVT 61.9% | `make check-targets` on the closure layout |
 
 ## Open
 
-- Clock slew at TT (441.5 ps at the table write-enable registers, 60 ps
-  allowed), data slew on the same `ring_clk` leaf and on one 118-pin ring
-  decode net, and eight scan ports with no buffer (`signoff/pending`). The
-  cell ECO (`make cell-eco`, `flow/eco_close.tcl`) carries a fix for each,
-  but its incremental detailed routing stopped with DRT-1231 on a pin it had
-  not touched, so no database came of it (`runs/signoff_first.rst`). The
-  next attempt destroys the wires of that pin's net too, or builds the table
-  write clock buffers in the clock tree step (`flow/cts_post.tcl`) and the
-  scan port buffers at stitching, on a full run.
+- The worst hold slack at FF is 1.1 ps, in both modes, which leaves little
+  for a top level that times the block flat.
+- DRC ran on the windows of 10 um that the sign-off command samples on a die
+  of this size. The other windows have not been checked.
+- `make signoff` as one command has run from a clean checkout at ebc66d4
+  only. The signed-off layout reuses that build with the closure stage of
+  1e3e3eb.
+- The closure stage's cell ECO (`flow/eco_cells.tcl`) names its two cells
+  from the routed database of this flow. A flow change that renames them
+  stops the stage with FLW-0980 rather than skipping the fix. The scan port
+  nets are named after their ports only there, and belong in the stitcher.
 - The grid's short M6 to M8 stacks are made by the closure stage
   (`flow/eco_pdn.tcl`) and belong in the floorplan's grid, so that routing
   sees them.
-- `make signoff` has not been run as one command from a clean checkout. The
-  results above come from its stage targets (`make synth`, `make grt`,
-  `make route`, `make final`, `make closure`) run in turn on an empty build
-  folder of this machine, and from `signoff run` with `--record`.
-- Hold margin at FF is 1.8 ps in both modes.
-- DRC ran on 80 of the die's 400 windows of 10 um, as the sign-off command
-  samples a large die; the other windows have not been checked.
 - The rtl equivalence check rests on 20,000 random cycles for 58 of its
   26,238 compare points, all in the interpolator's products.
 - The memories have typical timing views only, so every path through them is
   an estimate at SS and FF.
-- Mutants survive the testbench although the mutant score passes, the late
-  event's exact slot among them (`lead_match` stuck at 1, not visible at the
-  pins).
+- Four mutants of the command's draw survive the testbench. They change no
+  behaviour that the specification defines at the pins
+  (`runs/mutants_survivors.rst`).
 - The through-bus's second register stage is not yet held at the south pins.
 - The leakage ECO (`make eco`) has run only on trial databases.
 - Cells: the synthesised block is 85% over the plan's estimate of 50,000,
   because of its 36 multipliers (`runs/first_synthesis.rst`).
 - `make check-targets` also reports port skew and layers, which the sign-off
-  command measures; they stay as reports on intermediate databases.
+  command measures. They stay as reports.
 
 ## Layout of the repository
 
@@ -126,14 +118,16 @@ database. It ends with a line `ci: N passed, N failed`.
 
 Other targets: `make cases`, `make synth`, `make place`, `make cts`,
 `make grt`, `make route`, `make final` (GDS of the flow), `make closure` (the
-scripted ECO on the routed database, `flow/eco_close.tcl` and
-`flow/eco_pdn.tcl`, with its own GDS), `make eco` (the leakage ECO, not yet
-run on this layout), `make checks` (four-state, scan shift and targets), and
-`make signoff`, which rebuilds everything from a clean checkout through the
-closure stage and runs the whole sign-off and the project's own checks. On
-this machine's 15 cores the flow runs at 12 threads and takes about three
-hours to GDS, of which detailed routing is 83 minutes at 36 GB, and the whole
-sign-off takes about 50 minutes. Build output goes to `build/`.
+scripted grid and cell ECOs on the routed database, `flow/eco_pdn.tcl` and
+`flow/eco_cells.tcl`, with their own GDS), `make eco` (the leakage ECO, not
+yet run on this layout), `make checks` (four-state, scan shift and targets on
+the closure layout), and `make signoff`, which rebuilds everything from a
+clean checkout through the closure stage and runs the whole sign-off and the
+project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`). On
+this machine's 15 cores the flow runs at 12 threads and takes about two hours
+to the routed database, of which detailed routing is 80 minutes at 37 GB.
+The closure stage takes 12 minutes and the whole sign-off about 35. Build
+output goes to `build/`.
 
 Sign-off reads the closure stage's layout. An earlier database can be judged
 while working, for example
