@@ -12,42 +12,63 @@ foreach corner $::env(CORNERS) {
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc report_paths { label } {
-  foreach pin {u_capture_pd.u_ram/wd_in[17] u_datapath.u_predistorter.g_tap[0].u_multiply.product_i[26]$_DFF_P_/SI} {
-    set path [find_timing_paths -through [get_pins $pin] -path_delay min -corner fast]
-    utl::info FLW 982 "$label: hold at FF to $pin [format %.1f [expr {[get_property $path slack] * 1.0}]] ps"
-    set path [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow]
-    utl::info FLW 983 "$label: setup at SS to $pin [format %.1f [expr {[get_property $path slack] * 1.0}]] ps"
+# hold margin at FF
+# Sign-off's extraction read -1.1 ps of hold at FF into the capture memory,
+# where the flow had kept 10 ps at global route, and three more paths under
+# 3 ps. The flow's extraction reads the same. Registers and buffers on paths
+# under 5 ps at FF move from LVT or SLVT to RVT, wherever every path through
+# them keeps 100 ps of setup at SS. The footprints match, so the routing
+# stands and only the GDS changes.
+set hold_target 5.0
+set setup_floor 100.0
+utl::info FLW 987 "before: worst hold at FF [format %.1f [worst_slack -min -corner fast]] ps, worst setup at SS [format %.1f [worst_slack -max -corner slow]] ps"
+for { set round 1 } { $round <= 3 } { incr round } {
+  # names first, since a later timing query frees the paths
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set slack [get_property $path slack]
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      set name [get_full_name [get_property $point pin]]
+      if { [string first / $name] >= 0 && ![dict exists $candidates $name] } {
+        dict set candidates $name $slack
+      }
+    }
+  }
+  set swaps [dict create]
+  dict for {name slack} $candidates {
+    set pin [get_pins $name]
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if { ![regexp {^(.*)_(L|SL)$} $master - base] || ![llength [get_lib_cells -quiet */${base}_R]] } {
+      continue
+    }
+    if { [get_property $pin slack_max] < $setup_floor } {
+      continue
+    }
+    dict set swaps [get_full_name $cell] [list $master ${base}_R $slack]
+  }
+  if { ![dict size $swaps] } {
+    break
+  }
+  dict for {name swap} $swaps {
+    lassign $swap from to slack
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    $inst swapMaster [$db findMaster $to]
+    utl::info FLW 981 "round $round: $name $from to $to, on a path of [format %.1f $slack] ps"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
-
-# hold at the capture memory
-# Sign-off's extraction read -1.1 ps of hold at FF from capture_sample[17]
-# to the capture memory's wd_in[17], where the flow had its 10 ps margin, and
-# 1.6 ps to the scan input that the same register drives. The register and
-# the buffer on its memory path go from LVT to RVT, which slows both paths at
-# FF. The footprints match, so the routing stands and only the GDS changes.
-report_paths before
-utl::info FLW 987 "before: worst hold at FF [format %.1f [worst_slack -min -corner fast]] ps"
-set swaps {
-  {u_datapath.capture_sample[17]$_DFF_P_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R}
-  {place7075 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set hold [worst_slack -min -corner fast]
+set setup [worst_slack -max -corner slow]
+utl::info FLW 987 "after: worst hold at FF [format %.1f $hold] ps, worst setup at SS [format %.1f $setup] ps"
+if { $hold < 0 || $setup < 0 } {
+  utl::error FLW 980 "the hold ECO leaves a miss"
 }
-foreach swap $swaps {
-  lassign $swap name from to
-  set cell [get_cells -quiet $name]
-  set inst [expr {[llength $cell] ? [sta::sta_to_db_inst $cell] : "NULL"}]
-  if { $inst eq "NULL" || [[$inst getMaster] getName] ne $from } {
-    utl::error FLW 980 "$name is not a $from of this layout, so the hold ECO does not apply"
-  }
-  $inst swapMaster [$db findMaster $to]
-  utl::info FLW 981 "$name: $from to $to"
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_paths after
-utl::info FLW 987 "after: worst hold at FF [format %.1f [worst_slack -min -corner fast]] ps"
 
 # scan port nets
 # The stitcher put a buffer on each scan port and joined the port to it by a
