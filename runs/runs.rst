@@ -144,3 +144,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 98,441 placed
      - 36,350
      - signoff_pass.rst
+   * - closure hold ECO by timing, whole sign-off
+     - 042d74e
+     - closure stage, whole sign-off and project checks (PASS)
+     - +37.3 (sign-off, extracted)
+     - 0
+     - +1.9 at FF
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 98,441 placed
+     - 36,350
+     - signoff_pass.rst

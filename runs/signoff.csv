@@ -6,11 +6,11 @@ amboseli_dpd,core_area_um2,36350
 amboseli_dpd,die_area_um2,37201.3
 amboseli_dpd,excepted_endpoints,4465
 amboseli_dpd,exceptions,13
-amboseli_dpd,hold_slack_ns,0.001111
+amboseli_dpd,hold_slack_ns,0.001932
 amboseli_dpd,latency_spread_cycles,0
 amboseli_dpd,max_delays_ns,4.941
 amboseli_dpd,period_ns,0.941
-amboseli_dpd,power_mw,82.5204
+amboseli_dpd,power_mw,82.5199
 amboseli_dpd,setup_slack_ns,0.037295
 amboseli_dpd,synth_cells,92275
 amboseli_dpd,throughput_msps,1062.7

@@ -93,8 +93,35 @@ unknown after either reset), scan shift (16 chains, 8,431 registers, every
 chain shifts from ``scan_in`` to ``scan_out``) and targets (SLVT 21.5%, LVT
 16.6%, RVT 61.9%, no signal net above M7).
 
+Hold margin at 042d74e
+----------------------
+
+The cell ECO then chose its Vt swaps from the timing instead of by name.
+Every LVT or SLVT register and buffer on a path under 5 ps of hold at FF goes
+to RVT where all its paths keep 100 ps of setup at SS. One round swapped nine
+cells, the two above among them, and a second round found none left to swap::
+
+   [INFO FLW-0981] round 1: u_datapath.u_predistorter.cross_taps[77]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, on a path of 1.1 ps
+   [INFO FLW-0981] round 1: input21 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, on a path of 3.2 ps
+   [INFO FLW-0987] after: worst hold at FF 3.1 ps, worst setup at SS 37.3 ps
+
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on the same build rebuilt
+the closure stage and ran the whole sign-off (49 minutes, beside a CI run)
+and the project's checks. It renewed ``runs/signoff.csv``::
+
+   SIGNOFF PASS amboseli_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FOURSTATE PASS: no control output unknown after either reset (seed 1)
+   SCAN PASS: 16 chains shift from scan_in to scan_out, 8431 registers
+   TARGETS PASS: build/flow/results/asap7/amboseli_dpd/eco/6_final.odb
+
+Sign-off's worst hold at FF rose from +1.1 ps to +1.9 ps, in both modes. It
+is now a scan input path (``scan_in[2]`` to ``match[28]/SI``), on which the
+ECO found no cell to swap. The other figures are those of the
+table above, except hold at TT (+9.2 ps) and the control mutants (18 of 20).
+
 Not checked: DRC ran on the windows that the command samples on a die of
-this size, not on the whole die. The worst hold slack at FF is 1.1 ps, a
-thin margin for a block that a top level will time flat. ``make signoff`` as one command has run from a clean checkout
-only at ebc66d4. The run at 1e3e3eb reused that build, and its closure stage
-was rebuilt by ``make closure``.
+this size, not on the whole die. The worst hold slack at FF is 1.9 ps, a
+thin margin for a block that a top level will time flat. ``make signoff`` as
+one command has run from a clean checkout only at ebc66d4. The runs at 1e3e3eb and 042d74e reused that build, and
+rebuilt only the closure stage, whose inputs had changed. CI (`.ci/run` in a
+fresh clone of 1e3e3eb with an empty ``HOME``) passed 5 of 5 steps.

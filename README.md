@@ -23,13 +23,13 @@ layout.
 
 The RTL is frozen at commit b4e6dc9, and the outline follows from its
 netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
-Floorplan). The block is signed off: `signoff run` gave SIGNOFF PASS on the
-closure layout at commit 1e3e3eb, with every check passing and nothing
-pending, and the project's own checks (`make checks`) passed on the same
-layout. The figures below come from that run (`runs/signoff_pass.rst`). Its
-stages up to the routed database were built by `make signoff` from a clean
-checkout at commit ebc66d4, whose flow files are the same, and the closure
-stage was rebuilt by `make closure` at 1e3e3eb. The design has one level, so
+Floorplan). The block is signed off: `make signoff` at commit 042d74e gave
+SIGNOFF PASS on the closure layout, with every check passing and nothing
+pending, and the project's own checks passed on the same layout. The figures
+below come from that run (`runs/signoff_pass.rst`). Its stages up to the
+routed database were built by `make signoff` from a clean checkout at commit
+ebc66d4, whose flow files up to routing are the same, and only the closure
+stage was rebuilt at 042d74e. The design has one level, so
 the flat timing of the sign-off command is the block's sign-off timing and no
 separate flat timing script is needed.
 
@@ -39,7 +39,7 @@ separate flat timing script is needed.
 | latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | sign-off, bench |
 | bit-exact against the model | every DAC word | 10 of 10 runs, RTL and both netlists | sign-off, bench and gatesim |
 | core clock at SS | 941 ps | +37.3 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
-| hold | met at every corner | func +1.1 ps at FF, shift +1.1 ps at FF | sign-off, slack |
+| hold | met at every corner | func +1.9 ps at FF, shift +1.9 ps at FF | sign-off, slack |
 | port register window | 47 ps on `core_clk` | 24.3 ps at SS | sign-off, clocks |
 | clock slew at TT | at most 60 ps | 47.8 ps | sign-off, clocks |
 | IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.58% (4.1 mV) on VDD, 0.48% on VSS, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
@@ -47,7 +47,7 @@ separate flat timing script is needed.
 | DRC | no class beyond a stock block's | none, on the windows that the command samples | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, mutants |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
 | cells | about 50,000 planned, 100,000 ceiling | 92,275 synthesised, 98,441 placed | sign-off, size and placement |
 | outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 57.1% placed) | sign-off, placement |
 | scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` on the closure layout |
@@ -56,17 +56,17 @@ separate flat timing script is needed.
 
 ## Open
 
-- The worst hold slack at FF is 1.1 ps, in both modes, which leaves little
-  for a top level that times the block flat.
+- The worst hold slack at FF is 1.9 ps, in both modes, on a scan input path
+  whose cells the closure stage's Vt swap cannot slow further. It leaves
+  little for a top level that times the block flat.
 - DRC ran on the windows of 10 um that the sign-off command samples on a die
   of this size. The other windows have not been checked.
 - `make signoff` as one command has run from a clean checkout at ebc66d4
   only. The signed-off layout reuses that build with the closure stage of
-  1e3e3eb.
-- The closure stage's cell ECO (`flow/eco_cells.tcl`) names its two cells
-  from the routed database of this flow. A flow change that renames them
-  stops the stage with FLW-0980 rather than skipping the fix. The scan port
-  nets are named after their ports only there, and belong in the stitcher.
+  042d74e.
+- The scan port nets are named after their ports by the closure stage
+  (`flow/eco_cells.tcl`). That belongs in the stitcher, at the next full
+  run.
 - The grid's short M6 to M8 stacks are made by the closure stage
   (`flow/eco_pdn.tcl`) and belong in the floorplan's grid, so that routing
   sees them.
