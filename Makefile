@@ -18,7 +18,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts grt route final closure eco ci-place check-floorplan flow-vars
+.PHONY: synth floorplan place cts grt route final closure ci-place check-floorplan flow-vars
 
 synth floorplan place cts grt route: $(CAPTURE_LEF)
 	$(FLOW) $@
@@ -35,19 +35,16 @@ $(CAPTURE_LEF): flow/capture_abstract.tcl flow/config.mk
 flow-vars:
 	$(FLOW) vars
 
-# closure: the scripted grid and cell ECOs on the routed database, then its GDS
+# closure: the scripted cell ECO on the routed database, then its GDS
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/eco
 
 closure: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_pdn.tcl flow/eco_cells.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_cells.tcl
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/amboseli_dpd/eco
 	rm -f $(ECO_RESULTS)/6_final.*
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	ECO_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb ECO_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_splash flow/eco_pdn.tcl 2>&1 | tee $(ECO_RESULTS)/eco_pdn.log
-	grep -q FLW-0970 $(ECO_RESULTS)/eco_pdn.log
 	test -f $(FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
 	ECO_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb ECO_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def \
 	  ECO_SDC=$(CURDIR)/$(ECO_RESULTS)/6_final.sdc ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
@@ -55,9 +52,6 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_pdn.tcl flow/ec
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco_cells.tcl 2>&1 | tee $(ECO_RESULTS)/eco_cells.log
 	grep -q FLW-0986 $(ECO_RESULTS)/eco_cells.log
 	$(FLOW) FLOW_VARIANT=eco do-gds
-
-eco: final flow-vars
-	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl
 
 ci-place: $(CAPTURE_LEF)
 	$(FLOW) 3_3_place_gp

@@ -13,13 +13,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # hold margin at FF
-# Sign-off's extraction read -1.1 ps of hold at FF into the capture memory,
-# where the flow had kept 10 ps at global route, and three more paths under
-# 3 ps. The flow's extraction reads the same. Registers and buffers on paths
-# under 5 ps at FF move from LVT or SLVT to RVT, wherever every path through
-# them keeps 100 ps of setup at SS. The footprints match, so the routing
-# stands and only the GDS changes.
-set hold_target 5.0
+# Routing takes up to 8 ps of the hold margin that the flow keeps at global
+# route. Registers and buffers on paths under 6 ps at FF, the margin that a
+# top level timing the block flat may take, move from LVT or SLVT to RVT,
+# wherever every path through them keeps 100 ps of setup at SS. The
+# footprints match, so the routing stands and only the GDS changes.
+set hold_target 6.0
 set setup_floor 100.0
 utl::info FLW 987 "before: worst hold at FF [format %.1f [worst_slack -min -corner fast]] ps, worst setup at SS [format %.1f [worst_slack -max -corner slow]] ps"
 for { set round 1 } { $round <= 3 } { incr round } {
@@ -70,28 +69,21 @@ if { $hold < 0 || $setup < 0 } {
   utl::error FLW 980 "the hold ECO leaves a miss"
 }
 
-# scan port nets
-# The stitcher put a buffer on each scan port and joined the port to it by a
-# net of another name, which the netlist writer leaves unconnected to an
-# input port, and left the port's old net empty. Each such net takes its
-# port's name once the empty one is removed.
-set renamed 0
+# input port nets
+# The netlist writer joins an input port to its loads only where the port's
+# net carries the port's name, which the stitcher gives its scan port nets.
+# Outputs may share a net, which the writer joins by assignments.
+set misnamed 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getName] eq [$bterm getName] } {
-    continue
+  if { [$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getName] ne [$bterm getName] } {
+    utl::warn FLW 984 "port [$bterm getName] is on net [$net getName]"
+    incr misnamed
   }
-  set old [$block findNet [$bterm getName]]
-  if { $old ne "NULL" } {
-    if { [llength [$old getITerms]] || [llength [$old getBTerms]] || [$old getWire] ne "NULL" } {
-      utl::error FLW 984 "a net named [$bterm getName] is in use apart from its port"
-    }
-    odb::dbNet_destroy $old
-  }
-  $net rename [$bterm getName]
-  incr renamed
 }
-utl::info FLW 985 "$renamed port nets renamed to their ports"
+if { $misnamed } {
+  utl::error FLW 985 "$misnamed input ports on nets of other names"
+}
 
 write_db $::env(ECO_DB)
 write_verilog $::env(ECO_VERILOG) -remove_cells [find_physical_only_masters]

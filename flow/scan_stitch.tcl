@@ -119,9 +119,24 @@ proc scan_port_buffer { block bterm net } {
   set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set core [$block getCoreArea]
   set name [string trimright [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
-  set port_net [odb::dbNet_create $block ${name}_port]
-  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  # The port's net carries the port's name, which the netlist writer needs
+  # to join an input port to its load. The net that the port leaves keeps
+  # its loads or tie cell under a new name, or goes if it is left empty.
+  set old_net [$bterm getNet]
   $bterm disconnect
+  if { $old_net ne "NULL" && [$old_net getName] eq [$bterm getName] } {
+    if { [llength [$old_net getITerms]] || [llength [$old_net getBTerms]] } {
+      $old_net rename ${name}_inner
+    } else {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set port_net [$block findNet [$bterm getName]]
+  if { $port_net ne "NULL" } {
+    utl::error FLW 914 "a net named [$bterm getName] is in use apart from its port"
+  }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
   $bterm connect $port_net
   if { [$bterm getIoType] eq "INPUT" } {
     [$buffer findITerm A] connect $port_net

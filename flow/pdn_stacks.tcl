@@ -1,4 +1,5 @@
-read_db $::env(ECO_DB)
+# Sourced after pdngen in the floorplan stage (POST_PDN_TCL), so that
+# placement and routing see the grid as it is streamed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -7,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # long as the core, and its M7 enclosure is a wrong-way M7 bar 241 um wide,
 # which breaks the deck's limit of 0.64 um on the horizontal width of M7
 # (M7.W.2). Each array is cut into four-column stacks every 2.16 um inside its
-# old outline, so no signal wire meets a new shape.
+# old outline.
 set pitch [expr {round(2.16 * $dbu)}]
 set columns 4
 set limit [expr {round(0.64 * $dbu)}]
@@ -55,10 +56,5 @@ foreach net [$block getNets] {
 }
 utl::info FLW 970 "$replaced M6 to M8 via arrays replaced by $placed stacks"
 if { !$replaced } {
-  utl::warn FLW 971 "no via array wider than 0.64 um on V6 or V7"
+  utl::error FLW 971 "no via array wider than 0.64 um on V6 or V7: the grid has changed"
 }
-
-write_db $::env(ECO_DB)
-source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(ECO_DEF)
