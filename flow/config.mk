@@ -53,7 +53,7 @@ export ROW_MIN_WIDTH = 14
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 export SCAN_CHAINS = 16
 export SCAN_RING_CHAINS = 2
 # Sign-off's extraction read one 118-pin ring decode net at 358 ps of slew at
