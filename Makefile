@@ -18,7 +18,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts grt route final closure ci-place check-floorplan flow-vars
+.PHONY: synth floorplan place cts grt route final closure leakage handoff ci-place check-floorplan flow-vars
 
 synth floorplan place cts grt route: $(CAPTURE_LEF)
 	$(FLOW) $@
@@ -52,6 +52,40 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_cells.tcl
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco_cells.tcl 2>&1 | tee $(ECO_RESULTS)/eco_cells.log
 	grep -q FLW-0986 $(ECO_RESULTS)/eco_cells.log
 	$(FLOW) FLOW_VARIANT=eco do-gds
+
+# leakage ECO: Vt recovery on the closure layout, then its GDS
+LEAKAGE_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/leakage
+
+leakage: closure
+	$(MAKE) --no-print-directory $(LEAKAGE_RESULTS)/6_final.gds
+
+$(LEAKAGE_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/leakage_eco.tcl
+	mkdir -p $(LEAKAGE_RESULTS) $(FLOW_WORK)/logs/asap7/amboseli_dpd/leakage
+	rm -f $(LEAKAGE_RESULTS)/6_final.*
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(LEAKAGE_RESULTS)/
+	test -f $(FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
+	ECO_DB=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.odb ECO_DEF=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.def \
+	  ECO_SDC=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.sdc ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
+	  ECO_VERILOG=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.v FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/leakage_eco.tcl 2>&1 | tee $(LEAKAGE_RESULTS)/leakage_eco.log
+	grep -q FLW-0966 $(LEAKAGE_RESULTS)/leakage_eco.log
+	$(FLOW) FLOW_VARIANT=leakage do-gds
+
+# hand-off views of the leakage ECO's layout
+HANDOFF_DIR = build/handoff
+HANDOFF_STEPS = views sdc_func sdc_shift lib_slow lib_fast
+
+handoff: leakage
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LEAKAGE_RESULTS)/6_final.gds $(HANDOFF_DIR)/amboseli_dpd.gds
+	for step in $(HANDOFF_STEPS); do \
+	  HANDOFF_STEP=$$step HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) HANDOFF_DB=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.odb \
+	    PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/$$step.log 2>&1 || exit 1; \
+	  grep -q FLW-0991 $(HANDOFF_DIR)/$$step.log || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)
 
 ci-place: $(CAPTURE_LEF)
 	$(FLOW) 3_3_place_gp

@@ -21,10 +21,18 @@ ci-function: cases
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_ODB) --out $(CI_OUT)/early
 
-# the whole sign-off from a clean checkout: layout to GDS, the command and the project's own checks,
-# both run whatever the other gives; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv
-signoff: cases closure
+# the whole sign-off from a clean checkout: layout to GDS, the closed block
+# and its leakage ECO, the command on each and the project's own checks, each
+# run whatever the others give; SIGNOFF_ARGS=--record writes the figures to
+# runs/signoff.csv; the hand-off views follow
+LEAKAGE_CONFIG = signoff/amboseli_dpd_leakage.toml
+
+signoff: cases leakage
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(LEAKAGE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-scan check-targets CHECKS_RESULTS=$(LEAKAGE_RESULTS) \
+	  CHECKS_OUT=build/checks/leakage TARGETS_ECO=1 || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

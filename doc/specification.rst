@@ -395,7 +395,10 @@ of 0.054 um sites and 0.27 um rows, 4,468 sites by 558 rows give a core of
   = 75 um wide. Its north pins lie beside ``u_capture_lb`` and its south pins
   beside ``u_capture_pd``, in the neighbours' bit order and at the same x on
   both edges. The first register stage sits at the north pins and the second
-  at the south pins, so each stage drives about 129 um of wire. The DAC path
+  at the south pins, so each stage drives about 129 um of wire. The placer
+  keeps the first stage near the north pins that it reads; the flow places
+  each second stage register, with the inverter and port buffer after it,
+  beside its south pin after global placement, ahead of the scan stitching. The DAC path
   crosses the strip on horizontal layers.
 - Pins. The west edge has the carriers, loopback, ring, clocks, resets and
   test ports, within the band. The east edge has the DAC stream. Signal pins
@@ -458,3 +461,42 @@ swapped to ``SDFH`` and stitched by location after placement, because the
 flow's scan insertion does not serve ASAP7. No chain ends on a synchroniser's
 first stage. Every ``scan_in`` and ``scan_out`` port has its own buffer beside
 its pin, as the other ports do.
+
+Timing closure
+--------------
+
+Setup is closed at SS and hold at FF, each corner timed alone on the routed
+extraction, with 28 ps of setup and 8 ps of hold uncertainty on every clock
+and derates of 5% on cells and nets (10% on the memories, whose views are
+typical only). The block has one level, so its flat timing is its sign-off
+timing. A top level that times the block flat reads its hold a few
+picoseconds worse than the block alone, so the block keeps 6 ps of hold slack
+at FF above its uncertainty.
+
+- After the clock tree the flow repairs setup, and hold with 10 ps of margin,
+  on placement estimates.
+- After global routing it repairs hold with 18 ps of margin, because detailed
+  routing takes up to 8 ps of the slack that global routing estimates.
+- On the routed database a scripted closure stage moves LVT and SLVT
+  registers and buffers on paths with under 6 ps of hold at FF to RVT,
+  wherever every path through them keeps 100 ps of setup at SS. The RVT
+  masters have the same footprints, so no wire changes. The stage stops if
+  a setup or hold miss remains, and checks that every input port's net
+  carries the port's name, which the netlist writer needs.
+
+Leakage recovery
+----------------
+
+The chip's leakage budget for its eight instances is met by an ECO on the
+closed block's routed database, which must leave RVT at 30% of the cells or
+more with timing met. The ECO moves LVT and SLVT cells to their RVT masters
+in rounds of falling setup slack, 200 ps down to 40 ps. Clock tree cells and
+clock gates keep their Vt, and so do registers whose inputs are within 10 ps
+of the hold floor and drivers whose output slew is already within 20% of the
+limit. A
+round that leaves less than 20 ps of setup at SS, less hold at FF than the
+closure stage left (at most 6 ps is asked), or a new slew or capacitance
+miss gives back the swaps on the failing paths, and is undone whole if ten
+such steps do not clear it. The RVT masters have the same footprints, so no
+cell moves and no wire changes, which the ECO's own sign-off configuration
+holds against the closure layout.

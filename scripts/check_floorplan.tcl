@@ -375,6 +375,27 @@ if { $registers } {
   }
 }
 
+# through-bus
+# The second stage sits at the south pins that it drives: each register
+# within 10 um of the south core edge and of its pin's x.
+set far 0
+for { set bit 0 } { $bit < 256 } { incr bit } {
+  set register [$block findInst "u_through_bus.south_stage\\\[$bit\\\]\$_DFF_P_"]
+  set bterm [$block findBTerm "tbus_out\[$bit\]"]
+  if { $register eq "NULL" || $bterm eq "NULL" } {
+    finding "through-bus bit $bit has no second stage register or no port"
+    continue
+  }
+  set box [$register getBBox]
+  set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+  if { [um [expr {[$box yMin] - [$core yMin]}]] > 10 || [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)}]] > 10 } {
+    incr far
+  }
+}
+if { $far } {
+  finding "$far through-bus second stage registers are over 10 um from their south pins"
+}
+
 # routing layers
 if { $::env(MAX_ROUTING_LAYER) ne "M7" || $::env(MIN_ROUTING_LAYER) ne "M2" } {
   finding "signals are routed on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"

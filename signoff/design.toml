@@ -1,0 +1,62 @@
+include = "signoff/amboseli_dpd.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/amboseli_dpd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/amboseli_dpd/$variant/$stage.odb"
+gds = "build/flow/results/asap7/amboseli_dpd/$variant/$stage.gds"
+
+# the capture memory is placed from the project's wide abstract of the kit view
+[[macro]]
+name = "fakeram7_2048x39"
+lef = "build/flow/abstract/fakeram7_2048x39.lef"
+model = ["models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the registers are swapped to scan flops and stitched into 16 chains after placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released through its own synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_bridge.command_request", "u_event_bridge.command_acknowledge", "u_event_bridge.mirror_request", "u_event_bridge.mirror_acknowledge", "u_event_bridge.u_core_resync.request", "u_event_bridge.u_core_resync.acknowledge", "u_event_bridge.u_ring_resync.request", "u_event_bridge.u_ring_resync.acknowledge"]
+reason = "handshake toggles and resync levels, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_bridge.command_hold"]
+reason = "command word held in the ring domain from its request toggle until the acknowledge returns; the core takes it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_bridge.mirror_hold"]
+reason = "mirror word held in the core domain from its request toggle until the acknowledge returns; the ring takes it on the synchronised request"
