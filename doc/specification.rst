@@ -492,7 +492,7 @@ closed block's routed database, which must leave RVT at 30% of the cells or
 more with timing met. The ECO moves LVT and SLVT cells to their RVT masters
 in rounds of falling setup slack, 200 ps down to 40 ps. Clock tree cells and
 clock gates keep their Vt, and so do registers whose inputs are within 10 ps
-of the hold floor and drivers whose output slew is already within 20% of the
+of the hold floor and drivers of nets whose slew is already within 20% of the
 limit. A
 round that leaves less than 20 ps of setup at SS, less hold at FF than the
 closure stage left (at most 6 ps is asked), or a new slew or capacitance

@@ -48,14 +48,30 @@ proc timing { } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
+# the worst slew on the net that an output pin drives, at its loads too,
+# where the wire's resistance shows
+proc net_slew { pin } {
+  set slew [get_property $pin slew_max]
+  set net [get_nets -quiet -of_objects $pin]
+  if { [llength $net] } {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+  }
+  return $slew
+}
+
 utl::info FLW 960 "before: [vt_mix $block]; leakage [leakage]; [timing]"
-set slew_floor [expr {min(0.0, [sta::max_slew_check_slack])}]
+# A slew miss that the closure layout already has may move by a picosecond
+# as its loads change masters, but none may be added.
+set slew_floor [expr {min(0.0, [sta::max_slew_check_slack]) - 1.0}]
+set slew_ceiling_count [sta::max_slew_violation_count]
 set capacitance_ceiling [sta::max_capacitance_violation_count]
 
 # candidates
 # Clock tree cells and clock gates keep their Vt, so skew and hold stay as
-# built. A cell whose output slew is already near its limit stays too,
-# because an RVT driver is slower to switch.
+# built. A cell whose net's slew is already near the limit stays too, because
+# an RVT driver is slower to switch.
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -83,7 +99,7 @@ foreach inst [$block getInsts] {
       set register 1
       continue
     }
-    if { $direction eq "output" && [get_property $pin slew_max] > $slew_ceiling } {
+    if { $direction eq "output" && [net_slew $pin] > $slew_ceiling } {
       set slack ""
       break
     }
@@ -126,14 +142,14 @@ proc failing_cells { swapped setup_floor hold_floor } {
   dict keys $names
 }
 
-# swapped drivers whose output slew passes the flow's 20% margin below the
+# swapped drivers whose net's slew passes the flow's 20% margin below the
 # limit
 proc slow_drivers { swapped } {
   global slew_ceiling
   set names {}
   dict for {name master} $swapped {
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-      if { [get_property $pin slew_max] > $slew_ceiling } {
+      if { [net_slew $pin] > $slew_ceiling } {
         lappend names $name
         break
       }
@@ -143,9 +159,10 @@ proc slow_drivers { swapped } {
 }
 
 proc floors_held { } {
-  global setup_floor hold_floor slew_floor capacitance_ceiling
+  global setup_floor hold_floor slew_floor slew_ceiling_count capacitance_ceiling
   expr {[worst_slack -max -corner slow] >= $setup_floor && [worst_slack -min -corner fast] >= $hold_floor
-        && [sta::max_slew_check_slack] >= $slew_floor && [sta::max_capacitance_violation_count] <= $capacitance_ceiling}
+        && [sta::max_slew_check_slack] >= $slew_floor && [sta::max_slew_violation_count] <= $slew_ceiling_count
+        && [sta::max_capacitance_violation_count] <= $capacitance_ceiling}
 }
 
 # swaps in rounds of falling slack
