@@ -13,19 +13,19 @@ Views
 ``make handoff`` writes the views of the leakage ECO's layout, which is the
 layout to be placed, into ``build/handoff/``.
 
-=========================  ====================================================
-file                       content
-=========================  ====================================================
-``amboseli_dpd.gds``       layout, with the kit's cells as instances
-``amboseli_dpd.lef``       abstract: pins, and every used layer blocked
-``amboseli_dpd.v``         final netlist, without tap, fill and decap cells
-``amboseli_dpd.spef``      parasitics by the flow's extraction rules
-``amboseli_dpd_func.sdc``  functional mode constraints
-``amboseli_dpd_shift.sdc`` scan shift mode constraints
-``amboseli_dpd_slow.lib``  timing model at SS, 0.63 V, 100 C
-``amboseli_dpd_fast.lib``  timing model at FF
-``amboseli_dpd_vt.rpt``    Vt mix by cell count and cell class
-=========================  ====================================================
+==========================  ====================================================
+file                        content
+==========================  ====================================================
+``amboseli_dpd.gds``        layout, with the kit's cells as instances
+``amboseli_dpd.lef``        abstract: pins, and every used layer blocked
+``amboseli_dpd.v``          final netlist, without tap, fill and decap cells
+``amboseli_dpd.spef``       parasitics by the flow's extraction rules
+``amboseli_dpd_func.sdc``   functional mode constraints
+``amboseli_dpd_shift.sdc``  scan shift mode constraints
+``amboseli_dpd_slow.lib``   timing model at SS, 0.63 V, 100 C
+``amboseli_dpd_fast.lib``   timing model at FF
+``amboseli_dpd_vt.rpt``     Vt mix by cell count and cell class
+==========================  ====================================================
 
 Each Liberty view is written in a session with only its corner loaded,
 because with both loaded the fast model takes the slow corner's
@@ -62,8 +62,18 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other.
-Each has its own balanced tree inside the block. ``core_rst_n`` and
-``ring_rst_n`` are asserted asynchronously and released through a two-stage
+Each has its own balanced tree inside the block. The mean arrival at the
+block's registers, from the clock pin, was measured by the sign-off command
+on the layout of ``runs/signoff_rebuild.rst``:
+
+============  ========  ========  ========
+clock         SS        TT        FF
+============  ========  ========  ========
+``core_clk``  330 ps    246 ps    199 ps
+``ring_clk``  228 ps    166 ps    131 ps
+============  ========  ========  ========
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage
 synchroniser in their own domain, so either may come straight from the
 chip's reset logic. A reset of one domain leaves the other running.
 

@@ -116,29 +116,29 @@ saturate at their largest value. Payload words that a kind does not use are
 stored and read back like the others. After a core reset the active bank is 0
 and the predistorter is off.
 
-==============  ======  ====  ===========================================================
-address         name    type  content
-==============  ======  ====  ===========================================================
-0x0000          ID      RO    0x41445044
-0x0001          STATUS  RO    see below
-0x0002          COUNT0  RO    sample count bits 31:0 at the latest mirror
-0x0003          COUNT1  RO    bits 15:0: sample count bits 47:32 at the latest mirror
-0x0004          DROPS   RO    see below
-0x0005          SEARCH  RO    see below
-0x0006          CAPTURE RO    see below
-0x0008          WORD0   RO    prefetched capture word bits 31:0
-0x0009          WORD1   RO    bits 6:0 word bits 38:32, bit 16 valid, bit 17 busy,
-                              bit 18 fetch in flight
-0x000A          FETCH   WO    bits 10:0 word address, bit 11 memory (0 predistorted,
-                              1 loopback)
-0x000B          ARM     WO    bits 2:0 event kind 0 to 5
-0x0010+4k       EVk_P0  RW    payload word 0 of kind k
-0x0011+4k       EVk_P1  RW    payload word 1 of kind k
-0x0012+4k       EVk_T0  RW    target bits 31:0 of kind k
-0x0013+4k       EVk_T1  RW    bits 15:0: target bits 47:32 of kind k
-0x1000+128m+a   TABLE   WO    gain for word a of table m, bits 15:0 I and 31:16 Q, 14
-                              fraction bits, written to the shadow bank
-==============  ======  ====  ===========================================================
+==============  ========  ====  ===========================================================
+address         name      type  content
+==============  ========  ====  ===========================================================
+0x0000          ID        RO    0x41445044
+0x0001          STATUS    RO    see below
+0x0002          COUNT0    RO    sample count bits 31:0 at the latest mirror
+0x0003          COUNT1    RO    bits 15:0: sample count bits 47:32 at the latest mirror
+0x0004          DROPS     RO    see below
+0x0005          SEARCH    RO    see below
+0x0006          CAPTURE   RO    see below
+0x0008          WORD0     RO    prefetched capture word bits 31:0
+0x0009          WORD1     RO    bits 6:0 word bits 38:32, bit 16 valid, bit 17 busy,
+                                bit 18 fetch in flight
+0x000A          FETCH     WO    bits 10:0 word address, bit 11 memory (0 predistorted,
+                                1 loopback)
+0x000B          ARM       WO    bits 2:0 event kind 0 to 5
+0x0010+4k       EVk_P0    RW    payload word 0 of kind k
+0x0011+4k       EVk_P1    RW    payload word 1 of kind k
+0x0012+4k       EVk_T0    RW    target bits 31:0 of kind k
+0x0013+4k       EVk_T1    RW    bits 15:0: target bits 47:32 of kind k
+0x1000+128m+a   TABLE     WO    gain for word a of table m, bits 15:0 I and 31:16 Q, 14
+                                fraction bits, written to the shadow bank
+==============  ========  ====  ===========================================================
 
 The event kinds k and their payloads are:
 

@@ -80,14 +80,14 @@ k`` and ``e = {~p[21], p[20:9]}`` as a 13-bit signed number (the offset from
 the middle of the step, in units of 2^9 phase LSBs). The base values and their
 scaled copies are
 
-========  =========  =========  ==========  ==========
-``q``     ``s0``     ``c0``     ``ks``      ``kc``
-========  =========  =========  ==========  ==========
-0         ``T[k]``   ``T[k']``  ``TS[k]``   ``TS[k']``
-1         ``T[k']``  ``-T[k]``  ``TS[k']``  ``-TS[k]``
-2         ``-T[k]``  ``-T[k']`` ``-TS[k]``  ``-TS[k']``
-3         ``-T[k']`` ``T[k]``   ``-TS[k']`` ``TS[k]``
-========  =========  =========  ==========  ==========
+========  ==========  ==========  ===========  ===========
+``q``     ``s0``      ``c0``      ``ks``       ``kc``
+========  ==========  ==========  ===========  ===========
+0         ``T[k]``    ``T[k']``   ``TS[k]``    ``TS[k']``
+1         ``T[k']``   ``-T[k]``   ``TS[k']``   ``-TS[k]``
+2         ``-T[k]``   ``-T[k']``  ``-TS[k]``   ``-TS[k']``
+3         ``-T[k']``  ``T[k]``    ``-TS[k']``  ``TS[k]``
+========  ==========  ==========  ===========  ===========
 
 and the oscillator outputs are
 

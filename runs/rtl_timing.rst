@@ -47,13 +47,14 @@ unrelated multiplier, and kept +447 ps when ABC ran a single mapping pass
 short paths towards the depth of the deepest one. With the plain script
 (``flow/abc_map.script``) the same placement gave:
 
-==========================  ===================  ===================
+==========================  ====================  ===================
 ABC script                  RTL before the fixes  RTL of 62fc9d2
-==========================  ===================  ===================
+==========================  ====================  ===================
 stock speed script          -244.8 ps             -188.9 ps
 one mapping pass            +10.5 ps              +68.1 ps
-failing endpoints           none with the plain script
-==========================  ===================  ===================
+==========================  ====================  ===================
+
+No endpoint failed with the plain script.
 
 The plain script also took about 12 minutes less for synthesis and placement.
 Synthesised cells rose from 85,970 to 90,367 and registers from 7,595 to

@@ -155,3 +155,25 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 98,441 placed
      - 36,350
      - signoff_pass.rst
+   * - rebuild with 18 ps hold repair after global routing, whole sign-off
+     - f6451fe, 5999ead
+     - closure stage from a clean checkout, whole sign-off (FAIL, electrical: one net at 358.5 ps of slew)
+     - +25.0 (sign-off, extracted)
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 102,887 placed
+     - 36,350
+     - signoff_rebuild.rst
+   * - leakage ECO, whole sign-off
+     - 06964cd
+     - leakage ECO on the closure layout, whole sign-off (OPEN, the same slew miss)
+     - +20.1 (sign-off, extracted)
+     - 0
+     - +6.8 at FF
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 102,887 placed, 19,023 to RVT
+     - 36,350
+     - signoff_rebuild.rst
