@@ -127,6 +127,13 @@ fast model's clock-to-output delay of ``dac_tdata[0]`` is 267 ps at the
 smallest load against 453 ps in the slow model, so each corner's model has
 its own delays.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 5ad5ad3, with an empty ``HOME`` and
+``NUM_CORES=6``, ended ``ci: 5 passed, 0 failed`` in 24 minutes. The
+floorplan check in it passes on the new placement.
+
 Not run
 -------
 

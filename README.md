@@ -120,10 +120,10 @@ table:
 | `model/` | reference model and the generator of the test cases |
 | `tb/` | the self-checking testbench |
 | `tests/cases/` | test inputs and expected outputs written by `model/cases.py` |
-| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
+| `constraints/` | SDC for the modes `func` and `shift`, the flow's SDC and the timing models' clocks |
 | `flow/` | ORFS configuration and the project's Tcl for each stage |
 | `scripts/` | scan shift simulation, four-state simulation, targets, layout picture |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of the closed block and the leakage ECO, their shared settings, the specification's locked limits and the pending list |
 | `runs/` | runs table and records |
 
 ## Building and testing
