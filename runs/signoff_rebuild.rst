@@ -62,7 +62,10 @@ repair after global routing aims 20% under the limit, but its estimate of
 that wire is far too low. An RVT to SLVT swap of the driver moved the worst
 load by 2 ps only, so the net must be split by buffers, which needs routing.
 A fanout limit in the flow's constraints would split such nets before
-routing, and has not been run. ``signoff/pending`` lists the miss.
+routing, and has not been run. Besides this net, the layout has 26 signal
+nets of 64 to 98 loads and 110 of 49 to 63, none over the slew limit, so a
+limit of 64 would split 27 nets and one of 48 would split 137.
+``signoff/pending`` lists the miss.
 
 =============================  ================  ================
 figure                         042d74e           this run
