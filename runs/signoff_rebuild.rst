@@ -137,8 +137,23 @@ CI
 ``NUM_CORES=6``, ended ``ci: 5 passed, 0 failed`` in 24 minutes. The
 floorplan check in it passes on the new placement.
 
+Split of the slew net, unfinished
+---------------------------------
+
+A scratch script on a copy of the closure database split ``net5546`` into
+three groups of loads by x, each behind a ``BUFx10`` at its centroid
+(``insert_buffer -load_pins``), between ``global_route -start_incremental``
+and ``-end_incremental``, and legalised them (7 cells moved, their wires and
+the split nets' wires destroyed). The incremental global route passed.
+``detailed_route`` then walked the whole die again: its first pass took 27
+minutes at up to 31 GB and ended with 757 violations, against 19,495 in the
+full run. It had not converged when the session's results were recorded, so
+nothing of it is in the flow. The script is not committed.
+
 Not run
 -------
 
-- The deck's other 320 windows of 10 um.
+- The deck's other 320 windows of 10 um. Two runs of the flow's deck over
+  the whole die were stopped after 45 and 35 minutes, still in the front-end
+  rules, to free memory for routing.
 - A fanout limit in the flow, and with it a layout without the slew miss.

@@ -83,12 +83,14 @@ table:
   AO21 gates, at 358.5 ps at FF and 341.2 ps at SS against 320 ps. The
   flow's repair after global routing underestimates the wire's resistance on
   a net of that fanout. A fanout limit in the flow's constraints, which would
-  split such nets before routing, has not been run, and the closure stage
-  cannot split a net without routing it.
+  split such nets before routing, has not been run. A routed split of the net
+  on the closure database was tried and had not converged (757 violations
+  after the router's first pass over the whole die, `runs/signoff_rebuild.rst`).
 - DRC ran on 80 of the 400 windows of 10 um that the sign-off command
-  samples on a die of this size. The other windows have not been checked. A
-  run of the flow's deck over the whole die was started and stopped after 45
-  minutes, before the rules of the metal layers, to free memory for routing.
+  samples on a die of this size. The other windows have not been checked.
+  Two runs of the flow's deck over the whole die were stopped after 45 and
+  35 minutes, both still in the front-end rules (line 186 of 561), to free
+  memory for routing.
 - `make signoff` has not run as one command from a clean checkout at the
   current commit. Its flow ran from a clean checkout at f6451fe, its sign-off
   at 5999ead and its leakage ECO at 06964cd, in the same build folder.
