@@ -18,7 +18,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts grt route final closure leakage handoff ci-place check-floorplan flow-vars
+.PHONY: synth floorplan place cts grt route final closure leakage handoff check-models ci-place check-floorplan flow-vars
 
 synth floorplan place cts grt route: $(CAPTURE_LEF)
 	$(FLOW) $@
@@ -86,6 +86,26 @@ handoff: leakage
 	  grep -q FLW-0991 $(HANDOFF_DIR)/$$step.log || exit 1; \
 	done
 	ls -l $(HANDOFF_DIR)
+
+# the hand-off's Liberty models against flat timing of its netlist and SPEF
+MODEL_CHECK_DIR = build/checks/models
+MODEL_LIMIT_PS = 3
+
+check-models:
+	rm -rf $(MODEL_CHECK_DIR)
+	mkdir -p $(MODEL_CHECK_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  for step in flat model; do \
+	    MODEL_CORNER=$$corner MODEL_STEP=$$step MODEL_LIMIT_PS=$(MODEL_LIMIT_PS) DESIGN_NAME=amboseli_dpd \
+	      HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODEL_CHECK_DIR=$(CURDIR)/$(MODEL_CHECK_DIR) \
+	      PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) \
+	      sta -no_splash -threads $(NUM_CORES) -exit flow/model_check.tcl > $(MODEL_CHECK_DIR)/$${corner}_$$step.log 2>&1 || status=1; \
+	  done; \
+	  grep -q FLW-0954 $(MODEL_CHECK_DIR)/$${corner}_model.log || status=1; \
+	  tail -3 $(MODEL_CHECK_DIR)/$${corner}_compare.rpt; \
+	done; \
+	exit $$status
 
 ci-place: $(CAPTURE_LEF)
 	$(FLOW) 3_3_place_gp

@@ -24,7 +24,7 @@ ci-early:
 # the whole sign-off from a clean checkout: layout to GDS, the closed block
 # and its leakage ECO, the command on each and the project's own checks, each
 # run whatever the others give; SIGNOFF_ARGS=--record writes the figures to
-# runs/signoff.csv; the hand-off views follow
+# runs/signoff.csv; the hand-off views and their model check follow
 LEAKAGE_CONFIG = signoff/amboseli_dpd_leakage.toml
 
 signoff: cases leakage
@@ -35,4 +35,5 @@ signoff: cases leakage
 	$(MAKE) --no-print-directory check-scan check-targets CHECKS_RESULTS=$(LEAKAGE_RESULTS) \
 	  CHECKS_OUT=build/checks/leakage TARGETS_ECO=1 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-models || status=1; \
 	exit $$status

@@ -35,6 +35,14 @@ so that no boundary condition of the block is counted into the arcs. They
 include the clock tree's insertion delay. The memories have typical timing
 views only, so every arc through a memory is an estimate at SS and FF.
 
+Each model has one clock-to-output arc for every output, the late one. Setup
+at every port and hold at every input match the block's flat timing, but the
+hold slack that a top level reads at the block's outputs is too high by up
+to 56 ps at FF on the ready outputs and 6 to 19 ps on the registered outputs
+(``runs/model_check.rst``). Hold at the block's outputs should be timed with
+the netlist and SPEF, or with the earliest clock-to-output of each output,
+which ``make check-models`` writes to ``build/checks/models/``.
+
 The mode constraints are written with the clock reference pins resolved on
 the routed tree. The port budgets count from the mean clock arrival at the
 block's registers, so the chip's clock tree must deliver ``core_clk`` and

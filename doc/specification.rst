@@ -473,6 +473,10 @@ timing. A top level that times the block flat reads its hold a few
 picoseconds worse than the block alone, so the block keeps 6 ps of hold slack
 at FF above its uncertainty.
 
+- Placement repair keeps every net within 20% of the Liberty slew limit and
+  splits every net of more than 32 loads. The fanout limit is in the flow's
+  constraints only, because the slew that placement estimates on a long net
+  of many loads falls short of the extracted one.
 - After the clock tree the flow repairs setup, and hold with 10 ps of margin,
   on placement estimates.
 - After global routing it repairs hold with 18 ps of margin, because detailed
