@@ -38,7 +38,7 @@ views only, so every arc through a memory is an estimate at SS and FF.
 Each model has one clock-to-output arc for every output, the late one. Setup
 at every port and hold at every input match the block's flat timing, but the
 hold slack that a top level reads at the block's outputs is too high by up
-to 56 ps at FF on the ready outputs and 6 to 19 ps on the registered outputs
+to 93 ps at FF on the ready outputs and 6 to 15 ps on the registered outputs
 (``runs/model_check.rst``). Hold at the block's outputs should be timed with
 the netlist and SPEF, or with the earliest clock-to-output of each output,
 which ``make check-models`` writes to ``build/checks/models/``.
@@ -72,13 +72,13 @@ Clocks and resets
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other.
 Each has its own balanced tree inside the block. The mean arrival at the
 block's registers, from the clock pin, was measured by the sign-off command
-on the layout of ``runs/signoff_rebuild.rst``:
+on the layout of ``runs/signoff_fanout.rst``:
 
 ============  ========  ========  ========
 clock         SS        TT        FF
 ============  ========  ========  ========
-``core_clk``  330 ps    246 ps    199 ps
-``ring_clk``  228 ps    166 ps    131 ps
+``core_clk``  325 ps    242 ps    196 ps
+``ring_clk``  223 ps    163 ps    129 ps
 ============  ========  ========  ========
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage

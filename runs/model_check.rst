@@ -45,4 +45,27 @@ A model of the wrong corner fails the check as expected: the fast model timed
 against the slow flat table gave 1,618 misses in 1,622 checks, the worst
 646 ps of setup on ``ring_in_data[34]``.
 
+Layout of commit 117ca6a
+------------------------
+
+The hand-off views of ``runs/signoff_fanout.rst`` were checked at commit
+0f3c0f3 in 7 minutes. Both corners failed again with 373 misses in 1,622
+checks, all of them hold at an output. Setup at every port and hold at every
+input agree within 0.01 ps.
+
+=====================  =========  =======================  =========================
+port group             outputs    model hold minus flat,   model hold minus flat,
+                                  SS (ps)                  FF (ps)
+=====================  =========  =======================  =========================
+``car0_tready`` etc.   3          148.8                    92.7 to 92.8
+``dac_tdata``          32         18.4 to 22.2             9.5 to 11.9
+``dac_tvalid``         1          22.0                     11.2
+``tbus_out``           256        19.7 to 23.2             10.5 to 13.0
+``ring_out_data``      64         11.8 to 14.3             6.2 to 7.3
+``ring_out_valid``     1          13.9                     7.2
+``scan_out``           16         16.5 to 29.3             8.5 to 14.2
+=====================  =========  =======================  =========================
+
+The earliest flat clock-to-output at FF is 186 ps (``ring_out_data``).
+
 Each flat session took about 100 s at two threads and each model session 2 s.

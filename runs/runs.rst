@@ -177,3 +177,25 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 102,887 placed, 19,023 to RVT
      - 36,350
      - signoff_rebuild.rst
+   * - fanout limit of 32 in the flow, make signoff from a clean checkout
+     - 117ca6a, 0f3c0f3
+     - closure stage, whole sign-off (FAIL, rtl check only, which passed on the same netlist at 117ca6a)
+     - +43.5 (sign-off, extracted)
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 103,148 placed
+     - 36,350
+     - signoff_fanout.rst
+   * - leakage ECO, whole sign-off
+     - 117ca6a, 0f3c0f3
+     - leakage ECO on the closure layout, whole sign-off (FAIL, rtl check only)
+     - +20.2 (sign-off, extracted)
+     - 0
+     - +10.9 at FF
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 103,148 placed, 17,535 to RVT
+     - 36,350
+     - signoff_fanout.rst
