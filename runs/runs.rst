@@ -179,7 +179,7 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - signoff_rebuild.rst
    * - fanout limit of 32 in the flow, make signoff from a clean checkout
      - 117ca6a, 0f3c0f3
-     - closure stage, whole sign-off (FAIL, rtl check only, which passed on the same netlist at 117ca6a)
+     - closure stage, whole sign-off (PASS when run alone; FAIL on the rtl check only when run beside the leakage run)
      - +43.5 (sign-off, extracted)
      - 0
      - +6.4 at FF
@@ -190,7 +190,7 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - signoff_fanout.rst
    * - leakage ECO, whole sign-off
      - 117ca6a, 0f3c0f3
-     - leakage ECO on the closure layout, whole sign-off (FAIL, rtl check only)
+     - leakage ECO on the closure layout, whole sign-off (FAIL, rtl check only, run beside another)
      - +20.2 (sign-off, extracted)
      - 0
      - +10.9 at FF

@@ -70,6 +70,17 @@ above in ``u_nco1`` and ``u_delay``. The bench runs and the gate-level runs
 of the final netlist are bit-exact against the model in all 10 tests. The
 cause has not been found. The check's logs were read, its code was not.
 
+The closed block's configuration was then run alone at 0f3c0f3 with 14 jobs,
+without ``--record``, and passed in 29 minutes::
+
+   SIGNOFF PASS amboseli_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its rtl check read the RTL only as written, as in the run at 117ca6a, and
+proved 8,400 of 8,457 registers, with 0 differences in 64 random runs of
+20,000 cycles for the other 57. Its figures equal those recorded by the
+paired run, and its mutants check proved mutant 93 equivalent again (18 of
+20 in the control draw).
+
 =============================  ================  ================
 figure                         rebuild           this run
 =============================  ================  ================
@@ -94,8 +105,9 @@ The worst data slew is now at a capture register's input
 interpolator on both layouts (``u_delay`` digits into a product register),
 and its 18 ps gain came with the new placement. It was not traced further.
 Mutant 93 (``rtl/correlator.v:77``), which the command proved equivalent on
-the rebuild of the same RTL, was not proved this time and counts as a
-survivor, so the control draw caught 17 of 20 against a limit of 14.
+the rebuild of the same RTL, was not proved in the runs with the rtl
+failure and counted as a survivor there (17 of 20 in the control draw,
+against a limit of 14).
 
 Leakage ECO
 -----------
@@ -107,7 +119,8 @@ giving back and was undone::
    [INFO FLW-0960] before: RVT 62.9%, LVT 16.6%, SLVT 20.5% of 103148 cells; leakage slow 2.427 mW, fast 0.812 mW; setup at SS 43.5 ps, hold at FF 6.4 ps, slew slack 59.8 ps, 0 slew and 0 capacitance violations
    [INFO FLW-0964] after: 17535 cells to RVT; RVT 79.9%, LVT 6.0%, SLVT 14.1% of 103148 cells; leakage slow 1.852 mW, fast 0.759 mW; setup at SS 20.2 ps, hold at FF 10.9 ps, slew slack 40.0 ps, 0 slew and 0 capacitance violations
 
-Its sign-off at 0f3c0f3 ended the same way, on the rtl check alone::
+Its sign-off at 0f3c0f3, side by side with the closed block's first run
+there, ended the same way, on the rtl check alone, and was not run again::
 
    SIGNOFF FAIL amboseli_dpd_leakage (not signed off): 27 passed; failed: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
    figures: cells_added=0 cells_removed=0 cells_resized=17535 cells_moved=0 nets_rerouted=0
@@ -140,6 +153,7 @@ Not run
 -------
 
 - The deck's other 320 windows of 10 um.
+- The leakage ECO's configuration alone at 0f3c0f3.
 - ``make signoff`` as one command at commit 0f3c0f3. Its flow inputs are
   those of 117ca6a, and only the pending list, the model check and
   documents changed.

@@ -30,13 +30,15 @@ the project's own checks and the hand-off views, in 3 h 59 min
 (`runs/signoff_fanout.rst`). A fanout limit of 32 in the flow's constraints
 removed the one slew miss of the earlier layout. The sign-off command then
 failed only on the pending row that listed that miss, and commit 0f3c0f3
-removes it. Both configurations were then run again on the same layout, and
-each ended SIGNOFF FAIL on the rtl check alone, which had passed on the same
-netlist and RTL at 117ca6a (see Open). Every other check passed on both, the
-slew limit included. The block is therefore not signed off at the current
-commit. The last SIGNOFF PASS was on the layout of commit 042d74e
-(`runs/signoff_pass.rst`), which kept 1.9 ps of hold at FF and had no
-leakage ECO.
+removes it. The closed block's configuration, run alone on that layout at
+0f3c0f3, ended
+
+    SIGNOFF PASS amboseli_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+in 29 minutes. The leakage ECO's configuration is not signed off. It ran at
+0f3c0f3 side by side with another run of the closed block, and both ended
+SIGNOFF FAIL on the rtl check alone, with every other check passing. It has
+not been run again alone (see Open).
 
 The figures below come from that layout: the flow of commit 117ca6a, signed
 off at commit 0f3c0f3, whose flow inputs are the same. Later commits change
@@ -59,7 +61,7 @@ needed.
 | DRC | no class beyond a stock block's | none, on the 80 of 400 windows that the command samples | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, mutants |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
 | cells | about 50,000 planned, 100,000 ceiling | 92,275 synthesised, 103,148 placed | sign-off, size and placement |
 | outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 58.1% placed) | sign-off, placement |
 | scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` |
@@ -81,13 +83,14 @@ table:
 
 ## Open
 
-- The sign-off command's rtl check failed at commit 0f3c0f3 on both
-  configurations (231 of 8,446 registers' next states reported different
-  from the RTL, in `u_nco1` and `u_delay`), where at 117ca6a it had passed on
-  the same netlist and RTL. The failing runs ran two at a time and read the
-  RTL a second, optimised way that the passing run did not. The bench and
-  gate-level runs of the final netlist are bit-exact in all 10 tests. The
-  cause is not found (`runs/signoff_fanout.rst`).
+- The leakage ECO's layout is not signed off. Its one sign-off run at
+  0f3c0f3 shared the machine with a run of the closed block, and both failed
+  the rtl check alone (231 of 8,446 registers' next states reported
+  different from the RTL, in `u_nco1` and `u_delay`). On the same netlist and
+  RTL the check passed in the run of 117ca6a and in the closed block's run
+  alone. The failing runs also read the RTL a second, optimised way that the
+  passing runs did not. The cause is not found, and the leakage
+  configuration has not been run again alone (`runs/signoff_fanout.rst`).
 - The hand-off Liberty models carry one clock-to-output arc for each output,
   the late one. `make check-models` finds setup at every port and hold at
   every input equal to the flat timing of the hand-off netlist and SPEF
@@ -103,6 +106,8 @@ table:
 - The sign-off command's runs at commit 0f3c0f3 were made on the layout that
   `make signoff` built at 117ca6a, not by `make signoff` itself. The two
   commits have the same flow inputs.
+- The leakage ECO's hand-off views and their model check come from the
+  unsigned leakage layout.
 - The leakage ECO keeps 20 ps of setup at SS, and its round above 100 ps of
   slack was undone after ten steps of giving back. Cells with less slack
   stay LVT or SLVT.
@@ -113,8 +118,8 @@ table:
 - The hand-off SPEF comes from the flow's one set of extraction rules.
 - Four mutants of the command's draw survive the testbench. They change no
   behaviour that the specification defines at the pins
-  (`runs/mutants_survivors.rst`). A fifth, 93, was proved equivalent on the
-  earlier layout and not on this one.
+  (`runs/mutants_survivors.rst`). A fifth, 93, was proved equivalent in the
+  passing run and left as a survivor in the other three runs of this layout.
 - Cells: the synthesised block is 85% over the plan's estimate of 50,000,
   because of its 36 multipliers (`runs/first_synthesis.rst`). The hold
   repair after global routing added 4,157 buffers.
