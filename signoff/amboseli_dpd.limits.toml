@@ -109,3 +109,9 @@ max = 26
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 53% starting utilisation at 1.6:1,
+# a die of 243.432 x 152.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 37202
