@@ -110,6 +110,76 @@ switch $step {
     read_sdc $::env(PROJECT_DIR)/constraints/model.sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ${name}_$view_corner -cell_name $name $out/${name}_$view_corner.lib
+
+    # early clock-to-output
+    # Each clock-to-output arc of the model holds the latest arrival at its
+    # output, which reads hold at a top level better than the block has it.
+    # The min library repeats the model with those tables moved down by the
+    # spread between the latest and the earliest arrival at each output.
+    set outputs [get_ports -filter "direction == output"]
+    foreach clock {core_clk ring_clk} {
+      set_output_delay 0 -clock $clock -add_delay $outputs
+    }
+    set spread [dict create]
+    foreach port $outputs {
+      foreach edge {rise fall} {
+        set arrival [dict create]
+        foreach delay {max min} {
+          foreach path [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            dict set arrival "[get_name [$path target_clk]] $delay" [expr {1e12 * [$path data_arrival_time]}]
+          }
+        }
+        foreach clock {core_clk ring_clk} {
+          if { [dict exists $arrival "$clock max"] && [dict exists $arrival "$clock min"] } {
+            dict set spread "[get_full_name $port] $clock $edge" \
+              [expr {[dict get $arrival "$clock max"] - [dict get $arrival "$clock min"]}]
+          }
+        }
+      }
+    }
+
+    set model_lines {}
+    set pin ""
+    set related ""
+    set arc_type ""
+    set table ""
+    set shifted 0
+    set missing {}
+    set widest 0.0
+    foreach line [split [file_text $out/${name}_$view_corner.lib] "\n"] {
+      if { [regexp {^(\s*)library \(} $line -> indent] } {
+        set line "${indent}library (${name}_${view_corner}_min) \{"
+      }
+      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+      if { [regexp {^\s*timing\(\)} $line] } {
+        set related ""
+        set arc_type ""
+      }
+      regexp {related_pin : "([^"]+)"} $line -> related
+      regexp {timing_type : ([a-z_]+)} $line -> arc_type
+      regexp {^\s*([a-z_]+)\([A-Za-z_0-9]+\) \{} $line -> table
+      if { $arc_type eq "rising_edge" && $table in {cell_rise cell_fall}
+           && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent values] } {
+        set key "$pin $related [string range $table 5 end]"
+        if { ![dict exists $spread $key] } {
+          lappend missing $key
+        } else {
+          set shift [dict get $spread $key]
+          set widest [expr {max($widest, $shift)}]
+          set values [lmap value [split $values ","] { format %.5f [expr {[string trim $value] - $shift}] }]
+          set line "${indent}values(\"[join $values ,]\");"
+          incr shifted
+        }
+      }
+      lappend model_lines $line
+    }
+    if { [llength $missing] > 0 } {
+      utl::error FLW 992 "no early arrival for [llength $missing] clock-to-output tables, first [lindex $missing 0]"
+    }
+    set file [open $out/${name}_${view_corner}_min.lib w]
+    puts $file [join $model_lines "\n"]
+    close $file
+    utl::info FLW 993 [format "min library: %d clock-to-output tables moved, by up to %.1f ps" $shifted $widest]
   }
   default {
     utl::error FLW 990 "unknown hand-off step $step"

@@ -29,11 +29,17 @@ switch $step {
     read_spef $views/$name.spef
   }
   model {
+    # the model for setup, its min library for hold
     set library $views/${name}_$corner.lib
     if { [info exists ::env(MODEL_LIBRARY)] } {
       set library $::env(MODEL_LIBRARY)
     }
-    read_liberty $library
+    set min_library $views/${name}_${corner}_min.lib
+    if { [info exists ::env(MODEL_MIN_LIBRARY)] } {
+      set min_library $::env(MODEL_MIN_LIBRARY)
+    }
+    read_liberty -max $library
+    read_liberty -min $min_library
 
     # wrapper with the block's own port declarations
     set declarations {}
