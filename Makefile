@@ -79,6 +79,7 @@ handoff: leakage
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(LEAKAGE_RESULTS)/6_final.gds $(HANDOFF_DIR)/amboseli_dpd.gds
+	cp $(CAPTURE_LEF) $(HANDOFF_DIR)/fakeram7_2048x39.lef
 	for step in $(HANDOFF_STEPS); do \
 	  HANDOFF_STEP=$$step HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) HANDOFF_DB=$(CURDIR)/$(LEAKAGE_RESULTS)/6_final.odb \
 	    PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) \

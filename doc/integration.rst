@@ -13,19 +13,22 @@ Views
 ``make handoff`` writes the views of the leakage ECO's layout, which is the
 layout to be placed, into ``build/handoff/``.
 
-==========================  ====================================================
-file                        content
-==========================  ====================================================
-``amboseli_dpd.gds``        layout, with the kit's cells as instances
-``amboseli_dpd.lef``        abstract: pins, and every used layer blocked
-``amboseli_dpd.v``          final netlist, without tap, fill and decap cells
-``amboseli_dpd.spef``       parasitics by the flow's extraction rules
-``amboseli_dpd_func.sdc``   functional mode constraints
-``amboseli_dpd_shift.sdc``  scan shift mode constraints
-``amboseli_dpd_slow.lib``   timing model at SS, 0.63 V, 100 C
-``amboseli_dpd_fast.lib``   timing model at FF
-``amboseli_dpd_vt.rpt``     Vt mix by cell count and cell class
-==========================  ====================================================
+==============================  ====================================================
+file                            content
+==============================  ====================================================
+``amboseli_dpd.gds``            layout, with the kit's cells as instances
+``amboseli_dpd.lef``            abstract: pins, and every used layer blocked
+``amboseli_dpd.v``              final netlist, without tap, fill and decap cells
+``amboseli_dpd.spef``           parasitics by the flow's extraction rules
+``amboseli_dpd_func.sdc``       functional mode constraints
+``amboseli_dpd_shift.sdc``      scan shift mode constraints
+``amboseli_dpd_slow.lib``       timing model at SS, 0.63 V, 100 C, for setup
+``amboseli_dpd_fast.lib``       timing model at FF, for setup
+``amboseli_dpd_slow_min.lib``   min library at SS, for hold
+``amboseli_dpd_fast_min.lib``   min library at FF, for hold
+``amboseli_dpd_vt.rpt``         Vt mix by cell count and cell class
+``fakeram7_2048x39.lef``        capture memory abstract that the layout is routed to
+==============================  ====================================================
 
 Each Liberty view is written in a session with only its corner loaded,
 because with both loaded the fast model takes the slow corner's
@@ -35,13 +38,16 @@ so that no boundary condition of the block is counted into the arcs. They
 include the clock tree's insertion delay. The memories have typical timing
 views only, so every arc through a memory is an estimate at SS and FF.
 
-Each model has one clock-to-output arc for every output, the late one. Setup
-at every port and hold at every input match the block's flat timing, but the
-hold slack that a top level reads at the block's outputs is too high by up
-to 93 ps at FF on the ready outputs and 6 to 15 ps on the registered outputs
-(``runs/model_check.rst``). Hold at the block's outputs should be timed with
-the netlist and SPEF, or with the earliest clock-to-output of each output,
-which ``make check-models`` writes to ``build/checks/models/``.
+Each model has one clock-to-output arc for every output, which carries the
+latest arrival at that output. Read alone, it would give a top level up to
+93 ps too much hold slack at FF on the ready outputs, whose early and late
+paths differ most, and 6 to 15 ps on the registered outputs. The min library
+of each corner is the same model with every clock-to-output table moved down
+by the spread between the latest and the earliest arrival at its output, so
+a top level reads it for hold (``read_liberty -min``) and the model for setup
+(``read_liberty -max``). ``make check-models`` times both against the
+block's netlist and SPEF with a zero budget at every port, and they agree
+within 0.01 ps at both corners (``runs/model_check.rst``).
 
 The mode constraints are written with the clock reference pins resolved on
 the routed tree. The port budgets count from the mean clock arrival at the

@@ -353,6 +353,20 @@ The table's write port runs on ``ring_clk`` and writes the shadow half through
 the bit mask. Its read port runs on ``core_clk``. Both macros have one typical
 Liberty view, so every figure that rests on them is an estimate.
 
+Size
+----
+
+The block is planned at M = 3 with about 92,000 cells after synthesis and
+103,000 as placed. Most of the logic is the partial-product arrays of 36
+multipliers: eight in the rotators, twelve in the predistorter, eight in the
+interpolator, four in the oscillator corrections and four in the squares.
+Each memory tap adds about 8,000 cells (its multipliers, address and power
+registers), so M = 2 would still give about 82,000 and M = 4 about 98,000.
+M stays at 3 because the five memories (three tables and two captures) are a
+requirement. Placement and routing add about 11,000 cells to the synthesised
+netlist, of which about 8,600 are hold buffers and the rest taps, clock tree
+and repair buffers. The sign-off limit is 100,000 cells after synthesis.
+
 Floorplan
 ---------
 
