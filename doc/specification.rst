@@ -476,6 +476,201 @@ flow's scan insertion does not serve ASAP7. No chain ends on a synchroniser's
 first stage. Every ``scan_in`` and ``scan_out`` port has its own buffer beside
 its pin, as the other ports do.
 
+Timing exceptions
+-----------------
+
+The constraints hold 13 timing exceptions, 6 in ``func`` and 7 in ``shift``.
+Four of them, in ``constraints/common.sdc``, bound the paths between
+``core_clk`` and ``ring_clk`` and are read in both modes. The others bound the
+paths from the reset inputs. Every other path is timed against its clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - command
+     - endpoints
+     - register groups
+     - reason
+   * - func
+     - ``set_max_delay 941 -ignore_clock_latency -from core_clk -to ring_clk``
+     - 152
+     - ``u_event_bridge.mirror_copy`` (148), four ``sync_2ff`` first stages
+     - mirror word held in the core domain, synchroniser first stages
+   * - func
+     - ``set_false_path -hold -from core_clk -to ring_clk``
+     - 152
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 941 -ignore_clock_latency -from ring_clk -to core_clk``
+     - 134
+     - ``u_event_unit`` arrival registers (116), ``u_capture_readout`` fetch and read address (13), one clock gate enable, four ``sync_2ff`` first stages
+     - command word held in the ring domain, synchroniser first stages
+   * - func
+     - ``set_false_path -hold -from ring_clk -to core_clk``
+     - 134
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 941 -ignore_clock_latency -from {core_rst_n ring_rst_n}``
+     - 5
+     - ``u_core_reset`` and ``u_ring_reset`` first stages, three bypass inputs
+     - asynchronous reset into its synchroniser
+   * - func
+     - ``set_false_path -hold -from {core_rst_n ring_rst_n}``
+     - 5
+     - as above
+     - as above
+   * - shift
+     - the four crossing exceptions of ``func``
+     - 152, 134, 152, 134
+     - as in ``func``
+     - as in ``func``, and every endpoint loads its scan input or holds its clock gate open
+   * - shift
+     - ``set_max_delay 4000 -ignore_clock_latency -from {core_rst_n ring_rst_n}``
+     - 1,654
+     - 1,613 registers with a synchronous reset, 38 clock gate enables, three ``tready`` outputs
+     - resets held through shift, every register loads its scan input and every clock gate is open
+   * - shift
+     - ``set_false_path -hold -from {core_rst_n ring_rst_n}``
+     - 1,654
+     - as above
+     - as above
+   * - shift
+     - ``set_false_path -from {core_rst_n ring_rst_n} -to [all_outputs]``
+     - 3
+     - ``car0_tready``, ``car1_tready``, ``lb_tready``
+     - reset bypass held through shift
+
+The endpoint count is that of each exception in each mode, so an endpoint
+that two exceptions or both modes cover is counted again. The sum is 4,465, of
+35,643 timed endpoints, which is the excepted-endpoint figure of sign-off.
+Counted once, the exceptions reach 291 endpoints in ``func``, 1,789 in
+``shift`` and 1,792 over both modes.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between the clocks ends in ``u_event_bridge``, ``u_event_unit`` or
+``u_capture_readout``, and starts at a register that is either the source of
+a synchroniser or a held word of a handshake. The held words are stable from
+their request toggle until the acknowledge has returned, and the capturing
+register loads only on the synchronised request, so a bound of one core period
+on wire and cell delay keeps the word ahead of its qualifier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint group
+     - endpoints
+     - launched from
+     - reason
+   * - ``u_event_bridge.u_sync_core_request.stage1``
+     - 1
+     - ``u_core_resync.request``
+     - first stage of a ``sync_2ff``, resync level
+   * - ``u_event_bridge.u_sync_core_acknowledge.stage1``
+     - 1
+     - ``u_core_resync.acknowledge``
+     - first stage of a ``sync_2ff``, resync level
+   * - ``u_event_bridge.u_sync_command_acknowledge.stage1``
+     - 1
+     - ``command_acknowledge``
+     - first stage of a ``sync_2ff``, toggle
+   * - ``u_event_bridge.u_sync_mirror_request.stage1``
+     - 1
+     - ``mirror_request``
+     - first stage of a ``sync_2ff``, toggle
+   * - ``u_event_bridge.mirror_copy``
+     - 148
+     - ``mirror_hold``
+     - held word, loaded only on ``mirror_take``, which needs the toggle from ``u_sync_mirror_request``. Bit 59 (``result_peak[0]``, always 0) is a constant in the netlist
+   * - ``u_event_bridge.u_sync_ring_request.stage1``
+     - 1
+     - ``u_ring_resync.request``
+     - first stage of a ``sync_2ff``, resync level
+   * - ``u_event_bridge.u_sync_ring_acknowledge.stage1``
+     - 1
+     - ``u_ring_resync.acknowledge``
+     - first stage of a ``sync_2ff``, resync level
+   * - ``u_event_bridge.u_sync_command_request.stage1``
+     - 1
+     - ``command_request``
+     - first stage of a ``sync_2ff``, toggle
+   * - ``u_event_bridge.u_sync_mirror_acknowledge.stage1``
+     - 1
+     - ``mirror_acknowledge``
+     - first stage of a ``sync_2ff``, toggle
+   * - ``u_event_unit.arrival_kind``, ``arrival_word0``, ``arrival_word1``, ``arrival_target``
+     - 115
+     - ``command_hold``
+     - held word, clocked through ``u_arrival_gate`` only on ``command_take``, which needs the toggle from ``u_sync_command_request``
+   * - ``u_event_unit.arrival_valid``
+     - 1
+     - ``command_hold`` (kind)
+     - kind ANDed with ``command_take``
+   * - ``u_capture_readout.fetch``
+     - 1
+     - ``command_hold`` (kind)
+     - kind ANDed with ``command_take``
+   * - ``u_capture_readout.read_memory``, ``read_address``
+     - 12
+     - ``command_hold`` (word 0)
+     - held word, loaded only on ``command_take`` of a fetch
+   * - enable of the clock gate of ``read_memory`` and ``read_address``
+     - 1
+     - ``command_hold`` (kind)
+     - the clock gate that synthesis made for the load above, enabled by ``command_take`` of a fetch
+
+Every launching register was checked on every path into each endpoint, not on
+the worst path alone. No path between the clocks reaches a memory pin or a
+port. The two ports of each table memory are the only crossing inside a macro
+and are not timed against each other.
+
+In ``shift`` both clocks run at 10 ns and the same endpoints are covered. The
+scan enable of each of them is 1 in that mode, so every register loads its
+scan input and every clock gate is held open, and the data paths that the
+exceptions bound are not used.
+
+Resets
+~~~~~~
+
+In ``func`` each reset input reaches the first stage of its own
+``reset_sync`` synchroniser (``u_core_reset.u_sync.stage1`` and
+``u_ring_reset.u_sync.stage1``). The bound of one core period and the missing
+hold check replace the clock's requirement, because the input is
+asynchronous. The three other endpoints are inputs of the cells that form each
+synchroniser's test-mode bypass (one for ``core_rst_n``, two for
+``ring_rst_n``). With ``test_mode`` at 0 nothing beyond them is timed, so the
+exception bounds a path that ends there and constrains nothing.
+
+In ``shift`` the bypass is open and each reset reaches every register of its
+domain that has a synchronous reset:
+
+============================  =========
+unit                          endpoints
+============================  =========
+``u_ring_registers``          747
+``u_datapath``                489
+``u_event_bridge``            165
+``u_event_unit``              71
+``u_capture_readout``         44
+``u_ring_node``               34
+``u_capture_control``         32
+``u_correlator``              29
+``u_core_reset``              1
+``u_ring_reset``              1
+clock gate enables            38
+``tready`` outputs            3
+============================  =========
+
+The resets are held while ``scan_en`` is high. The scan enable of all 1,613
+registers is 1 in ``shift``, so each loads its scan input, and the test enable
+of all 38 clock gates is 1, so each passes its clock whatever its enable. The
+three ``tready`` outputs are also covered by the false path to the outputs,
+which takes precedence over the bound.
+
 Timing closure
 --------------
 
