@@ -35,10 +35,16 @@ removes it. The closed block's configuration, run alone on that layout at
 
     SIGNOFF PASS amboseli_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-in 29 minutes. The leakage ECO's configuration is not signed off. It ran at
-0f3c0f3 side by side with another run of the closed block, and both ended
-SIGNOFF FAIL on the rtl check alone, with every other check passing. It has
-not been run again alone (see Open).
+in 29 minutes. The leakage ECO's configuration, run alone on the same
+layout at commit 762e7f0, ended
+
+    SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+in 37 minutes. Its one earlier run, at 0f3c0f3 beside a second whole run,
+had failed the rtl check alone, on the same netlist and RTL. In that run the
+check's first reading of the RTL ended without a log and it went on to a
+second, optimised reading that left 231 registers unmatched. Whole sign-off
+runs are therefore made one at a time.
 
 The figures below come from that layout: the flow of commit 117ca6a, signed
 off at commit 0f3c0f3, whose flow inputs are the same. Later commits change
@@ -83,14 +89,6 @@ table:
 
 ## Open
 
-- The leakage ECO's layout is not signed off. Its one sign-off run at
-  0f3c0f3 shared the machine with a run of the closed block, and both failed
-  the rtl check alone (231 of 8,446 registers' next states reported
-  different from the RTL, in `u_nco1` and `u_delay`). On the same netlist and
-  RTL the check passed in the run of 117ca6a and in the closed block's run
-  alone. The failing runs also read the RTL a second, optimised way that the
-  passing runs did not. The cause is not found, and the leakage
-  configuration has not been run again alone (`runs/signoff_fanout.rst`).
 - The hand-off Liberty models carry one clock-to-output arc for each output,
   the late one. `make check-models` finds setup at every port and hold at
   every input equal to the flat timing of the hand-off netlist and SPEF
