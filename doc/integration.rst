@@ -2,16 +2,19 @@ Amboseli-DPD integration notes
 ==============================
 
 The hub chip carries eight instances of ``amboseli_dpd``, one for each
-transponder feeder. Each is the same hard macro, built from this repository
-and handed over as the views below. The ports and their behaviour are given
-in the interface specification (doc/interface.rst) and the floorplan,
-clocking and power grid in the specification (doc/specification.rst).
+transponder feeder. Each is the same flat hard macro of 103,148 standard
+cells and five SRAM macros, built from this repository and handed over as
+the views below. The ports and their behaviour are given in the interface
+specification, and the floorplan, clocking and power grid in the
+specification.
 
 Views
 -----
 
 ``make handoff`` writes the views of the leakage ECO's layout, which is the
-layout to be placed, into ``build/handoff/``.
+layout to be placed, into ``build/handoff/``. The current views come from the
+layout that ``make signoff`` built at commit 117ca6a, which passed sign-off
+at commit 762e7f0.
 
 ==============================  ====================================================
 file                            content
@@ -30,13 +33,12 @@ file                            content
 ``fakeram7_2048x39.lef``        capture memory abstract that the layout is routed to
 ==============================  ====================================================
 
-Each Liberty view is written in a session with only its corner loaded,
-because with both loaded the fast model takes the slow corner's
-clock-to-output delays. The models are built from the clocks and the
-functional case analysis alone, without a driving cell on the clock ports,
-so that no boundary condition of the block is counted into the arcs. They
-include the clock tree's insertion delay. The memories have typical timing
-views only, so every arc through a memory is an estimate at SS and FF.
+The Liberty models are built from the clocks and the functional case
+analysis alone, without a driving cell on the clock ports, so that no
+boundary condition of the block is counted into the arcs. Each corner is
+written in a session of its own. The models include the clock tree's
+insertion delay. The memories have typical timing views only, so every arc
+through a memory is an estimate at SS and FF.
 
 Each model has one clock-to-output arc for every output, which carries the
 latest arrival at that output. Read alone, it would give a top level up to
@@ -46,39 +48,139 @@ of each corner is the same model with every clock-to-output table moved down
 by the spread between the latest and the earliest arrival at its output, so
 a top level reads it for hold (``read_liberty -min``) and the model for setup
 (``read_liberty -max``). ``make check-models`` times both against the
-block's netlist and SPEF with a zero budget at every port, and they agree
-within 0.01 ps at both corners (``runs/model_check.rst``).
-
-The mode constraints are written with the clock reference pins resolved on
-the routed tree. The port budgets count from the mean clock arrival at the
-block's registers, so the chip's clock tree must deliver ``core_clk`` and
-``ring_clk`` to the block's clock pins early by the insertion delay below.
+block's netlist and SPEF with a zero budget at every port. In its run at
+commit 5a992a4 on the current views they agree within 0.01 ps in 1,622
+checks at each corner. The check and its earlier results are described in
+the run record Timing models against flat timing.
 
 Outline and pins
 ----------------
 
-The die is 243.432 x 152.82 um. Signal pins are on M4 to M7: carriers,
-loopback, ring, clocks, resets and test ports on the west edge, the DAC
-stream on the east edge, ``tbus_in`` on the north edge and ``tbus_out`` on
-the south edge, each bit at the same x on both edges, bit 0 at the west end.
-The block uses every layer up to M9, so the chip routes no wire over it.
+The die is 243.432 x 152.82 um, with its long edges north and south. The
+abstract blocks M1 to M9 over the whole die, so the chip routes no wire
+across the block. Every signal pin is 0.1 um deep at the die edge and
+centred on a track of its layer. Positions are pin centres, measured from
+the block's south-west corner, as the hand-off LEF gives them.
 
-Supply
-------
+.. list-table::
+   :header-rows: 1
 
-VDD and VSS enter on the block's M9 straps, which carry the supply pins, at a
-pitch of 21.6 um. The chip's M9 straps or bumps must land on them. The
-block's own static drop, fed at its M9 pins, is given in the README. The
-chip's drop to those pins adds to it, and the two together must stay within
-3% per rail.
+   * - ports
+     - edge
+     - layers
+     - position (um)
+   * - ``car0_tdata``, ``car0_tvalid``, ``car0_tready``
+     - west
+     - M4, M6
+     - y 128.412 to 115.664
+   * - ``car1_tdata``, ``car1_tvalid``, ``car1_tready``
+     - west
+     - M4, M6
+     - y 115.260 to 102.480
+   * - ``lb_tdata``, ``lb_tvalid``, ``lb_tready``
+     - west
+     - M4, M6
+     - y 102.108 to 89.360
+   * - ``ring_in_valid``, ``ring_in_data``
+     - west
+     - M4, M6
+     - y 88.956 to 64.236
+   * - ``ring_out_valid``, ``ring_out_data``
+     - west
+     - M4, M6
+     - y 63.824 to 39.120
+   * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``
+     - west
+     - M4, M6
+     - y 38.700 to 36.752
+   * - ``scan_in``, ``scan_out``
+     - west
+     - M4, M6
+     - y 36.396 to 24.400
+   * - ``dac_tdata``, ``dac_tvalid``
+     - east
+     - M4, M6
+     - y 84.348 to 68.508
+   * - ``tbus_in``
+     - north
+     - M5, M7
+     - x 169.692 to 241.872
+   * - ``tbus_out``
+     - south
+     - M5, M7
+     - x 169.692 to 241.872
+   * - ``VDD``, ``VSS``
+     - all
+     - M9
+     - straps, see Supply
 
-Clocks and resets
------------------
+On the west and east edges the pins follow the order of the table from north
+to south, with bit 0 of every bus first, and alternate between M4 and M6.
+They are 0.387 um apart on average on the west edge and 0.495 um on the
+east edge.
+
+The through-bus pins lie in the strip east of the capture memories, in the
+neighbours' bit order. Bit 0 is at the west end, x rises with the bit
+number, and bit n of ``tbus_out`` lies at the same x as bit n of
+``tbus_in``. Even bits are on M5 (0.024 um wide) and odd bits on M7
+(0.032 um wide). The 256 pins of each edge are spread evenly over the range
+in the table, a mean pitch of 0.283 um, and each is moved to the nearest
+track of its layer, so neighbouring pins are 0.236 to 0.332 um apart.
+``tbus_out`` carries ``tbus_in`` two core cycles later, through one register
+stage at the north pins and one at the south pins, without reset or
+handshake.
+
+Capture memory
+--------------
+
+The two capture memories are placed and routed as a project abstract of the
+kit macro ``fakeram7_2048x39``, not as the kit's own view. The kit's view
+has its pins on M4 along one long edge. Turned a quarter to lie along the
+block's long edges, that edge becomes horizontal, M4 would have to enter the
+pins against its preferred direction, and the router finds no access to them
+(run record Capture memory pin access).
+``flow/capture_abstract.tcl`` writes the abstract from the kit's view. It
+has the wide outline of 166.6 x 20.33 um, turns the supply rails and
+obstructions a quarter, and moves every signal pin to a 0.024 x 0.2 um M5
+stub on one long edge, on the M5 track nearest to where the turn put it.
+The Liberty view and the pin names are the kit's.
+
+======================  =====  ===========  ======================  =========
+instance                edge   orientation  lower-left corner (um)  pins face
+======================  =====  ===========  ======================  =========
+``u_capture_lb.u_ram``  north  R0           (1.08, 131.41)          south
+``u_capture_pd.u_ram``  south  MX           (1.08, 1.08)            north
+======================  =====  ===========  ======================  =========
+
+In the abstract's own frame the 92 signal pins lie on its edge at y = 0,
+1.776 um apart within each group, with bit 0 of each bus at its east end:
+
+=============================  =====================
+pins                           x (um)
+=============================  =====================
+``clk``, ``ce_in``, ``we_in``  1.908, 3.684, 5.460
+``addr_in[10:0]``              8.244 to 26.004
+``wd_in[38:0]``                28.788 to 96.276
+``rd_out[38:0]``               99.060 to 166.548
+=============================  =====================
+
+The block therefore needs this memory with its pins on M5 along its long
+edge at the positions that the abstract gives. A memory with the kit's M4
+pins does not fit the routed layout. The hand-off carries the abstract
+as ``fakeram7_2048x39.lef``, the same file that sign-off read. The routing
+and the supply connection of the capture memories have been checked against
+this abstract only. The three table memories use the kit's view of
+``fakeregfile_128x64`` unchanged.
+
+Clocks and port timing
+----------------------
 
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other.
-Each has its own balanced tree inside the block. The mean arrival at the
-block's registers, from the clock pin, was measured by the sign-off command
-on the layout of ``runs/signoff_fanout.rst``:
+Each has its own balanced tree inside the block. The registers on
+``core_clk`` port paths lie within 47 ps of the mean arrival at the block's
+registers (27.6 ps at SS), and those on ``ring_clk`` port paths within
+400 ps (84.3 ps at SS). The mean arrival from the clock pin, which is the
+block's insertion delay, is:
 
 ============  ========  ========  ========
 clock         SS        TT        FF
@@ -87,24 +189,266 @@ clock         SS        TT        FF
 ``ring_clk``  223 ps    163 ps    129 ps
 ============  ========  ========  ========
 
-``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage
-synchroniser in their own domain, so either may come straight from the
-chip's reset logic. A reset of one domain leaves the other running.
+These figures come from the sign-off of the closed block at commit 0f3c0f3.
+The sign-off of the leakage layout at commit 762e7f0 gives the same to the
+picosecond.
 
-The block keeps 6 ps of hold slack at FF above the 8 ps hold uncertainty, so
-that a chip which times the block flat, where its hold reads a few
-picoseconds worse, still meets hold.
+The port budgets of ``func`` (``constraints/func.sdc``) count from the mean
+clock arrival at the block's registers, not from the clock pin. Each budget
+is referred to the register whose clock arrival on the routed tree is
+nearest that mean, and ``make handoff`` writes that register into the
+hand-off SDC by name (``u_correlator.pd_address[4]`` for ``core_clk`` and
+``u_ring_registers.u_event[5].u_word[1].data[13]`` for ``ring_clk`` in
+``amboseli_dpd_func.sdc``). An input's budget is the time after that clock
+edge by which the chip must present the data at the pin. An output's budget
+is the time that the chip may take from the pin to its own register, setup
+included. Every minimum delay is 0 ps. The budgets assume a
+``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - budget (ps)
+   * - ``car0_tdata``, ``car0_tvalid``, ``car1_tdata``, ``car1_tvalid``
+     - core_clk
+     - in
+     - 376
+   * - ``lb_tdata``, ``lb_tvalid``
+     - core_clk
+     - in
+     - 470
+   * - ``tbus_in``
+     - core_clk
+     - in
+     - 518
+   * - ``car0_tready``, ``car1_tready``, ``lb_tready``
+     - core_clk
+     - out
+     - 470
+   * - ``dac_tdata``, ``dac_tvalid``
+     - core_clk
+     - out
+     - 423
+   * - ``tbus_out``
+     - core_clk
+     - out
+     - 470
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ring_clk
+     - in
+     - 3,200
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ring_clk
+     - out
+     - 3,200
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - core_clk
+     - in, out
+     - 376
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - ring_clk
+     - in, out
+     - 3,200
+   * - ``scan_en``, ``test_mode``
+     - both
+     - in
+     - 376 and 3,200
+   * - ``core_rst_n``, ``ring_rst_n``
+     - own clock
+     - in
+     - asynchronous
+
+The chip's clock tree must therefore deliver ``core_clk`` and ``ring_clk``
+to the block's clock pins early by the insertion delay of the corner, with
+respect to the chip registers that exchange data with the block. The Liberty
+models carry the insertion delay in their arcs, so top-level timing with
+them shows any shortfall. In ``shift`` every timed port has a budget of
+4,000 ps, 40% of the 10 ns period, against the clock of its domain
+(``amboseli_dpd_shift.sdc``).
+
+The block keeps at least 6 ps of hold slack at FF above the 8 ps hold
+uncertainty (+10.9 ps on the handed-off layout), so that a chip which times
+the block flat, where its hold reads a few picoseconds worse, still meets
+hold.
+
+Supply
+------
+
+VDD and VSS enter on the block's M9 straps, which are its supply pins. Every
+strap is 1.6 um wide and runs the full height of the die, and the two nets
+alternate every 10.8 um. The chip's M9 straps or bumps must land on them.
+
+=====  ======  ======================  ========
+net    straps  first strap, x (um)     pitch
+=====  ======  ======================  ========
+VDD    11      13.08 to 14.68          21.6 um
+VSS    12      2.28 to 3.88            21.6 um
+=====  ======  ======================  ========
+
+The block's own static IR drop, with ideal supplies at these pins and the
+workload's power at TT and 0.7 V, is 0.63% (4.39 mV) on VDD and 0.52%
+(3.61 mV) on VSS in the sign-off of the closed block at commit 0f3c0f3. The
+leakage layout gives 0.60% and 0.51% in its sign-off at commit 762e7f0. The
+chip's drop to the block's pins adds to the block's own, and the two
+together must stay within 3% per rail. Taking the closed block's figures,
+that leaves the chip about 2.37% on VDD and 2.48% on VSS at every instance.
+The drop is an estimate, because the memories' power is only what their
+Liberty views give plus the 4 mW for each capture memory and 2 mW for each
+table memory that the specification adds.
+
+Resets
+------
+
+Each clock domain has its own reset input, active low: ``core_rst_n`` for
+``core_clk`` and ``ring_rst_n`` for ``ring_clk``. Each input passes through
+``reset_sync``, a two-stage synchroniser clocked in its own domain, and
+every register of the domain resets synchronously. A reset may therefore be
+asserted and released at any time with respect to its clock, and it can come
+straight from the chip's reset logic. Both edges reach the domain's
+registers only through the two synchroniser stages, so the domain's clock
+must run while its reset is low. The shortest core reset in the testbench's
+``resets`` run is three core cycles.
+
+A reset of one domain leaves the other running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - its own domain
+     - the other domain
+   * - ``core_rst_n``
+     - The datapath is flushed, and every pending event, capture and search
+       is dropped. The ``tready`` outputs and ``dac_tvalid`` are low. After
+       the release the sample count starts at zero and ``dac_tvalid`` rises
+       at ``C = 22``.
+     - The ring keeps its registers and keeps forwarding. A command in
+       flight to the core is dropped and counted.
+   * - ``ring_rst_n``
+     - The ring registers return to their defaults. The node forwards
+       traffic for other nodes, because its forwarding stage has no reset,
+       and answers a request addressed to it with status RESET without
+       executing it.
+     - The core keeps its applied configuration and its pending events and
+       keeps streaming. An event that the core has already taken applies
+       at its target.
+
+The through-bus has no reset and keeps passing data during a core reset.
+
+The domains exchange events and status only through the event bridge. Its
+command channel carries armed events and fetches from the ring to the core,
+and its mirror channel carries the core's state back to the ring. Both
+restart with a resync after either reset. The side that leaves reset holds a
+resync request until the other side acknowledges it, so a core reset shorter
+than a ring period is still seen. The other side then
+clears its half of both channels and drops what was in flight, which the
+ring counts, and no payload is taken while the resync is open. Until a
+mirror has arrived after the resync, the ring refuses table writes, arming
+and fetches. The interface specification gives the status bits and counters
+that show each of these.
 
 Test
 ----
 
-Scan shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. Chains 0
-to 13 shift on ``core_clk`` and chains 14 and 15 on ``ring_clk``. The scan
-flops have an inverting output, so each stage inverts the data it passes.
-Pattern generation needs the final netlist, which names every chain's order.
+Full scan has 16 chains of 8,431 registers in all, each chain within one
+clock domain and balanced with the other chains of that domain. The lengths
+are those of the scan stitching in ``make signoff`` at commit 117ca6a, and
+``make check-scan`` shifted through every chain of both layouts.
+
+==================================  ==========  =========  ======================
+chains                              clock       registers  ``scan_out`` polarity
+==================================  ==========  =========  ======================
+0, 1, 2, 4, 5, 7, 8, 9, 11, 12      core_clk    521        inverted
+3, 6, 10, 13                        core_clk    522        as shifted in
+14                                  ring_clk    566        as shifted in
+15                                  ring_clk    567        inverted
+==================================  ==========  =========  ======================
+
+Scan shift runs at 100 MHz, with both clocks at 10 ns from their own ports
+and ``scan_en`` and ``test_mode`` high. ``scan_en`` selects the scan input of
+every register and opens every clock gate. ``test_mode`` replaces each reset
+synchroniser's output by its port, so that the tester controls reset, and
+the ready outputs are then driven from ``core_rst_n`` without a register.
+Both resets must be held steady while ``scan_en`` is high. In functional
+operation ``scan_en`` and ``test_mode`` must be held low, which the ``func``
+constraints assume.
+
+Every hop runs from a register's inverting output (``QN``) to the next
+register's scan input, so each register passes its bit on inverted. A bit
+shifted in at ``scan_in`` is held inverted once for every register ahead of
+it in the chain, and it leaves at ``scan_out`` inverted when the chain has
+an odd number of registers. Pattern generation needs the final netlist,
+which names every chain's order.
+
+Leakage ECO
+-----------
+
+The handed-off layout is the closed block after the leakage ECO
+(``make leakage``, ``flow/leakage_eco.tcl``), which changed 17,535 cells of
+the routed closure layout to their RVT masters. No cell was added, removed
+or moved, and no wire, pin or clock tree cell changed, which the frozen check
+of the leakage layout's sign-off at commit 762e7f0 confirms against the
+closure layout. The outline and pins are therefore the same for both
+layouts.
+
+=====================  ==============  ===============
+figure                 closed block    handed off
+=====================  ==============  ===============
+RVT, of 103,148 cells  62.9%           79.9%
+LVT                    16.6%           6.0%
+SLVT                   20.5%           14.1%
+setup at SS            +43.5 ps        +20.2 ps
+hold at FF             +6.4 ps         +10.9 ps
+=====================  ==============  ===============
+
+The Vt mix comes from the leakage ECO in ``make signoff`` at commit 117ca6a
+and from ``amboseli_dpd_vt.rpt``. The slack comes from the sign-off of the
+closed block at commit 0f3c0f3 and of the leakage layout at commit 762e7f0.
 
 Power
 -----
 
-Power, leakage and the Vt mix of one instance are given in the README and in
-``amboseli_dpd_vt.rpt``. Eight instances take eight times these figures.
+Power is computed at TT on the testbench's workload run, with ``core_clk`` at
+941 ps and ``ring_clk`` at 8 ns. The activity comes from a simulation
+without cell delays, so glitch power is left out. Of the 84.1 mW of the
+closed block, 30.0 mW is in the memories. That share is their Liberty
+figures plus the 4 mW for each capture memory and 2 mW for each table memory
+that the specification adds, so every figure below is an estimate. The
+leakage at SS is the flow's own figure, taken with the flow's extraction
+before and after the leakage ECO, with the memories at their typical views.
+Eight instances take eight times the figures of one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one instance
+     - eight instances
+     - run
+   * - power at TT, closed block
+     - 84.1 mW
+     - 673 mW
+     - sign-off of the closed block, commit 0f3c0f3
+   * - power at TT, handed off
+     - 82.9 mW
+     - 663 mW
+     - sign-off of the leakage layout, commit 762e7f0
+   * - leakage at TT, closed block
+     - 0.915 mW
+     - 7.32 mW
+     - sign-off of the closed block, commit 0f3c0f3
+   * - leakage at TT, handed off
+     - 0.826 mW
+     - 6.61 mW
+     - sign-off of the leakage layout, commit 762e7f0
+   * - leakage at SS, closed block
+     - 2.427 mW
+     - 19.42 mW
+     - leakage ECO in ``make signoff`` at commit 117ca6a, before
+   * - leakage at SS, handed off
+     - 1.852 mW
+     - 14.82 mW
+     - leakage ECO in ``make signoff`` at commit 117ca6a, after
