@@ -37,14 +37,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its own synchroniser"
+reason = "core reset, an asynchronous input that acts on its domain only through its own two-stage synchroniser"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "ring reset, asserted asynchronously and released through its own synchroniser"
+reason = "ring reset, an asynchronous input that acts on its domain only through its own two-stage synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
