@@ -69,3 +69,38 @@ port group             outputs    model hold minus flat,   model hold minus flat
 The earliest flat clock-to-output at FF is 186 ps (``ring_out_data``).
 
 Each flat session took about 100 s at two threads and each model session 2 s.
+
+Min library for hold
+--------------------
+
+``flow/handoff.tcl`` now writes a second library at each corner in the same
+session as the model. It repeats the model with every clock-to-output table
+moved down by the spread between the latest and the earliest arrival at its
+output, found with a zero output delay on both clocks. ``make check-models``
+reads the model with ``read_liberty -max`` and the min library with
+``read_liberty -min``. On the views of the layout of commit 117ca6a, with
+the libraries written at commit 5a992a4 (the models themselves came out
+byte for byte the same as before)::
+
+   [INFO FLW-0993] min library: 746 clock-to-output tables moved, by up to 93.9 ps      (FF)
+   [INFO FLW-0993] min library: 746 clock-to-output tables moved, by up to 169.9 ps     (SS)
+   checks compared: 1622
+   worst difference: 0.01 ps (ring_in_data[47] setup)                                  (FF)
+   worst difference: -0.01 ps (ring_in_data[62] hold)                                  (SS)
+   FLW-0954 model at fast matches flat timing within 3 ps in 1622 checks
+
+=====================  ======================  ======================
+corner                 late model for hold     min library for hold
+=====================  ======================  ======================
+SS                     373 misses, 148.8 ps    0 misses, 0.01 ps
+FF                     373 misses, 92.8 ps     0 misses, 0.01 ps
+=====================  ======================  ======================
+
+With the late model given as the min library at FF
+(``MODEL_MIN_LIBRARY=build/handoff/amboseli_dpd_fast.lib``) the check fails
+as before, with 373 misses and the worst 92.76 ps on ``car0_tready``.
+
+The transition tables of the min library are the model's, which are those of
+the latest path. The flat sessions were not repeated for this run: the
+model sessions compared against the flat tables of the check at 0f3c0f3,
+made from the same netlist and SPEF.
