@@ -105,6 +105,7 @@ check-models:
 	  done; \
 	  grep -q FLW-0954 $(MODEL_CHECK_DIR)/$${corner}_model.log || status=1; \
 	  tail -3 $(MODEL_CHECK_DIR)/$${corner}_compare.rpt; \
+	  grep -h 'FLW-095[0-4]' $(MODEL_CHECK_DIR)/$${corner}_model.log; \
 	done; \
 	exit $$status
 
