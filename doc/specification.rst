@@ -392,6 +392,12 @@ of 0.054 um sites and 0.27 um rows, 4,468 sites by 558 rows give a core of
   access, so the flow places a project abstract of the same memory in the wide
   outline with its pins on M5 (R0 north, MX south). Upright, a 166.6 um memory would need a core about
   170 um tall, which at 1.6:1 gives near 30% utilisation.
+- The block therefore assumes a capture memory whose pins are on M5 along
+  its long edge, at the positions that the abstract gives. Routing, DRC and
+  LVS at the capture memory pins rest on the abstract, which sign-off reads
+  and the hand-off carries. The kit's view turned, with pin escapes drawn by
+  the flow outside the macro, was tried and failed pin access (run record
+  Capture memory on the kit's view with pin escapes).
 - Between them lies a band of 150.7 - 2 x 20.33 - 2 x 2 = 106 um for the sample
   flow: ring node and registers, carrier input registers, oscillators and
   rotators, sum, interpolator, table address, the table row, the predistorter
