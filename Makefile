@@ -18,7 +18,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts grt route final closure leakage handoff check-models ci-place check-floorplan flow-vars
+.PHONY: synth floorplan place cts grt route final closure leakage handoff check-models ci-place check-floorplan flow-vars picture
 
 synth floorplan place cts grt route: $(CAPTURE_LEF)
 	$(FLOW) $@
@@ -120,3 +120,15 @@ ci-place: $(CAPTURE_LEF)
 
 check-floorplan:
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) CHECK_ODB=$(PLACED_ODB) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# pictures of the hand-off layout for the README
+PICTURE_DIR = build/picture
+PYTHON_EXE ?= python3
+
+picture:
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(LEAKAGE_RESULTS)/6_final.odb PICTURE_BOXES=$(PICTURE_DIR)/boxes.txt \
+	  openroad -exit -no_splash scripts/picture/dump_boxes.tcl
+	$(PYTHON_EXE) scripts/picture/layout_picture.py $(PICTURE_DIR)/boxes.txt runs/layout.png
+	$(PYTHON_EXE) scripts/picture/routed_picture.py $(LEAKAGE_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/layout_routed.png
