@@ -22,18 +22,21 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_ODB) --out $(CI_OUT)/early
 
 # the whole sign-off from a clean checkout: layout to GDS, the closed block
-# and its leakage ECO, the command on each and the project's own checks, each
-# run whatever the others give; SIGNOFF_ARGS=--record writes the figures to
-# runs/signoff.csv; the hand-off views and their model check follow
+# and its leakage ECO, the hand-off views, the command on each layout and the
+# project's own checks, each run whatever the others give; SIGNOFF_ARGS=--record
+# writes the figures to runs/signoff.csv and --release runs the release bars
+# The hand-off views come first, because the command's fault runs plant a
+# wrong model in a copy of them and need the check to pass on the clean copy.
+# The command runs one configuration at a time.
 LEAKAGE_CONFIG = signoff/amboseli_dpd_leakage.toml
 
 signoff: cases leakage
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(LEAKAGE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-scan check-targets CHECKS_RESULTS=$(LEAKAGE_RESULTS) \
 	  CHECKS_OUT=build/checks/leakage TARGETS_ECO=1 || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	exit $$status
