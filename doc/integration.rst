@@ -270,9 +270,9 @@ them shows any shortfall. In ``shift`` every timed port has a budget of
 (``amboseli_dpd_shift.sdc``).
 
 The block keeps at least 6 ps of hold slack at FF above the 8 ps hold
-uncertainty (+10.9 ps on the handed-off layout), so that a chip which times
-the block flat, where its hold reads a few picoseconds worse, still meets
-hold.
+uncertainty (+10.9 ps on the handed-off layout) as a margin for a chip that
+times it flat, where its hold may read worse than the block alone. No
+top level has been timed with it.
 
 Supply
 ------

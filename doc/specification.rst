@@ -357,15 +357,18 @@ Size
 ----
 
 The block is planned at M = 3 with about 92,000 cells after synthesis and
-103,000 as placed. Most of the logic is the partial-product arrays of 36
-multipliers: eight in the rotators, twelve in the predistorter, eight in the
-interpolator, four in the oscillator corrections and four in the squares.
-Each memory tap adds about 8,000 cells (its multipliers, address and power
-registers), so M = 2 would still give about 82,000 and M = 4 about 98,000.
-M stays at 3 because the five memories (three tables and two captures) are a
-requirement. Placement and routing add about 11,000 cells to the synthesised
-netlist, of which about 8,600 are hold buffers and the rest taps, clock tree
-and repair buffers. The sign-off limit is 100,000 cells after synthesis.
+103,000 as placed, the counts of the closed block signed off at commit 0f3c0f3
+(run record Fanout limit and clean-checkout sign-off). Most of the logic is
+the partial-product arrays of 36 multipliers: eight in the rotators, twelve in
+the predistorter, eight in the interpolator, four in the oscillator
+corrections and four in the squares. Each memory tap adds about 8,000 cells
+(its multipliers, address and power registers), so M = 2 would still give
+about 82,000 and M = 4 about 98,000 (run record First synthesis and the number
+of memory taps). M stays at 3 because the five memories (three tables and two
+captures) are a requirement. Placement and routing add about 11,000 cells to
+the synthesised netlist, of which about 8,600 are hold buffers (run record
+Hold buffers of the closed layout) and the rest taps, clock tree and repair
+buffers. The sign-off limit is 100,000 cells after synthesis.
 
 Floorplan
 ---------
@@ -378,12 +381,13 @@ cell area of the synthesised netlist plus the macro area over the core area.
 The plan's estimate is 6,400 um2 of cells. The macros add 3 x 8.36 x 33.6 =
 843 um2 of tables and 2 x 20.33 x 166.6 = 6,774 um2 of capture memory, so the
 core needs (6,400 + 7,617) / 0.53 = 26,450 um2, or 206 x 129 um at 1.6:1. The
-first synthesis gave 11,155 um2 of cells. The outline is fixed from the
-netlist of the frozen RTL (commit b4e6dc9), whose cells and macros take
-19,281 um2, so the core is 19,281 / 0.53 = 36,380 um2. On the placement grid
-of 0.054 um sites and 0.27 um rows, 4,468 sites by 558 rows give a core of
-241.272 x 150.66 um (1.60:1, 53.0%) inside a die of 243.432 x 152.82 um, or
-37,201 um2.
+synthesis of the full RTL at commit a602892 gave 11,155 um2 of cells (run
+record First placement of the RTL). The outline is fixed from the netlist of the frozen RTL (commit
+b4e6dc9), whose cells and macros take 19,281 um2 (run record First full route
+of the frozen RTL), so the core is 19,281 / 0.53 = 36,380 um2. On the
+placement grid of 0.054 um sites and 0.27 um rows, 4,468 sites by 558 rows
+give a core of 241.272 x 150.66 um (1.60:1, 53.0%) inside a die of 243.432 x
+152.82 um, or 37,201 um2.
 
 - The capture memories lie along the long edges, flush with the west core
   edge and turned a quarter, so that their pin edges face the core:
@@ -489,6 +493,8 @@ The constraints hold 13 timing exceptions, 6 in ``func`` and 7 in ``shift``.
 Four of them, in ``constraints/common.sdc``, bound the paths between
 ``core_clk`` and ``ring_clk`` and are read in both modes. The others bound the
 paths from the reset inputs. Every other path is timed against its clocks.
+The endpoint counts in this section were found on the closed block's layout
+in the run record Timing exceptions on the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +557,8 @@ paths from the reset inputs. Every other path is timed against its clocks.
 
 The endpoint count is that of each exception in each mode, so an endpoint
 that two exceptions or both modes cover is counted again. The sum is 4,465, of
-35,643 timed endpoints, which is the excepted-endpoint figure of sign-off.
+35,643 timed endpoints, which is the excepted-endpoint figure of the closed
+block's sign-off at commit 0f3c0f3.
 Counted once, the exceptions reach 291 endpoints in ``func``, 1,789 in
 ``shift`` and 1,792 over both modes.
 
@@ -684,9 +691,10 @@ Setup is closed at SS and hold at FF, each corner timed alone on the routed
 extraction, with 28 ps of setup and 8 ps of hold uncertainty on every clock
 and derates of 5% on cells and nets (10% on the memories, whose views are
 typical only). The block has one level, so its flat timing is its sign-off
-timing. A top level that times the block flat reads its hold a few
-picoseconds worse than the block alone, so the block keeps 6 ps of hold slack
-at FF above its uncertainty.
+timing. The block keeps 6 ps of hold slack at FF above its uncertainty as a
+margin for a top level that times it flat with its own clock tree and
+extraction, where its hold may read worse than the block alone. The margin
+was not measured on a top level.
 
 - Placement repair keeps every net within 20% of the Liberty slew limit and
   splits every net of more than 32 loads. The fanout limit is in the flow's
@@ -695,7 +703,10 @@ at FF above its uncertainty.
 - After the clock tree the flow repairs setup, and hold with 10 ps of margin,
   on placement estimates.
 - After global routing it repairs hold with 18 ps of margin, because detailed
-  routing takes up to 8 ps of the slack that global routing estimates.
+  routing takes part of the slack that global routing estimates. In the
+  layout of commit 117ca6a hold at FF fell from +13.2 ps estimated after
+  global routing to +2.7 ps after detailed routing, before the closure stage
+  raised it to +6.4 ps (run record Fanout limit and clean-checkout sign-off).
 - On the routed database a scripted closure stage moves LVT and SLVT
   registers and buffers on paths with under 6 ps of hold at FF to RVT,
   wherever every path through them keeps 100 ps of setup at SS. The RVT

@@ -94,6 +94,54 @@ meet hold, the worst of them with 33.0 ps::
 Both misses are a reset input that reaches its synchroniser with only the
 input buffer ahead of it, which is the case the exception is written for.
 
+Group counts
+------------
+
+The group tables that the script writes give the counts in the
+specification's section on timing exceptions. The crossing groups of
+``func`` (``shift`` has the same), with the registers that launch every path
+into them::
+
+   common.sdc:21   148  register u_event_bridge.mirror_copy[*]/D  <-  u_event_bridge.mirror_hold[*]
+   common.sdc:21     1  register u_event_bridge.u_sync_command_acknowledge.stage1/D  <-  u_event_bridge.command_acknowledge
+   common.sdc:21     1  register u_event_bridge.u_sync_core_acknowledge.stage1/D  <-  u_event_bridge.u_core_resync.acknowledge
+   common.sdc:21     1  register u_event_bridge.u_sync_core_request.stage1/D  <-  u_event_bridge.u_core_resync.request
+   common.sdc:21     1  register u_event_bridge.u_sync_mirror_request.stage1/D  <-  u_event_bridge.mirror_request
+   common.sdc:22     1  clock_gate _172903_/ENA  <-  u_event_bridge.command_hold[*]
+   common.sdc:22     1  register u_capture_readout.fetch/D  <-  u_event_bridge.command_hold[*]
+   common.sdc:22    11  register u_capture_readout.read_address[*]/D  <-  u_event_bridge.command_hold[*]
+   common.sdc:22     1  register u_capture_readout.read_memory/D  <-  u_event_bridge.command_hold[*]
+   common.sdc:22     1  register u_event_bridge.u_sync_command_request.stage1/D  <-  u_event_bridge.command_request
+   common.sdc:22     1  register u_event_bridge.u_sync_mirror_acknowledge.stage1/D  <-  u_event_bridge.mirror_acknowledge
+   common.sdc:22     1  register u_event_bridge.u_sync_ring_acknowledge.stage1/D  <-  u_event_bridge.u_ring_resync.acknowledge
+   common.sdc:22     1  register u_event_bridge.u_sync_ring_request.stage1/D  <-  u_event_bridge.u_ring_resync.request
+   common.sdc:22     3  register u_event_unit.arrival_kind[*]/D  <-  u_event_bridge.command_hold[*]
+   common.sdc:22    48  register u_event_unit.arrival_target[*]/D  <-  u_event_bridge.command_hold[*]
+   common.sdc:22     1  register u_event_unit.arrival_valid/D  <-  u_event_bridge.command_hold[*]
+   common.sdc:22    32  register u_event_unit.arrival_word0[*]/D  <-  u_event_bridge.command_hold[*]
+   common.sdc:22    32  register u_event_unit.arrival_word1[*]/D  <-  u_event_bridge.command_hold[*]
+   func.sdc:75       1  cell _089150_/A1 -  <-  ring_rst_n
+   func.sdc:75       1  cell _089191_/A1 -  <-  ring_rst_n
+   func.sdc:75       1  cell _089210_/A2 -  <-  core_rst_n
+   func.sdc:75       1  register u_core_reset.u_sync.stage1/D  <-  core_rst_n
+   func.sdc:75       1  register u_ring_reset.u_sync.stage1/D  <-  ring_rst_n
+
+The reset exceptions of ``shift`` (``shift.sdc:46``) by unit::
+
+   u_ring_registers           747
+   u_datapath                 489
+   u_event_bridge             165
+   u_event_unit                71
+   u_capture_readout           44
+   clock gate                  38
+   u_ring_node                 34
+   u_capture_control           32
+   u_correlator                29
+   ports                        3
+   u_core_reset                 1
+   u_ring_reset                 1
+   total                     1654
+
 Not checked
 -----------
 
