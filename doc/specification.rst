@@ -562,8 +562,8 @@ block's sign-off at commit 0f3c0f3.
 Counted once, the exceptions reach 291 endpoints in ``func``, 1,789 in
 ``shift`` and 1,792 over both modes.
 
-Clock-domain crossings
-~~~~~~~~~~~~~~~~~~~~~~
+Crossing endpoints
+~~~~~~~~~~~~~~~~~~
 
 Every path between the clocks ends in ``u_event_bridge``, ``u_event_unit`` or
 ``u_capture_readout``, and starts at a register that is either the source of
@@ -646,8 +646,8 @@ scan enable of each of them is 1 in that mode, so every register loads its
 scan input and every clock gate is held open, and the data paths that the
 exceptions bound are not used.
 
-Resets
-~~~~~~
+Reset endpoints
+~~~~~~~~~~~~~~~
 
 In ``func`` each reset input reaches the first stage of its own
 ``reset_sync`` synchroniser (``u_core_reset.u_sync.stage1`` and
