@@ -13,8 +13,10 @@ Views
 
 ``make handoff`` writes the views of the leakage ECO's layout, which is the
 layout to be placed, into ``build/handoff/``. The current views come from the
-layout that ``make signoff`` built at commit 117ca6a, which passed sign-off
-at commit 762e7f0.
+layout that the release run built from a clean checkout of commit f364cb2
+(tag ``v1.0``, run record Release 1.0), where both sign-off configurations
+passed. Its layout is the same as that of commit 117ca6a, figure for
+figure.
 
 ==============================  ====================================================
 file                            content
@@ -49,8 +51,9 @@ by the spread between the latest and the earliest arrival at its output, so
 a top level reads it for hold (``read_liberty -min``) and the model for setup
 (``read_liberty -max``). ``make check-models`` times both against the
 block's netlist and SPEF with a zero budget at every port. In its run at
-commit 5a992a4 on the current views they agree within 0.01 ps in 1,622
-checks at each corner. The check and its earlier results are described in
+commit 5a992a4 on the views of the layout of commit 117ca6a, and in the
+release run on its own views, they agree within 0.01 ps in 1,622 checks at
+each corner. The check and its earlier results are described in
 the run record Timing models against flat timing.
 
 Outline and pins
@@ -189,9 +192,9 @@ clock         SS        TT        FF
 ``ring_clk``  223 ps    163 ps    129 ps
 ============  ========  ========  ========
 
-These figures come from the sign-off of the closed block at commit 0f3c0f3.
-The sign-off of the leakage layout at commit 762e7f0 gives the same to the
-picosecond.
+These figures come from the release run's sign-off of the closed block
+(commit f364cb2). Its sign-off of the leakage layout gives the same within
+0.1 ps.
 
 The port budgets of ``func`` (``constraints/func.sdc``) count from the mean
 clock arrival at the block's registers, not from the clock pin. Each budget
@@ -290,8 +293,8 @@ VSS    12      2.28 to 3.88            21.6 um
 
 The block's own static IR drop, with ideal supplies at these pins and the
 workload's power at TT and 0.7 V, is 0.63% (4.39 mV) on VDD and 0.52%
-(3.61 mV) on VSS in the sign-off of the closed block at commit 0f3c0f3. The
-leakage layout gives 0.60% and 0.51% in its sign-off at commit 762e7f0. The
+(3.61 mV) on VSS in the release run's sign-off of the closed block (commit
+f364cb2). The leakage layout gives 0.60% and 0.51% in the same run. The
 chip's drop to the block's pins adds to the block's own, and the two
 together must stay within 3% per rail. Taking the closed block's figures,
 that leaves the chip about 2.37% on VDD and 2.48% on VSS at every instance.
@@ -355,7 +358,7 @@ Test
 
 Full scan has 16 chains of 8,431 registers in all, each chain within one
 clock domain and balanced with the other chains of that domain. The lengths
-are those of the scan stitching in ``make signoff`` at commit 117ca6a, and
+are those of the scan stitching in the release run (commit f364cb2), and
 ``make check-scan`` shifted through every chain of both layouts.
 
 ==================================  ==========  =========  ======================
@@ -390,7 +393,7 @@ The handed-off layout is the closed block after the leakage ECO
 (``make leakage``, ``flow/leakage_eco.tcl``), which changed 17,535 cells of
 the routed closure layout to their RVT masters. No cell was added, removed
 or moved, and no wire, pin or clock tree cell changed, which the frozen check
-of the leakage layout's sign-off at commit 762e7f0 confirms against the
+of the leakage layout's sign-off in the release run confirms against the
 closure layout. The outline and pins are therefore the same for both
 layouts.
 
@@ -404,9 +407,9 @@ setup at SS            +43.5 ps        +20.2 ps
 hold at FF             +6.4 ps         +10.9 ps
 =====================  ==============  ===============
 
-The Vt mix comes from the leakage ECO in ``make signoff`` at commit 117ca6a
+The Vt mix comes from the leakage ECO of the release run (commit f364cb2)
 and from ``amboseli_dpd_vt.rpt``. The slack comes from the sign-off of the
-closed block at commit 0f3c0f3 and of the leakage layout at commit 762e7f0.
+closed block and of the leakage layout in the same run.
 
 Power
 -----
@@ -431,24 +434,24 @@ Eight instances take eight times the figures of one.
    * - power at TT, closed block
      - 84.1 mW
      - 673 mW
-     - sign-off of the closed block, commit 0f3c0f3
+     - release run, sign-off of the closed block
    * - power at TT, handed off
      - 82.9 mW
      - 663 mW
-     - sign-off of the leakage layout, commit 762e7f0
+     - release run, sign-off of the leakage layout
    * - leakage at TT, closed block
      - 0.915 mW
      - 7.32 mW
-     - sign-off of the closed block, commit 0f3c0f3
+     - release run, sign-off of the closed block
    * - leakage at TT, handed off
      - 0.826 mW
      - 6.61 mW
-     - sign-off of the leakage layout, commit 762e7f0
+     - release run, sign-off of the leakage layout
    * - leakage at SS, closed block
      - 2.427 mW
      - 19.42 mW
-     - leakage ECO in ``make signoff`` at commit 117ca6a, before
+     - release run, leakage ECO, before
    * - leakage at SS, handed off
      - 1.852 mW
      - 14.82 mW
-     - leakage ECO in ``make signoff`` at commit 117ca6a, after
+     - release run, leakage ECO, after

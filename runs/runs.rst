@@ -199,3 +199,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 103,148 placed, 17,535 to RVT
      - 36,350
      - signoff_fanout.rst
+   * - release 1.0, make signoff --release from a clean checkout
+     - f364cb2 (v1.0)
+     - closed block and leakage ECO, whole sign-off with faults and record, PASS both
+     - +43.5 closed, +20.2 leakage ECO (sign-off, extracted)
+     - 0
+     - +6.4 at FF closed, +10.9 leakage ECO
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 103,148 placed, 17,535 to RVT
+     - 36,350
+     - release.rst

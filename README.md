@@ -11,8 +11,8 @@ carries configuration, timed tracker updates and capture readout.
 
 ![routed layout, registers coloured by unit](runs/layout.png)
 
-The picture shows the leakage ECO's layout of commit 117ca6a
-(`runs/signoff_fanout.rst`), as `make picture` draws it: the
+The picture shows the released layout, the leakage ECO's layout of the
+release run (`runs/release.rst`), as `make picture` draws it: the
 capture memories along the north and south edges, the three table memories in
 one row in the middle of the band, and the registers of each unit
 (oscillators blue, rotators cyan, interpolator green, table address yellow,
@@ -23,32 +23,28 @@ layout.
 
 ## Status
 
-The RTL is frozen at commit b4e6dc9, and the outline follows from its
-netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
-Floorplan). `make signoff` ran as one command from a clean checkout of
-commit 117ca6a, from synthesis through the closure stage, the leakage ECO,
-the project's own checks and the hand-off views, in 3 h 59 min
-(`runs/signoff_fanout.rst`). Later commits change no flow input. On that
-layout the sign-off command, run one configuration at a time, ended
+Release 1.0 is commit f364cb2, tagged `v1.0`. The RTL is frozen at commit
+b4e6dc9, and the outline follows from its netlist at 53% starting
+utilisation and 1.6:1 (`doc/specification.rst`, Floorplan). In a fresh
+clone with an empty build folder, `make leakage` and then
+`make signoff SIGNOFF_ARGS=--release` built the layout from synthesis
+through the closure stage and the leakage ECO, wrote the hand-off views and
+ran the sign-off command on both configurations, one after the other, with
+the faults of the project's own checks and the comparison with
+`runs/signoff.csv`, then the project's checks on both layouts and the model
+check, in 5 h 33 min (`runs/release.rst`). The sign-off command ended
 
-    SIGNOFF PASS amboseli_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS amboseli_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS amboseli_dpd_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-for the closed block at commit 0f3c0f3, in 29 minutes, and
+and the four-state simulation, the scan shift simulation on both layouts,
+the targets on both layouts and `make check-models` passed. `make ci` in
+another fresh clone of f364cb2, with an empty HOME, ended
+`ci: 5 passed, 0 failed`.
 
-    SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-
-for the leakage ECO's layout at commit 762e7f0, in 37 minutes. Each
-configuration's one earlier run, made beside a second whole run, had failed
-the rtl check alone, on the same netlist and RTL: the check's first reading
-of the RTL ended without a log, and its second, optimised reading left 231
-registers unmatched. Whole sign-off runs are therefore made one at a time.
-
-The release run, `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout, which also runs the faults of the project's own checks, has not
-been completed. Until it has, the block is not released.
-
-The figures below come from the layout of commit 117ca6a, signed off at
-commits 0f3c0f3 (closed block) and 762e7f0 (leakage ECO). The design has
+The figures below come from that release run. Its layout is the same as
+that of the clean-checkout run of commit 117ca6a (`runs/signoff_fanout.rst`)
+figure for figure, and later commits change documents only. The design has
 one level, so the flat timing of the sign-off command is the block's
 sign-off timing and no separate flat timing script is needed. Figures on
 paths through the memories, and the power and IR drop, rest on the
@@ -70,7 +66,7 @@ capture memories' pins rest on the project's abstract of that memory.
 | DRC | no class beyond a stock block's | none, on the 80 of 400 windows that the command samples | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, mutants |
 | cells | about 92,000 synthesised and 103,000 placed at M = 3, 100,000 ceiling after synthesis | 92,275 synthesised, 103,148 placed | sign-off, size and placement |
 | outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 58.1% placed) | sign-off, placement |
 | scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` |
@@ -100,10 +96,10 @@ views are written in a session of their own. The models carry the latest
 clock-to-output arrival at each output, and the min libraries the earliest,
 so a top level reads the model for setup and the min library for hold.
 `make check-models` times both against the hand-off netlist and SPEF at
-every port, with a zero budget. At commit 5a992a4, on the views of the
-layout of commit 117ca6a, they agreed within 0.01 ps in 1,622 checks at
-each corner; with the late model read for hold as well, the check fails
-with 373 misses, the worst 92.76 ps at FF (`runs/model_check.rst`).
+every port, with a zero budget. In the release run they agreed within
+0.01 ps in 1,622 checks at each corner (`runs/release.rst`); with the late
+model read for hold as well, the check fails with 373 misses, the worst
+92.76 ps at FF (`runs/model_check.rst`, at commit 5a992a4).
 `doc/integration.rst` gives the outline, pins, memory assumption, clock
 insertion delays, port budgets, supply, resets, scan, the leakage ECO, and
 power and leakage for eight instances.
@@ -122,19 +118,16 @@ with the message given:
 | `make check-targets` | every RVT cell moved to SLVT (release only) | above 35% |
 | `make check-models` | the slow models copied over the fast (release only) | FLW-0953 model at fast |
 
-A faults run at commit a2fd432 caught all five: the first three in
-110 s, and the two release faults in 549 s, through a copy of the
-configuration with their `release` key taken out, since `--release` and
-`--only` do not combine.
+The release run's faults check caught all five in 585 s
+(`runs/release.rst`).
 
 ## Open
 
-- The block is not released until the clean `--release` run passes
-  (Status).
 - The rtl check failed once for each configuration when its run was made
-  beside a second whole run, and passed on the same netlist and RTL when run
-  alone. The cause has not been found; the check's logs were read, its code
-  was not. Whole runs are made one at a time.
+  beside a second whole run (at commit 0f3c0f3, `runs/signoff_fanout.rst`),
+  and passed on the same netlist and RTL in every run made alone, the
+  release run included. The cause has not been found; the check's logs were
+  read, its code was not. Whole runs are made one at a time.
 - DRC ran on 80 of the 400 windows of 10 um that the sign-off command
   samples on a die of this size. The other windows have not been checked.
   Two runs of the flow's deck over the whole die were stopped after 45 and
@@ -154,8 +147,9 @@ configuration with their `release` key taken out, since `--release` and
   20,000 cycles (`runs/signoff_fanout.rst`).
 - Four mutants of the command's draw survive the testbench. They change no
   behaviour that the specification defines at the pins
-  (`runs/mutants_survivors.rst`). A fifth, 93, was proved equivalent in the
-  passing runs and left as a survivor in the runs with the rtl failure.
+  (`runs/mutants_survivors.rst`). A fifth, 93, was proved equivalent in
+  the passing runs at 0f3c0f3 and 762e7f0 and survived in the release run,
+  as in the runs with the rtl failure; it has not been examined by hand.
 - The leakage ECO keeps 20 ps of setup at SS, and its round above 100 ps of
   slack was undone after ten steps of giving back. Cells with less slack
   stay LVT or SLVT.
