@@ -3,9 +3,11 @@ Surviving mutants
 
 The sign-off command's mutants check passed on the closure layout's run
 (27 of 30 and 18 of 20 caught), but five mutants of its draw survived the
-testbench. Each was built by hand in a scratch copy of the RTL and run on
-every bench test. One now has a test. The other four change no behaviour at
-the pins that the specification defines, and stay as survivors.
+testbench. A sixth, 93, was proved equivalent by the command in some runs
+and survived in others, the release run among them (28 of 30 and 17 of 20
+caught). Each was built by hand in a scratch copy of the RTL and run on every
+bench test. One now has a test. The other five change no behaviour at the
+pins that the specification defines, and stay as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +30,9 @@ the pins that the specification defines, and stay as survivors.
    * - 106
      - ``rtl/resync_control.v:56``, one term of the core resync's clear removed
      - survives, not visible at the pins
+   * - 93
+     - ``rtl/correlator.v:77``, ``sign_last`` inverted on a stop
+     - survives, equivalent
 
 Rotator saturation. No earlier run saturated a rotator, because a rotation
 by phase 0 of a full-scale input never leaves 16 bits. ``full_scale`` drives
@@ -64,9 +69,74 @@ because the core's channel is held throughout. The ring side's channel is
 held as well, so it refuses every ``ARM`` and ``FETCH`` until the clear is
 seen, and the dropped-command count cannot change.
 
-For each of the four, all ten bench runs at five ring clock phases gave a
-running hash of every output pin equal to that of the real RTL.
+Correlator last-term flag (93). At every search clock edge with ``stop``
+(core reset or abort) the mutant inverts ``sign_last`` where the real design
+holds it. The flag is read only as ``sign_valid && sign_last`` into
+``sum_done``, and ``sign_valid`` is cleared on the same edges. Every edge
+without ``stop`` loads ``sign_last`` from ``read_last``, so the two designs
+hold the same flag whenever ``sign_valid`` is high. After an abort the clock
+gate closes and the inverted flag is kept until the next search starts,
+where it is overwritten while ``sign_valid`` is still low. The mutant is
+therefore equivalent, which Yosys confirms on the correlator alone
+(``equiv_make`` with ``sign_last`` kept apart, then ``equiv_simple -seq 4``)::
+
+   Found 222 $equiv cells in equiv:
+     Of those cells 222 are proven and 0 are unproven.
+     Equivalence successfully proven!
+
+A control that does change the flag (``sign_last <= !read_last`` in the
+other branch) leaves ``sum_done`` unproven in the same script. The command's
+own proof runs on the whole design, and its ABC ``pdr`` step reached its CPU
+limit after about 21 s without a verdict in both release runs and in CI at
+f364cb2. Its verdict on 93 depends on whether that proof finishes in time.
+Only a scan shift could bring the flag itself to a pin (``scan_out``), and
+the interface does not define the contents of the chains.
+
+In the scratch copy the mutant is one added line, ``sign_last <= !sign_last;``
+in the stop branch, which is what the command's mutated netlist does when
+mutant 93 is selected. It was built with the Verilator command line and
+models of the command's bench check, and each bench run was started as the
+command starts it, with ``+verilator+rand+reset+1`` added in a second set::
+
+   obj/bench +verilator+seed+1 +test=NAME +period_ns=0.941
+
+For the hashes, a scratch copy of the testbench took the ring clock's start
+delay as a plusarg (1.3, 0.1, 2.7, 4.9 and 6.6 ns), and a bound monitor hashed
+the outputs at every falling edge of their clock. The correlator's result
+ports, which fill ``SEARCH``, and ``sign_last`` were hashed as well. Every
+run begins with a core reset, so ``sign_last`` differs from the first reset
+on. In ``capture`` two searches are aborted, and in ``resets`` the core is
+reset during one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - real RTL
+     - mutant 93
+   * - ten tests, ``+verilator+seed+1``
+     - 10 ``BENCH PASS``
+     - 10 ``BENCH PASS``, same printed lines
+   * - ten tests, ``+verilator+rand+reset+1``
+     - 10 ``BENCH PASS``
+     - 10 ``BENCH PASS``
+   * - ten tests at five ring phases
+     - 50 ``BENCH PASS``
+     - 50 ``BENCH PASS``, pin and result hashes equal in all 50
+   * - hash of ``sign_last``
+     - reference
+     - differs in all 50
+
+``capture`` at the stock phase, real RTL and then the mutant::
+
+   HASH core=771beb47600e5bcc ring=e32c73c85fb87e8e result=c1b6aaed802ff776 sign_last=67dc49ba9dd69085
+   HASH core=771beb47600e5bcc ring=e32c73c85fb87e8e result=c1b6aaed802ff776 sign_last=a1886e2bbbb8db65
+
+For each of the other four, all ten bench runs at five ring clock phases gave
+a running hash of every output pin equal to that of the real RTL.
 
 Runs: ``signoff run --only lock,design,bench`` passed 10 of 10 bench runs
 (47 s), and ``signoff run --only mutants`` caught 28 of 30 and 18 of 20
-(782 s), the four above surviving. Another draw (``--seed``) was not run.
+(782 s), with 5, 8, 91 and 106 surviving, so 93 was proved equivalent in
+that run. Mutant 93 was not run again through the command, and no gate-level
+run of it was made. Another draw (``--seed``) was not run.

@@ -149,7 +149,9 @@ The release run's faults check caught all five in 585 s
   behaviour that the specification defines at the pins
   (`runs/mutants_survivors.rst`). A fifth, 93, was proved equivalent in
   the passing runs at 0f3c0f3 and 762e7f0 and survived in the release run,
-  as in the runs with the rtl failure; it has not been examined by hand.
+  as in the runs with the rtl failure. It is equivalent, as the reasoning
+  and a proof on the correlator alone show, and the command's proof on the
+  whole design reaches its time limit in some runs.
 - The leakage ECO keeps 20 ps of setup at SS, and its round above 100 ps of
   slack was undone after ten steps of giving back. Cells with less slack
   stay LVT or SLVT.
