@@ -14,7 +14,7 @@ if [ ! -f "$FLOW_VARS" ]; then
   exit 1
 fi
 
-# layout figures, then port register skew at each corner
+# vt mix and utilisation, then the clock trees at each corner
 misses=0
 for corner in layout slow fast; do
   log="$out/$corner.log"

@@ -166,8 +166,9 @@ The release run's faults check caught all five in 585 s
 - No top level has been timed with the block. The block keeps at least
   6 ps of hold slack at FF above the hold uncertainty as a margin for flat
   timing at the top.
-- `make check-targets` also reports port skew and layers, which the sign-off
-  command measures. They stay as reports.
+- `make check-targets` judges the Vt mix only. The utilisation of the core
+  less the macros, and the skew and insertion delay of each clock at SS and
+  FF, are reported without a limit.
 
 ## Layout of the repository
 
