@@ -482,9 +482,16 @@ never gated.
 Full scan uses 16 chains, balanced in length, each within one clock domain,
 with chain counts in proportion to each domain's registers. Registers are
 swapped to ``SDFH`` and stitched by location after placement, because the
-flow's scan insertion does not serve ASAP7. No chain ends on a synchroniser's
-first stage. Every ``scan_in`` and ``scan_out`` port has its own buffer beside
-its pin, as the other ports do.
+flow's scan insertion does not serve ASAP7. Once the clock tree is built, and
+before hold repair, each domain is stitched again in tree order
+(``flow/scan_order.tcl``). The walk takes the registers of one leaf net
+nearest first, then the nearest subtree of the same parent, so that a hop
+stays on one leaf or one gated branch wherever the tree allows, and it is cut
+into chains of the same lengths as before. A hop across branches that part
+near the root carries their skew with little reconvergence credit, which
+hold repair must make up with buffers. No chain ends on a synchroniser's
+first stage, whose second stage always follows it. Every ``scan_in`` and
+``scan_out`` port has its own buffer beside its pin, as the other ports do.
 
 Timing exceptions
 -----------------
@@ -700,19 +707,23 @@ was not measured on a top level.
   splits every net of more than 32 loads. The fanout limit is in the flow's
   constraints only, because the slew that placement estimates on a long net
   of many loads falls short of the extracted one.
-- After the clock tree the flow repairs setup, and hold with 10 ps of margin,
-  on placement estimates.
-- After global routing it repairs hold with 18 ps of margin, because detailed
-  routing takes part of the slack that global routing estimates. In the
-  layout of commit 117ca6a hold at FF fell from +13.2 ps estimated after
-  global routing to +2.7 ps after detailed routing, before the closure stage
-  raised it to +6.4 ps (run record Fanout limit and clean-checkout sign-off).
-- On the routed database a scripted closure stage moves LVT and SLVT
-  registers and buffers on paths with under 6 ps of hold at FF to RVT,
-  wherever every path through them keeps 100 ps of setup at SS. The RVT
-  masters have the same footprints, so no wire changes. The stage stops if
-  a setup or hold miss remains, and checks that every input port's net
-  carries the port's name, which the netlist writer needs.
+- After the clock tree the flow repairs setup, and hold with 12 ps of margin,
+  on placement estimates. Global routing's estimate gave the endpoints of
+  the layout of commit 117ca6a a median of 0.7 ps more hold slack than the
+  placement estimate, so an endpoint repaired to 12 ps usually meets the
+  margin of global routing without another buffer.
+- After global routing it repairs hold with 13 ps of margin: the 6 ps that
+  the block keeps, plus 7 ps, which is what detailed routing took from 99%
+  of the endpoints within 25 ps of the floor on the layout of commit
+  117ca6a. The median loss there was 0.8 ps, 99.9% lost 11.1 ps or less, and
+  the worst 13.8 ps (run record Hold recovery).
+- On the routed database a scripted closure stage repairs the endpoints
+  that detailed routing left under 6 ps. It moves LVT and SLVT registers and
+  buffers on those paths to RVT, in up to five rounds, wherever every path
+  through them keeps 100 ps of setup at SS. The RVT masters have the same
+  footprints, so no wire changes. The stage stops if any endpoint stays
+  under 6 ps of hold or setup is missed, and checks that every input port's
+  net carries the port's name, which the netlist writer needs.
 
 Leakage recovery
 ----------------

@@ -24,6 +24,9 @@ foreach memory_clock $::memory_clocks {
 source [file join [file dirname [info script]] table_clocks.tcl]
 detailed_placement
 
+# scan chains in tree order, ahead of hold repair
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # constraints after the tree
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

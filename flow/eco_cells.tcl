@@ -13,15 +13,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # hold margin at FF
-# Routing takes up to 8 ps of the hold margin that the flow keeps at global
-# route. Registers and buffers on paths under 6 ps at FF, the margin that a
-# top level timing the block flat may take, move from LVT or SLVT to RVT,
-# wherever every path through them keeps 100 ps of setup at SS. The
-# footprints match, so the routing stands and only the GDS changes.
+# The repair after global routing keeps what detailed routing took from 99%
+# of the endpoints, and this stage repairs the rest. Registers and buffers on
+# paths under 6 ps at FF, the margin that a top level timing the block flat
+# may take, move from LVT or SLVT to RVT, wherever every path through them
+# keeps 100 ps of setup at SS. The footprints match, so the routing stands
+# and only the GDS changes.
 set hold_target 6.0
 set setup_floor 100.0
 utl::info FLW 987 "before: worst hold at FF [format %.1f [worst_slack -min -corner fast]] ps, worst setup at SS [format %.1f [worst_slack -max -corner slow]] ps"
-for { set round 1 } { $round <= 3 } { incr round } {
+for { set round 1 } { $round <= 5 } { incr round } {
   # names first, since a later timing query frees the paths
   set candidates [dict create]
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
@@ -65,7 +66,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
 set hold [worst_slack -min -corner fast]
 set setup [worst_slack -max -corner slow]
 utl::info FLW 987 "after: worst hold at FF [format %.1f $hold] ps, worst setup at SS [format %.1f $setup] ps"
-if { $hold < 0 || $setup < 0 } {
+if { $hold < $hold_target || $setup < 0 } {
   utl::error FLW 980 "the hold ECO leaves a miss"
 }
 

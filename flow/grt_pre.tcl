@@ -1,7 +1,7 @@
 # Sourced before global routing (PRE_GLOBAL_ROUTE_TCL).
-# Detailed routing took up to 8 ps of hold slack at FF from the global
-# route's estimate (10 ps kept there, 1.9 ps at sign-off on the layout of
-# commit 042d74e), so the repair after global routing keeps 18 ps, where the
-# repair after the tree keeps HOLD_SLACK_MARGIN.
-set ::env(HOLD_SLACK_MARGIN) 18
+# Hold margin of the repair after global routing: the 6 ps that the block
+# keeps at FF, plus the 7 ps by which detailed routing lowered 99% of the
+# endpoints within 25 ps of the floor on the layout of commit 117ca6a. The
+# closure stage repairs the endpoints that lose more.
+set ::env(HOLD_SLACK_MARGIN) 13
 utl::info FLW 930 "hold margin after global routing: $::env(HOLD_SLACK_MARGIN) ps"
