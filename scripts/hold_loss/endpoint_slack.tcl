@@ -6,10 +6,9 @@ set ::env(RESULTS_DIR) [file dirname $::env(SLACK_DB)]
 source $::env(FLOW_HOME)/scripts/load.tcl
 load_design [file tail $::env(SLACK_DB)] [file rootname [file tail $::env(SLACK_DB)]].sdc
 
-# The flow's constraints leave scan_en free, so the shift hops are timed too.
-cd $::env(PROJECT_DIR)
-set ::clock_tree_built 1
-source constraints/flow.sdc
+# The stage's own constraints are the flow's, with the port references
+# resolved after the tree and scan_en left free, so the shift hops are
+# timed too.
 set_propagated_clock [all_clocks]
 
 switch $::env(SLACK_PARASITICS) {
