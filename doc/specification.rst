@@ -450,8 +450,12 @@ pitch at the same offset, and every M8 strap drops to the M6 strap below it
 through M7 via stacks of four columns every 2.16 um. A stack's M7 enclosure
 stays under the 0.64 um that the rules allow for the horizontal width of M7,
 which one array along the whole strap would break. The cut pitches follow the
-kit's rules, 0.078 um between M6 and M7 and 0.114 um between M8 and M9. Each memory has a macro grid
-that reaches its M4 supply pins.
+kit's rules, 0.078 um between M6 and M7 and 0.114 um between M8 and M9.
+Each memory has a macro grid that reaches its M4 supply pins. On the capture
+memories the M4 to M6 stacks have an M4 enclosure of 312 nm, 24 nm taller
+than the M6 strap, because the rules forbid an M4 shape whose height is an
+even multiple of the 24 nm minimum width (M4.W.3), and the memory's own rail,
+with which the enclosure would merge, is not in the block's GDS.
 
 Static IR drop is held to 3% per rail at the workload's power, with 4 mW for
 each capture memory and 2 mW for each table memory added to the simulated

@@ -58,3 +58,54 @@ utl::info FLW 970 "$replaced M6 to M8 via arrays replaced by $placed stacks"
 if { !$replaced } {
   utl::error FLW 971 "no via array wider than 0.64 um on V6 or V7: the grid has changed"
 }
+
+# M4 enclosures of the capture memory stacks
+# The M4 to M6 stacks on the capture memories' rails get an M4 enclosure as
+# tall as the M6 strap, 288 nm, an even multiple of the 24 nm minimum, which
+# the deck forbids for M4 (M4.W.3) once the memory's own rail is not in the
+# GDS to merge with. Each such via is replaced by a copy whose M4 box is
+# 24 nm taller.
+set min_width [expr {round(0.024 * $dbu)}]
+set max_width [expr {round(0.48 * $dbu)}]
+set swapped 0
+set taller [dict create]
+foreach via [$block getVias] {
+  set even 0
+  foreach box [$via getBoxes] {
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if { [[$box getTechLayer] getName] eq "M4" && $height <= $max_width && $height % (2 * $min_width) == 0 } {
+      set even 1
+    }
+  }
+  if { !$even || [string match *_m4odd [$via getName]] } {
+    continue
+  }
+  set copy [odb::dbVia_create $block "[$via getName]_m4odd"]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    set grow [expr {[$layer getName] eq "M4" ? $min_width / 2 : 0}]
+    odb::dbBox_create $copy $layer [$box xMin] [expr {[$box yMin] - $grow}] [$box xMax] [expr {[$box yMax] + $grow}]
+  }
+  dict set taller [$via getName] $copy
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set old {}
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [dict exists $taller [[$sbox getBlockVia] getName]] } {
+        lappend old $sbox
+      }
+    }
+    foreach sbox $old {
+      set copy [dict get $taller [[$sbox getBlockVia] getName]]
+      lassign [$sbox getViaXY] x y
+      odb::dbSBox_create $swire $copy $x $y [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr swapped
+    }
+  }
+}
+utl::info FLW 972 "$swapped grid vias with an even M4 height replaced, [dict size $taller] via kinds"
