@@ -1,5 +1,6 @@
 -include model/model.mk
 include scripts/checks.mk
+include scripts/drc.mk
 include ci.mk
 
 # physical flow

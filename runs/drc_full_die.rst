@@ -1,0 +1,178 @@
+Whole-die DRC with the flow's deck
+==================================
+
+The sign-off command's drc check runs the flow's KLayout deck for ASAP7
+(``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on 80 of the 400 windows of
+10 um of this die. This run takes the same deck over the whole die, in
+parts and windows, and within its time box it covered about half of it.
+The layout is the release 1.0 closure GDS
+(``results/asap7/amboseli_dpd/eco/6_final.gds`` of the release build, top
+cell ``amboseli_dpd``, 243.432 x 152.82 um). Its top cell holds 234,663 cell
+instances (fillers, decaps and the five memories included) and 991,378 via
+cells of the router and the power grid. The memories are abstracts with no
+shapes, so the deck sees nothing inside them.
+
+Why the deck does not finish in one piece
+-----------------------------------------
+
+The deck asks for tiles of 1 mm and then for deep mode, with 8 threads. A
+tile of 1 mm holds the whole die, so the die is one job either way. Two rules
+read far beyond a cell. The latch-up rule ``ACTIVE.LUP.1`` grows the active
+area of every transistor by 30 um, merges the result and shrinks it back,
+and ``GATE.AUX.2`` grows every gate by 1 mm in y. Counted from the start of
+the deck's script, line 186, where both earlier runs were stopped, is the
+second statement of ``ACTIVE.LUP.1``.
+
+Four trials showed where the time goes:
+
+=====================================  ==========================================================
+trial                                  result
+=====================================  ==========================================================
+whole deck, deep, 20 x 20 um clip      150 s, of which ``ACTIVE.LUP.1`` 15 s
+whole deck, flat, same clip            110 s
+whole deck, tiles of 10 um, same clip  stopped after 32 min, 5,497 s of thread time in
+                                       ``GATE.AUX.2``, then in ``ACTIVE.AUX.3`` (notch of 1 mm)
+front end without ``ACTIVE.LUP.1``,    stopped after 6 min in the well rules, 193 s of them
+deep, whole die                        (``gate - gcut``: 2,395,136 polygons flat, 2,128 in cells)
+=====================================  ==========================================================
+
+KLayout widens each tile's border to a rule's own reach, so in tiled mode
+every tile reads the whole layout for ``GATE.AUX.2`` and ``ACTIVE.AUX.3``. In
+deep mode the well rules alone grew from 1.2 s on the clip to over three
+minutes on the die, so the run would not finish in the time box either.
+
+How the run is split
+--------------------
+
+``make drc-deck`` (``scripts/drc.mk``) reads the deck where the flow keeps it
+and writes, for each part, a copy of its script into the run folder with the
+deck's run settings replaced by flat mode, one thread and a clip box, and
+with the rules outside the part commented out. Every rule that remains is
+the deck's own statement, unchanged.
+
+===========  ==========================================  ==========  =====================
+part         sections of the deck                        statements  windows
+===========  ==========================================  ==========  =====================
+front        WELL to LIG, without ``ACTIVE.LUP.1``       98          6 x 4, 40.6 x 38.2 um
+back         V0 to V9 (cuts and metals)                  165         24 x 4, 10.1 x 38.2 um
+===========  ==========================================  ==========  =====================
+
+In this run the back part began on the front part's windows of 40 um and
+went on with windows of 10 um after the first four. Each window reads the
+layout 1.5 um beyond its edges, which is more than the largest spacing in
+a back-end rule (1 um, in ``M8.S.8`` and ``M9.S.8``). A marker is counted in
+the one window that holds its centre, so the markers that the clip itself
+causes at the window's edge fall outside the count. The back-end windows are narrow because the via
+enclosure rules ``V1.M1.EN.1`` and ``V1.M1.EN.2`` slow down faster than the
+window grows: they took 274 s of 578 s in a window of 40 um and 30 s of
+117 s in one of 10 um. The rules ``GATE.AUX.2`` and ``ACTIVE.AUX.3``, which
+reach 1 mm in the deck, see only the window and its margin here.
+
+Each marker is then classed by where it lies. Every master of the die is
+placed once, alone, in a separate layout, and both parts of the deck are run
+over it. A marker is:
+
+- ``alone`` when its master shows the same marker alone, at the same place;
+- ``every instance`` when it is not found alone but lies at the same place in
+  every instance of one master within the windows that ran;
+- ``routing`` when it touches a wire or via that the flow drew in the top
+  cell on a layer that the rule names;
+- ``cells`` otherwise, between neighbouring cells and with no wire of the
+  router involved.
+
+Result
+------
+
+The run was stopped at the time box after 67 minutes at three jobs, with a
+routing run at 12 threads on the same machine. It covered these areas:
+
+======  ===========================================  ===========  =========
+part    area checked (x, y in um)                    um2          of die
+======  ===========================================  ===========  =========
+front   x 0 to 202.86, y 0 to 38.205                 7,750        21%
+back    y 0 to 38.205, whole width;                  17,826       48%
+        y 38.205 to 76.41, x 0 to 142.00;
+        y 114.615 to 152.82, x 162.29 to 243.43
+======  ===========================================  ===========  =========
+
+Every window ended with exit status 0. A back-end window of 10 um took
+2 to 5 min and a front-end window of 40 um 2 to 6 min, each at one thread
+and at most 1.21 GB. The lone-cell run took 4 min 43 s (439 MB) and the
+count 1 min 22 s (1.7 GB). The tool's last lines for one window::
+
+   Writing report database: .../drc/eco/back_nr0c16.lyrdb ..
+   Total elapsed: 122.930s  Memory: 797.00M
+
+The count found 103,221 markers in 16 rules. Each rule's markers lie in one
+class or two:
+
+============  =======  ======  ========  =====  =======  ==================
+rule          markers  alone   every     cells  routing  command's stock
+                               instance                  list
+============  =======  ======  ========  =====  =======  ==================
+GATE.S.1      22                         22              yes
+LIG.LISD.S.7  4        4                                 yes
+LIG.S.4-5     1,289    1,289                             yes
+M1.S.2        5,216    4,834                    382      yes
+M1.S.6        145                               145      yes
+M4.S.3        30                                30       yes
+M4.S.4        12                                12       yes
+M4.S.5        776                               776      yes
+M4.W.3        3,573    3,573                             no
+M5.S.5        12                                12       yes
+V0.S.1        48       48                                yes
+V1.S.4        1,005                             1,005    yes
+V2.M3.AUX.2   9,024    9,024                             yes
+V4.M5.AUX.2   27,501   18,576  8,925                     yes
+V5.M6.AUX.2   6,404    6,404                             yes
+V7.M8.AUX.2   48,160   48,160                            yes
+============  =======  ======  ========  =====  =======  ==================
+
+The kit's cells show these markers when placed alone: ``LIG.S.4-5`` and
+``M1.S.2`` in ``SDFHx1_ASAP7_75t_L`` and ``_R``, ``LIG.LISD.S.7`` in the tie
+cells, and ``V0.S.1`` in ``ICGx1_ASAP7_75t_R`` and the tie cells.
+``GATE.S.1`` is found only between neighbouring cells. The via markers come from the
+via masters of the power grid and of the router, each in every instance:
+``V7.M8.AUX.2`` in the M7 to M8 stack under the M8 straps, ``V4.M5.AUX.2``
+and ``V5.M6.AUX.2`` in the M4 to M6 arrays and the single ``VIA56``, and
+``V2.M3.AUX.2`` in ``VIA_VIA23_1_3_36_36``.
+
+The 2,362 routing markers are all of kinds that the command takes as stock.
+``M1.S.2``, ``M1.S.6`` and ``V1.S.4`` lie where the router's V1 vias land
+on the cells' M1 pins, between the via's M1 pad and the pin or a second via.
+``M4.S.3``, ``M4.S.4``, ``M4.S.5`` and ``M5.S.5`` lie at the ends of wires and
+via pads on adjacent tracks, rules that the technology LEF does not give
+the router.
+
+``M4.W.3`` (the vertical width of M4 may not be an even multiple of its
+minimum width) is the one rule found that is not in the command's stock
+list. Every marker lies in the power grid's M4 to M5 via
+``VIA_VIA45_5_1_58_58``, whose M4 pad is 96 by 288 nm and shows two markers
+even when placed alone. The die holds 3,255 of these vias, in two bands over
+the capture memories (y 1.6 to 20.5 um and 133.9 to 150.1 um, x 1.4 to
+167.6 um), and every one in the checked area shows both markers. None of the
+80 windows that the command sampled in the release run reported
+``M4.W.3``. The reason was not looked into, and the command's windows were
+not compared with these.
+
+Not run
+-------
+
+- ``ACTIVE.LUP.1`` (latch-up, two statements) ran nowhere. It needs 30 um of
+  layout around every device, which the windows do not read.
+- The deck's ``OFFGRID`` block (M4 to M7 track grid, 1 nm grid, angles) is
+  switched off in the deck itself and did not run.
+- The front part did not run outside the area above, and the back part did
+  not run over y 38.205 to 76.41 for x over 142.00, over y 76.41 to 114.615,
+  and over y 114.615 to 152.82 for x under 162.29.
+- The deck reads datatype 0 only. The 815 pin shapes on M4 to M7 are on
+  datatype 251 and each reaches beyond the drawn wire under it, so the
+  part outside the wire was not checked.
+
+From the windows that ran, ``make drc-deck`` on the whole die takes about
+2 h 45 min at three jobs beside a routing run::
+
+   make drc-deck DRC_GDS=build/flow/results/asap7/amboseli_dpd/eco/6_final.gds DRC_DIR=/path/to/drc
+
+The table of markers is written to ``markers.tsv`` and the place of every
+routing marker to ``routing_markers.txt`` in that folder.
