@@ -379,7 +379,9 @@ Both resets must be held steady while ``scan_en`` is high. In functional
 operation ``scan_en`` and ``test_mode`` must be held low, which the ``func``
 constraints assume.
 
-Every hop runs from a register's inverting output (``QN``) to the next
+Within each chain the registers follow the clock tree, those of one leaf
+buffer in a row, so that most hops share their clock with little skew. Every
+hop runs from a register's inverting output (``QN``) to the next
 register's scan input, so each register passes its bit on inverted. A bit
 shifted in at ``scan_in`` is held inverted once for every register ahead of
 it in the chain, and it leaves at ``scan_out`` inverted when the chain has

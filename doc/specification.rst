@@ -741,7 +741,7 @@ of the hold floor and drivers of nets whose slew is already within 20% of the
 limit. A
 round that leaves less than 20 ps of setup at SS, less hold at FF than the
 closure stage left (at most 6 ps is asked), or a new slew or capacitance
-miss gives back the swaps on the failing paths, and is undone whole if ten
+miss gives back the swaps on the failing paths, and is undone whole if 25
 such steps do not clear it. The RVT masters have the same footprints, so no
 cell moves and no wire changes, which the ECO's own sign-off configuration
 holds against the closure layout.

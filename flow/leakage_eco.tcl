@@ -169,8 +169,11 @@ proc floors_held { } {
 # The RVT masters have the same footprints, so no cell moves and no wire
 # changes, and replace_cell keeps the extracted parasitics. A round that
 # breaks a floor gives back the swaps on the failing paths and those whose
-# output slew grows past the ceiling, up to ten times, and is undone whole if
-# it still fails, which ends the ECO.
+# output slew grows past the ceiling, up to 25 times, and is undone whole if
+# it still fails, which ends the ECO. Each step gives back fewer cells. Ten
+# steps left the round above 120 ps at -6.7 ps on the layout with scan chains
+# in tree order, which undid it and ended the ECO at 12,531 cells. Twelve
+# steps passed it, and every later round passed down to 40 ps.
 set total 0
 foreach threshold {200 150 120 100 80 60 50 40} {
   set swapped [dict create]
@@ -186,7 +189,7 @@ foreach threshold {200 150 120 100 80 60 50 40} {
   }
   set candidates $remaining
   set returned 0
-  for { set attempt 1 } { $attempt <= 10 && ![floors_held] } { incr attempt } {
+  for { set attempt 1 } { $attempt <= 25 && ![floors_held] } { incr attempt } {
     set failing [lsort -unique [concat [failing_cells $swapped $setup_floor $hold_floor] [slow_drivers $swapped]]]
     utl::info FLW 967 "round above $threshold ps, attempt $attempt: [llength $failing] cells on failing paths; [timing]"
     if { ![llength $failing] } {

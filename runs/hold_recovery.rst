@@ -89,3 +89,101 @@ margin less the median gain, 12 ps. Each database is timed with the
 constraints that its stage wrote. The global routing estimate was made by
 routing the saved database again without ``pin_access``, and its worst hold,
 13.30 ps, is the 13.2 ps that the flow's own stage reported, within 0.1 ps.
+
+Layout
+------
+
+Both changes were judged at global routing before detailed routing started:
+
+==========================================  ===============  ===============
+figure                                      release 1.0      tree order
+==========================================  ===============  ===============
+endpoints under the margin after the tree   2,640 (10 ps)    1,084 (12 ps)
+hold buffers after the tree                 4,416            2,512
+endpoints under the margin at global route  4,365 (18 ps)    320 (13 ps)
+hold buffers at global route                4,157            286
+hold repair time at global route            2,831 s          183 s
+worst setup at global route (flow, SS)      +6.4 ps          +11.7 ps
+detailed routing                            92 min, 0        84 min, 0
+                                            violations       violations
+==========================================  ===============  ===============
+
+After detailed routing the flow's extraction gave a worst hold at FF of
++1.7 ps (1.0: +2.7 ps) and setup at SS of +49.1 ps (1.0: +43.5 ps). The
+closure stage moved four cells to RVT in its first round, the registers
+``u_datapath.u_address.address_register[12]``,
+``u_datapath.capture_sample[18]`` and ``u_capture_control.lb_complete`` and
+the buffer ``place6508``, and left the worst hold at FF at +6.0 ps with setup
+unchanged::
+
+   [INFO FLW-0987] before: worst hold at FF 1.7 ps, worst setup at SS 49.1 ps
+   [INFO FLW-0987] after: worst hold at FF 6.0 ps, worst setup at SS 49.1 ps
+
+Hold buffers
+------------
+
+``scripts/hold_buffers.tcl`` on the closure layout, as for release 1.0
+(``hold_buffers.rst``), counts 2,798 hold buffers (2,789 ``BUFx2`` and 9
+``BUFx6f``, all RVT), 204.6 um2 or 1.58% of the standard cell area. By
+endpoint group:
+
+==============================================  =========  =====  ======  ==========
+group                                           release    tree   after   after
+                                                1.0        order  the     global
+                                                                  tree    routing
+==============================================  =========  =====  ======  ==========
+scan shift hop, register to ``SI``              5,422      160    113     47
+``scan_in`` port to the first ``SI``            14         17     14      3
+input port to register ``D``                    1,865      1,683  1,537   146
+register to register ``D``, shared ``D`` and    493        269    254     15
+``SI`` nets included
+clock gate enables                              66         56     43      13
+``scan_en`` tree                                3          3      3       0
+table memories                                  343        304    255     49
+capture memories                                367        306    293     13
+total                                           8,573      2,798  2,512   286
+==============================================  =========  =====  ======  ==========
+
+The input group is now the largest, 1,286 of its buffers on the 256 bits
+of the first through-bus stage (``u_through_bus.north_stage``). It follows
+from the port budgets, a minimum input delay of 0 ps at the mean clock
+arrival with no reconvergence credit between the reference register's
+clock path and the capture register's, which this release leaves as they
+are.
+
+Scan hops
+---------
+
+``scripts/scan_hops.tcl`` times every hop of both closure layouts at FF,
+8,415 in each, and ``scan_hops_table.py`` tabulates them. The effective skew
+is the capture less the launch clock arrival, less the reconvergence credit.
+The slack without the buffers subtracts the delay that the hop's hold
+buffers add, each with the wire ahead of it, and is an estimate.
+
+=============================================  ==========================  ==========================
+figure (ps)                                    release 1.0                 tree order
+                                               min, median, 90%, max       min, median, 90%, max
+=============================================  ==========================  ==========================
+capture less launch clock arrival              -5.2, 26.6, 29.7, 60.3      -39.1, 26.7, 28.4, 57.9
+reconvergence credit                           0.0, 23.1, 27.6, 30.4       0.0, 26.2, 27.9, 30.3
+effective skew                                 -11.2, 2.6, 18.5, 60.3      -39.1, 0.3, 1.4, 41.1
+hold buffer delay                              0.0, 14.2, 25.7, 82.2       0.0, 0.0, 0.0, 40.5
+hold slack as routed                           8.9, 24.9, 32.5, 78.1       10.3, 19.5, 31.7, 103.4
+hold slack without the buffers (estimate)      -36.0, 15.6, 26.8, 78.1     -13.8, 19.3, 31.7, 103.4
+=============================================  ==========================  ==========================
+
+==============================================  ===========  ==========
+hops                                            release 1.0  tree order
+==============================================  ===========  ==========
+with 20 ps or more of effective skew            748          9
+with hold buffers                               4,657        154
+that would miss hold without their buffers      728          7
+==============================================  ===========  ==========
+
+Eight of the nine hops left with 20 ps or more join registers of two
+units, such as ``u_correlator.signs[3]`` to
+``u_event_unit.u_kind[3].match[26]``, where the walk passes from one
+subtree to the next, and the ninth joins two event words of the ring
+registers. The worst of them has 41.1 ps. The hops' median slack fell from 24.9 ps to
+19.5 ps, because most of them now carry no buffer and keep the slack that
+their own wire and clock-to-output give.
