@@ -17,8 +17,14 @@ limits:
   detailed routing leaves under 6 ps.
 
 The run restarted from the placed database of the release 1.0 build
-(``3_place.odb`` of commit f364cb2), since no input of synthesis,
-floorplan or placement changed, at 12 threads like every flow run.
+(``3_place.odb`` of commit f364cb2), at 12 threads like every flow run, so
+its grid has the capture memory stacks of release 1.0. A clean checkout of
+commit 0e34dfa, whose grid has the taller M4 enclosures of those stacks
+(``drc_full_die.rst``), built the same placement, instance for instance,
+the same 2,512 and 286 hold buffers and the same global routing guides
+(``route.guide``, byte for byte). Its detailed routing was killed by the
+kernel for memory after 19 minutes, while the record run's sign-off and a
+leakage ECO ran beside it, and was not started again.
 
 Scan order
 ----------
@@ -187,3 +193,127 @@ subtree to the next, and the ninth joins two event words of the ring
 registers. The worst of them has 41.1 ps. The hops' median slack fell from 24.9 ps to
 19.5 ps, because most of them now carry no buffer and keep the slack that
 their own wire and clock-to-output give.
+
+Sign-off of the record run
+--------------------------
+
+The sign-off command ran on the closure layout with ``--record`` at 4 jobs
+(``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record``, at commit 84d258d for
+the configuration and the faults), while a clean checkout's flow ran on the
+same machine. Every check passed but one::
+
+   FAIL  rtl          5 of 6 items passed, 6380 s
+           fail registers: 231 of 8446 registers' next states differ from the RTL: u_datapath.u_nco1.cosine[0], ...
+           note: 7 registers of the RTL have no partner: u_datapath.u_nco0.flush[1], u_datapath.u_delay.digits_7[18], ...
+   SIGNOFF FAIL amboseli_dpd (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, record
+
+This is the failure that release 1.0 met twice when two whole runs ran side
+by side, with the same 231 registers in ``u_nco1`` and ``u_delay``. The
+check's reading of the RTL as written did not finish, and it went on with
+the optimised reading, whose registers do not all match the netlist's. The
+same check passed on the same RTL, with the same synthesised netlist, in
+every run of release 1.0 made alone. The equivalence of the final netlist
+with the synthesised one passed (``equiv``, 6 of 6). The cause inside the
+command was not looked into.
+
+The record check wrote the run's figures to ``runs/signoff.csv``. Against
+release 1.0 (``release.rst``):
+
+=============================  ==================  ==================
+figure                         release 1.0         record run
+=============================  ==================  ==================
+setup at SS                    +43.5 ps            +49.1 ps
+hold at FF, TT, SS             +6.4, +15.2, +26.5  +6.0, +16.7, +19.6
+port register window at SS     27.6 ps             21.0 ps
+clock slew at TT               43.4 ps             43.6 ps
+worst data slew                260.2 ps at SS      291.3 ps at SS
+IR drop, VDD                   0.63%               0.63%
+power at TT, workload          84.1 mW             83.1 mW
+leakage at TT                  0.92 mW             0.91 mW
+placed cells                   103,148             97,352
+cell area                      13,408 um2          12,986 um2
+wire length                    414.0 mm            412.8 mm
+mutants caught                 28 of 30, 17 of 20  28 of 30, 18 of 20
+DRC windows judged             80 of 400           80 of 400
+=============================  ==================  ==================
+
+The power falls by 0.96 mW: the combinational power by 1.03 mW, most of it
+the hold buffers, while the sequential power rises by 0.08 mW, which the
+longer scan hop wires on the registers' outputs account for. The hold
+slack at FF, 6.001 ps, is at the floor that the closure stage keeps.
+
+Worst setup path at SS (``timing/func/SS/setup.rpt``, the clock tree's
+buffers left out). The launching register's clock arrives 63 ps after the
+capturing register's, which lies behind the multiplier's clock gate on a
+shorter branch, and its output drives seven loads and a buffer of 14::
+
+   Startpoint: u_datapath.u_predistorter.line[151]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_datapath.u_predistorter.g_tap[0].u_multiply.qq_middle[20]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: max
+        1    9.8717    0.0500    0.0251    0.0251 ^ core_clk (in)
+                       0.0201    0.0007    0.3523 ^ u_datapath.u_predistorter.line[151]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        7   13.3451    0.1719    0.1331    0.4854 ^ u_datapath.u_predistorter.line[151]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       14   17.9912    0.1201    0.0856    0.5710 ^ place7062/Y (BUFx2_ASAP7_75t_L)
+        2    1.8362    0.0541    0.0648    0.6358 v _136575_/Y (NOR2x1_ASAP7_75t_R)
+        2    2.0424    0.0506    0.0394    0.6752 ^ _136576_/Y (NAND2x1_ASAP7_75t_R)
+        1    0.9115    0.0159    0.0646    0.7398 v _136593_/Y (XNOR2x2_ASAP7_75t_R)
+        2    1.9197    0.0163    0.0274    0.7672 v _136594_/Y (XNOR2x2_ASAP7_75t_SL)
+        2    2.3313    0.0239    0.0479    0.8151 v _136608_/Y (MAJx2_ASAP7_75t_R)
+        1    0.9585    0.0127    0.0304    0.8455 ^ _136613_/Y (XNOR2x2_ASAP7_75t_SL)
+        2    1.9092    0.0164    0.0351    0.8806 v _136614_/Y (XNOR2x2_ASAP7_75t_SL)
+        4    2.8125    0.0295    0.0599    0.9405 ^ _136635_/Y (XOR2x2_ASAP7_75t_R)
+        4    2.2547    0.0243    0.0412    0.9817 ^ _136876_/Y (AND2x2_ASAP7_75t_R)
+        3    1.6469    0.0200    0.0360    1.0177 ^ _136881_/Y (AND2x2_ASAP7_75t_R)
+        2    1.1709    0.0164    0.0335    1.0512 ^ _136882_/Y (AND2x2_ASAP7_75t_R)
+        1    1.1035    0.0263    0.0405    1.0916 ^ _136901_/Y (AND3x1_ASAP7_75t_R)
+        1    1.0330    0.0173    0.0126    1.1042 v _136902_/Y (NOR2x1_ASAP7_75t_SL)
+        1    1.4561    0.0146    0.0300    1.1342 ^ _136903_/Y (XNOR2x2_ASAP7_75t_SL)
+                       0.0146    0.0004    1.1346 ^ u_datapath.u_predistorter.g_tap[0].u_multiply.qq_middle[20]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.1346   data arrival time
+                                 0.9410    0.9410   clock core_clk (rise edge)
+                                 0.0000    0.9410   clock source latency
+        1    9.3748    0.0478    0.0217    0.9627 ^ core_clk (in)
+        1    1.2042    0.0226    0.0256    1.1049 ^ u_datapath.u_predistorter.u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                       0.0157    0.0001    1.2300 ^ u_datapath.u_predistorter.g_tap[0].u_multiply.qq_middle[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0280    1.2020   clock uncertainty
+                                 0.0059    1.2080   clock reconvergence pessimism
+                                -0.0243    1.1837   library setup time
+                                           1.1837   data required time
+                                           1.1837   data required time
+                                          -1.1346   data arrival time
+                                           0.0491   slack (MET)
+
+Worst hold path at FF (``timing/func/FF/hold.rpt``). The capture memory's
+typical-only view asks for 50 ps of hold at ``wd_in``, and its clock
+arrives 39 ps after the launching register's, so the path carries two hold
+buffers. The figure rests on that view and is an estimate::
+
+   Startpoint: u_capture_control.lb_pin_data[26]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_capture_lb.u_ram
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: min
+        1    9.9238    0.0231    0.0122    0.0122 ^ core_clk (in)
+                       0.0110    0.0007    0.1839 ^ u_capture_control.lb_pin_data[26]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.1140    0.0132    0.0282    0.2120 v u_capture_control.lb_pin_data[26]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.6226    0.0051    0.0141    0.2261 v hold10269/Y (BUFx2_ASAP7_75t_R)
+        1    0.4624    0.0062    0.0051    0.2312 ^ _153613_/Y (NOR2x1_ASAP7_75t_R)
+        1    0.5413    0.0050    0.0112    0.2424 ^ hold10270/Y (BUFx2_ASAP7_75t_R)
+        1    9.6131    0.0315    0.0160    0.2584 ^ place6571/Y (BUFx2_ASAP7_75t_L)
+                       0.0292    0.0076    0.2660 ^ u_capture_lb.u_ram/wd_in[28] (fakeram7_2048x39)
+                                           0.2660   data arrival time
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   10.3679    0.0240    0.0141    0.0141 ^ core_clk (in)
+                       0.0278    0.0090    0.2228 ^ u_capture_lb.u_ram/clk (fakeram7_2048x39)
+                                 0.0080    0.2308   clock uncertainty
+                                -0.0208    0.2100   clock reconvergence pessimism
+                                 0.0500    0.2600   library hold time
+                                           0.2600   data required time
+                                           0.2600   data required time
+                                          -0.2660   data arrival time
+                                           0.0060   slack (MET)

@@ -210,3 +210,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 103,148 placed, 17,535 to RVT
      - 36,350
      - release.rst
+   * - scan chains in tree order, hold margins from measured loss, restarted from the 1.0 placement
+     - 833a1e1 to d60812e
+     - global routing, then detailed routing, closure stage and leakage ECO (hold_recovery.rst)
+     - +11.7 at global route (flow), +49.1 (sign-off, extracted)
+     - 0
+     - +6.0 at FF closed, +9.0 leakage ECO (flow)
+     - 0
+     - 0
+     - 92,275 synthesised, 97,352 placed, 2,798 hold buffers, 18,545 to RVT
+     - 36,350
+     - hold_recovery.rst

@@ -42,6 +42,27 @@ the targets on both layouts and `make check-models` passed. `make ci` in
 another fresh clone of f364cb2, with an empty HOME, ended
 `ci: 5 passed, 0 failed`.
 
+### Release 1.1, in progress
+
+Release 1.1 recovers the hold buffers' area and power with the same RTL,
+outline, constraints and limits. The flow at the head of `main` stitches the
+scan chains again in tree order once the clock tree is built, sets each
+stage's hold repair margin from what the next stage was measured to take,
+lets the closure stage repair the few endpoints that detailed routing leaves
+under 6 ps, gives the leakage ECO 25 give-back steps a round, and gives the
+capture memories' grid stacks an M4 enclosure that M4.W.3 allows
+(`runs/hold_recovery.rst`, `runs/drc_full_die.rst`). Its layout was built
+by restarting the release 1.0 build from its placement, which no change
+touches, at 12 threads (the record run below). A clean checkout built the
+same placement, instance for instance, the same hold buffer counts after
+the tree and global routing and the same global routing guides, byte for
+byte. Its detailed routing was then killed by the kernel for memory beside
+the sign-off runs, so no clean-checkout layout of release 1.1 exists yet. The release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout, has not been made, and
+`v1.1` is not tagged.
+
+The record run's figures, release 1.0's beside them, are in `runs/hold_recovery.rst`.
+
 The figures below come from that release run. Its layout is the same as
 that of the clean-checkout run of commit 117ca6a (`runs/signoff_fanout.rst`)
 figure for figure, and later commits change documents only. The design has
@@ -123,16 +144,29 @@ The release run's faults check caught all five in 585 s
 
 ## Open
 
-- The rtl check failed once for each configuration when its run was made
-  beside a second whole run (at commit 0f3c0f3, `runs/signoff_fanout.rst`),
-  and passed on the same netlist and RTL in every run made alone, the
-  release run included. The cause has not been found; the check's logs were
-  read, its code was not. Whole runs are made one at a time.
-- DRC ran on 80 of the 400 windows of 10 um that the sign-off command
-  samples on a die of this size. The other windows have not been checked.
-  Two runs of the flow's deck over the whole die were stopped after 45 and
-  35 minutes, both still in the front-end rules (line 186 of 561), to free
-  memory for routing.
+- Release 1.1 has no release run. Its figures come from a layout built by
+  restarting the release 1.0 build from its placement (`runs/hold_recovery.rst`),
+  which has the grid vias of release 1.0 on the capture memories. A clean
+  checkout of the flow at the head of `main`, with the new vias, reproduced
+  the placement, the hold buffer counts and the global routing guides, and
+  its detailed routing was killed for memory beside the sign-off runs.
+  `runs/signoff.csv` holds the record run's figures, which the release run
+  must reproduce within 2%.
+- The rtl check failed in the record run of the closed block, with the
+  231 registers of `u_nco1` and `u_delay` that release 1.0 met when two
+  whole runs ran side by side (`runs/signoff_fanout.rst`). The record run
+  shared the machine with a clean checkout's flow. The check passed on the
+  same RTL and synthesised netlist in every run of release 1.0 made alone.
+  The cause inside the command has not been found; its logs were read, its
+  code was not. Whole runs are made one at a time, alone on the machine.
+- DRC: the sign-off command judges 80 of the die's 400 windows of 10 um.
+  `make drc-deck` runs the flow's own deck in windows, and on the release 1.0
+  layout it covered 48% of the die with the back-end rules and 21% with
+  the front-end rules before its time box ended (`runs/drc_full_die.rst`).
+  The latch-up rule `ACTIVE.LUP.1` was not run. It found M4.W.3 on the
+  capture memories' grid stacks, which the flow now draws 24 nm taller; the
+  new vias have been built on the floorplan of release 1.0, and no layout
+  with them has been through DRC.
 - The capture memories are routed to the project's abstract of
   `fakeram7_2048x39`, with its pins on M5 along its long edge. The kit's
   own view, turned, with pin escapes drawn by the flow, failed pin access
@@ -140,29 +174,25 @@ The release run's faults check caught all five in 585 s
   memory with the abstract's pins, which the specification (Floorplan) and
   the integration notes state as an assumption.
 - The memories have typical timing views only, so every path through them
-  is an estimate at SS and FF.
+  is an estimate at SS and FF. The worst hold path at FF of the record run
+  ends at a capture memory's data pin.
 - The hand-off SPEF comes from the flow's one set of extraction rules.
 - The rtl equivalence check proved 8,400 of 8,457 registers and compared
   the other 57, all in the interpolator's products, in 64 random runs of
   20,000 cycles (`runs/signoff_fanout.rst`).
-- Four mutants of the command's draw survive the testbench. They change no
-  behaviour that the specification defines at the pins
-  (`runs/mutants_survivors.rst`). A fifth, 93, was proved equivalent in
-  the passing runs at 0f3c0f3 and 762e7f0 and survived in the release run,
-  as in the runs with the rtl failure. It is equivalent, as the reasoning
-  and a proof on the correlator alone show, and the command's proof on the
-  whole design reaches its time limit in some runs.
-- The leakage ECO keeps 20 ps of setup at SS, and its round above 100 ps of
-  slack was undone after ten steps of giving back. Cells with less slack
-  stay LVT or SLVT.
-- Area and power to recover: the layout holds 8,573 hold buffers, 625 um2
-  (4.7% of the cell area) and 1.80 mW at TT (2.1% of the block's power).
-  5,422 of them are on scan shift hops and 1,865 on input ports
-  (`runs/hold_buffers.rst`). None is a clock tree or constraint fault.
-  Stitching the chains within clock gate groups, a hold repair margin of
-  14 ps in place of 18 ps after global routing, and a minimum input delay
-  of 60 ps would each remove an estimated 1,500 to 1,950 of them; none was
-  tried.
+- Five mutants of the command's draw survive the testbench: 5, 8, 91 and
+  106 change no behaviour that the specification defines at the pins, and
+  93 is equivalent, as the reasoning and a proof on the correlator alone
+  show, while the command's proof on the whole design reaches its time
+  limit in some runs (`runs/mutants_survivors.rst`).
+- The leakage ECO keeps 20 ps of setup at SS. Cells with less slack stay
+  LVT or SLVT.
+- Hold buffers left: 2,798 on the record run's closure layout, 1,683 of
+  them on input ports, 1,286 of those on the first through-bus stage. They
+  follow from the port budgets, a minimum input delay of 0 ps at the mean
+  clock arrival, which this release keeps.
+- The closure stage keeps hold at FF at its 6 ps floor (6.001 ps at
+  sign-off in the record run), with no margin above it.
 - No top level has been timed with the block. The block keeps at least
   6 ps of hold slack at FF above the hold uncertainty as a margin for flat
   timing at the top.
@@ -218,13 +248,15 @@ hand-off Liberty models against the hand-off netlist and SPEF.
 `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` runs the release bars and the release faults and
 compares the figures with that record. `make picture` draws the README's
-pictures from the hand-off layout. On this machine's 15 cores the flow runs
-at 12 threads and takes about two and a half hours to the GDS, of which
-global routing with its hold repair is 51 minutes and detailed routing
-68 minutes at 34 GB. The closure stage takes 9 minutes, the leakage ECO 11,
-the hand-off views 7, each sign-off run about 35 (more with the faults of
-`--release`), the project's checks 12 and the model check 7, so the whole of
-`make signoff` takes about four and a half hours. Build output goes to `build/`.
+pictures from the hand-off layout. `make drc-deck DRC_GDS=...` runs the
+flow's own DRC deck over a whole GDS in windows (`scripts/drc.mk`). On this
+machine's 15 cores the flow runs at 12 threads. With the margins of release
+1.1, global routing with its hold repair took 17 minutes (51 before) and
+detailed routing 84 minutes, at up to 34 GB, so no second flow or whole
+sign-off run fits beside detailed routing. The closure stage takes 5
+minutes, the leakage ECO about 25, the hand-off views 7, each sign-off run
+about 35 to 60 (more with the faults of `--release`), the project's checks
+12 and the model check 7. Build output goes to `build/`.
 
 `signoff/amboseli_dpd.toml` reads the closure stage's layout and
 `signoff/amboseli_dpd_leakage.toml` the leakage ECO's, with a `[frozen]`
