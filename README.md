@@ -61,7 +61,35 @@ the sign-off runs, so no clean-checkout layout of release 1.1 exists yet. The re
 SIGNOFF_ARGS=--release` from a clean checkout, has not been made, and
 `v1.1` is not tagged.
 
-The record run's figures, release 1.0's beside them, are in `runs/hold_recovery.rst`.
+The record run, at commits 84d258d (closed block) and d60812e (leakage
+ECO), against the release run of 1.0 (`runs/release.rst`):
+
+| target of release 1.1 | release 1.0 | record run | run |
+|---|---|---|---|
+| hold buffers on the closure layout, at most 5,700 | 8,573 (625 um2) | 2,798 (205 um2) | `scripts/hold_buffers.tcl` |
+| scan hops with 20 ps or more of effective skew | 748 of 8,415 | 9 of 8,415 | `scripts/scan_hops.tcl` |
+| placed cells, fewer by at least the 5,775 buffers removed | 103,148 | 97,352 (5,796 fewer) | sign-off, placement |
+| power at TT on the workload, closed block, below 84.1 mW | 84.1 mW | 83.1 mW | sign-off, power |
+| power at TT after the leakage ECO, below 82.9 mW | 82.9 mW | 81.8 mW | sign-off, power |
+| leakage at TT after the leakage ECO | 0.83 mW | 0.81 mW | sign-off, power |
+| setup at SS, closed block and leakage ECO | +43.5, +20.2 ps | +49.1, +20.1 ps | sign-off, slack |
+| hold at FF, at least 6 ps, closed block and leakage ECO | +6.4, +10.9 ps | +6.0, +9.0 ps | sign-off, slack |
+| port register window at SS, at most 47 ps | 27.6 ps | 21.0 ps | sign-off, clocks |
+| clock slew at TT, at most 60 ps | 43.4 ps | 43.6 ps | sign-off, clocks |
+| data slew, at most 320 ps | 260.2 ps | 291.3 ps | sign-off, electrical |
+| IR drop on VDD, at most 3% | 0.63% | 0.63% | sign-off, ir |
+| Vt mix: SLVT at most 35% closed, RVT at least 30% after the ECO | SLVT 20.5%, RVT 79.9% | SLVT 21.8%, RVT 79.7% | `flow/leakage_eco.tcl` |
+| outline and RTL | 243.432 x 152.82 um, b4e6dc9 | unchanged | sign-off, placement and design |
+
+The sign-off command ended
+
+    SIGNOFF FAIL amboseli_dpd (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The closed block's run shared the machine with a clean checkout's flow, and
+its rtl check failed as in release 1.0's paired runs (see Open). The leakage
+configuration ran alone, and its rtl check passed on the same netlist
+logic. The Vt mix figures are the leakage ECO's own count.
 
 The figures below come from that release run. Its layout is the same as
 that of the clean-checkout run of commit 117ca6a (`runs/signoff_fanout.rst`)
