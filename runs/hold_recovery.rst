@@ -317,3 +317,98 @@ buffers. The figure rests on that view and is an estimate::
                                            0.2600   data required time
                                           -0.2660   data arrival time
                                            0.0060   slack (MET)
+
+The leakage configuration ran alone afterwards at 12 jobs on the leakage
+ECO's layout of commit d60812e (18,545 cells to RVT, 25 give-back steps a
+round), with ``--record``::
+
+   PASS  frozen       26 of 26 items passed, 570 s
+   PASS  rtl          7 of 7 items passed, 2336 s
+   SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================  ==================  ==================
+figure, leakage ECO            release 1.0         record run
+=============================  ==================  ==================
+cells to RVT                   17,535              18,545
+setup at SS                    +20.2 ps            +20.1 ps
+hold at FF, TT, SS             +10.9, +15.2, +26.5 +9.0, +19.1, +24.9
+power at TT, workload          82.9 mW             81.8 mW
+leakage at TT                  0.83 mW             0.81 mW
+leakage at SS by the flow      1.85 mW             1.76 mW
+IR drop, VDD                   0.60%               0.61%
+=============================  ==================  ==================
+
+Worst setup path at SS of the leakage layout. The ECO swaps cells to RVT
+until 20 ps of setup is left, so this path sits at its floor::
+
+   Startpoint: u_datapath.u_delay.whole[11]$_SDFF_PP0_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_datapath.u_delay.g_part[0].c2[19]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: max
+        1    9.8717    0.0500    0.0251    0.0251 ^ core_clk (in)
+                       0.0189    0.0003    0.3394 ^ u_datapath.u_delay.whole[11]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+       15   12.8994    0.1659    0.1311    0.4705 ^ u_datapath.u_delay.whole[11]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+       16   13.6726    0.0447    0.0700    0.5405 ^ place7577/Y (BUFx5_ASAP7_75t_L)
+        1    0.5933    0.0227    0.0232    0.5637 v _103915_/Y (NOR2x1_ASAP7_75t_R)
+        1    0.6578    0.0147    0.0369    0.6006 v _103916_/Y (AO21x1_ASAP7_75t_R)
+        1    0.6018    0.0174    0.0306    0.6312 v _103917_/Y (AND2x2_ASAP7_75t_R)
+        2    1.8975    0.0208    0.0430    0.6742 v _103919_/Y (OA21x2_ASAP7_75t_R)
+        5    3.6309    0.0513    0.0262    0.7004 ^ _103921_/Y (OAI21x1_ASAP7_75t_SL)
+       10   12.3656    0.0711    0.0468    0.7472 ^ _103923_/Y (AND2x2_ASAP7_75t_SL)
+        2    1.6400    0.0201    0.0762    0.8234 v _108607_/Y (XNOR2x2_ASAP7_75t_R)
+        2    1.9272    0.0219    0.0476    0.8711 v _108620_/Y (XNOR2x2_ASAP7_75t_R)
+        3    2.2150    0.0254    0.0354    0.9065 v _108621_/Y (OR3x1_ASAP7_75t_SL)
+        1    0.6363    0.0115    0.0362    0.9427 v _108623_/Y (AND2x2_ASAP7_75t_R)
+        3    3.5749    0.0306    0.0508    0.9934 v _108637_/Y (MAJx2_ASAP7_75t_R)
+        1    0.9209    0.0172    0.0410    1.0344 v _108948_/Y (AO21x1_ASAP7_75t_R)
+        2    1.9482    0.0219    0.0490    1.0834 v _108949_/Y (MAJx2_ASAP7_75t_R)
+        2    1.8851    0.0190    0.0392    1.1226 v _108950_/Y (OA31x2_ASAP7_75t_L)
+        1    0.5774    0.0235    0.0117    1.1342 ^ _108958_/Y (OAI21x1_ASAP7_75t_SL)
+        1    2.3213    0.0318    0.0293    1.1635 ^ _108959_/Y (AO221x1_ASAP7_75t_SL)
+        1    0.6293    0.0120    0.0347    1.1982 v _108960_/Y (XNOR2x2_ASAP7_75t_SL)
+                       0.0120    0.0000    1.1982 v u_datapath.u_delay.g_part[0].c2[19]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.1982   data arrival time
+                                 0.9410    0.9410   clock core_clk (rise edge)
+                                 0.0000    0.9410   clock source latency
+        1    9.3748    0.0478    0.0217    0.9627 ^ core_clk (in)
+                       0.0160    0.0002    1.2361 ^ u_datapath.u_delay.g_part[0].c2[19]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0280    1.2081   clock uncertainty
+                                 0.0287    1.2368   clock reconvergence pessimism
+                                -0.0185    1.2183   library setup time
+                                           1.2183   data required time
+                                           1.2183   data required time
+                                          -1.1982   data arrival time
+                                           0.0201   slack (MET)
+
+Worst hold path at FF of the leakage layout, the same capture memory pin as
+on the closure layout, 3 ps better since the ECO moved the buffer
+``place6571`` on it to RVT::
+
+   Startpoint: u_capture_control.lb_pin_data[26]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_capture_lb.u_ram
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: min
+        1    9.9238    0.0231    0.0122    0.0122 ^ core_clk (in)
+                       0.0109    0.0007    0.1838 ^ u_capture_control.lb_pin_data[26]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.1140    0.0132    0.0281    0.2120 v u_capture_control.lb_pin_data[26]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.6226    0.0051    0.0141    0.2261 v hold10269/Y (BUFx2_ASAP7_75t_R)
+        1    0.4624    0.0062    0.0051    0.2312 ^ _153613_/Y (NOR2x1_ASAP7_75t_R)
+        1    0.5095    0.0049    0.0112    0.2423 ^ hold10270/Y (BUFx2_ASAP7_75t_R)
+        1    9.6131    0.0356    0.0190    0.2614 ^ place6571/Y (BUFx2_ASAP7_75t_R)
+                       0.0317    0.0076    0.2690 ^ u_capture_lb.u_ram/wd_in[28] (fakeram7_2048x39)
+                                           0.2690   data arrival time
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   10.3679    0.0240    0.0141    0.0141 ^ core_clk (in)
+                       0.0277    0.0090    0.2228 ^ u_capture_lb.u_ram/clk (fakeram7_2048x39)
+                                 0.0080    0.2308   clock uncertainty
+                                -0.0208    0.2099   clock reconvergence pessimism
+                                 0.0500    0.2599   library hold time
+                                           0.2599   data required time
+                                           0.2599   data required time
+                                          -0.2690   data arrival time
+                                           0.0090   slack (MET)
