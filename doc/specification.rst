@@ -357,18 +357,18 @@ Size
 ----
 
 The block is planned at M = 3 with about 92,000 cells after synthesis and
-103,000 as placed, the counts of the closed block signed off at commit 0f3c0f3
-(run record Fanout limit and clean-checkout sign-off). Most of the logic is
+97,000 as placed, the counts of the closed block of the record run of the
+flow with scan chains in tree order (run record Hold recovery). Most of the logic is
 the partial-product arrays of 36 multipliers: eight in the rotators, twelve in
 the predistorter, eight in the interpolator, four in the oscillator
 corrections and four in the squares. Each memory tap adds about 8,000 cells
 (its multipliers, address and power registers), so M = 2 would still give
 about 82,000 and M = 4 about 98,000 (run record First synthesis and the number
 of memory taps). M stays at 3 because the five memories (three tables and two
-captures) are a requirement. Placement and routing add about 11,000 cells to
-the synthesised netlist, of which about 8,600 are hold buffers (run record
-Hold buffers of the closed layout) and the rest taps, clock tree and repair
-buffers. The sign-off limit is 100,000 cells after synthesis.
+captures) are a requirement. Placement and routing add about 5,000 cells to
+the synthesised netlist, of which about 2,800 are hold buffers (run record
+Hold recovery, 8,573 before the chains followed the tree) and the rest taps,
+clock tree and repair buffers. The sign-off limit is 100,000 cells after synthesis.
 
 Floorplan
 ---------
