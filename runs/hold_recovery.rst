@@ -212,9 +212,30 @@ by side, with the same 231 registers in ``u_nco1`` and ``u_delay``. The
 check's reading of the RTL as written did not finish, and it went on with
 the optimised reading, whose registers do not all match the netlist's. The
 same check passed on the same RTL, with the same synthesised netlist, in
-every run of release 1.0 made alone. The equivalence of the final netlist
-with the synthesised one passed (``equiv``, 6 of 6). The cause inside the
-command was not looked into.
+every run of release 1.0 made alone. Run again alone on the same layout,
+after the leakage configuration's run, it passed::
+
+   signoff run signoff/amboseli_dpd.toml -j 12 --only rtl --out build/so-rtl-closed
+   PASS  rtl          7 of 7 items passed, 890 s
+           note: not a full proof: 59 of 26238 compare points rest on 20000 random cycles (u_datapath.u_delay.g_part[0].t0[14], ...)
+
+The equivalence of the final netlist with the synthesised one passed in the
+record run (``equiv``, 6 of 6). The cause inside the command was not looked
+into.
+
+The project's checks ran on both layouts after the sign-off runs, with the
+hand-off views written again from the leakage ECO's layout:
+
+==============================  ===============================  ===============================
+check                           closure layout                   leakage ECO layout
+==============================  ===============================  ===============================
+``make check-fourstate``        pass, no control output unknown
+``make check-scan``             pass, 16 chains, 8,431 registers pass, 16 chains, 8,431 registers
+``make check-targets``          pass, SLVT 21.76%, RVT 60.68%    pass, RVT 79.73%, SLVT 13.35%
+``make check-models``                                            pass, 0 misses in 1,622 checks
+                                                                 at each corner
+==============================  ===============================  ===============================
+
 
 The record check wrote the run's figures to ``runs/signoff.csv``. Against
 release 1.0 (``release.rst``):

@@ -87,9 +87,13 @@ The sign-off command ended
     SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The closed block's run shared the machine with a clean checkout's flow, and
-its rtl check failed as in release 1.0's paired runs (see Open). The leakage
-configuration ran alone, and its rtl check passed on the same netlist
-logic. The Vt mix figures are the leakage ECO's own count.
+its rtl check failed as in release 1.0's paired runs (see Open). Run again
+alone (`--only rtl`), the same check passed on the same layout, 7 of 7 in
+890 s, with 59 of 26,238 compare points resting on 20,000 random cycles.
+The leakage configuration ran alone and passed whole. On both layouts the
+four-state simulation, the scan shift simulation of all 16 chains,
+`make check-targets` (SLVT 21.8% closed; RVT 79.7%, SLVT 13.4% after the
+ECO) and `make check-models` on the new hand-off views passed.
 
 The figures below come from that release run. Its layout is the same as
 that of the clean-checkout run of commit 117ca6a (`runs/signoff_fanout.rst`)
@@ -183,10 +187,12 @@ The release run's faults check caught all five in 585 s
 - The rtl check failed in the record run of the closed block, with the
   231 registers of `u_nco1` and `u_delay` that release 1.0 met when two
   whole runs ran side by side (`runs/signoff_fanout.rst`). The record run
-  shared the machine with a clean checkout's flow. The check passed on the
-  same RTL and synthesised netlist in every run of release 1.0 made alone.
-  The cause inside the command has not been found; its logs were read, its
-  code was not. Whole runs are made one at a time, alone on the machine.
+  shared the machine with a clean checkout's flow, and its reading of the
+  RTL as written did not finish, so the check went on with the optimised
+  reading. Run alone on the same layout, the check passed, as in every run
+  of release 1.0 made alone. The cause inside the command has not been
+  found; its logs were read, its code was not. Whole runs are made one at a
+  time, alone on the machine.
 - DRC: the sign-off command judges 80 of the die's 400 windows of 10 um.
   `make drc-deck` runs the flow's own deck in windows, and on the release 1.0
   layout it covered 48% of the die with the back-end rules and 21% with
