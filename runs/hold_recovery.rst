@@ -433,3 +433,8 @@ on the closure layout, 3 ps better since the ECO moved the buffer
                                            0.2599   data required time
                                           -0.2690   data arrival time
                                            0.0090   slack (MET)
+
+``layout_record.png`` shows the leakage ECO's layout of the record run,
+drawn by the scripts of ``make picture`` (``scripts/picture``) with the
+colours of the README's picture. Placement is that of release 1.0, so the
+picture differs from it only by the hold buffers that are gone.
