@@ -436,5 +436,4 @@ on the closure layout, 3 ps better since the ECO moved the buffer
 
 ``layout_record.png`` shows the leakage ECO's layout of the record run,
 drawn by the scripts of ``make picture`` (``scripts/picture``) with the
-colours of the README's picture. Placement is that of release 1.0, so the
-picture differs from it only by the hold buffers that are gone.
+colours of the README's picture.
