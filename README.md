@@ -93,7 +93,9 @@ alone (`--only rtl`), the same check passed on the same layout, 7 of 7 in
 The leakage configuration ran alone and passed whole. On both layouts the
 four-state simulation, the scan shift simulation of all 16 chains,
 `make check-targets` (SLVT 21.8% closed; RVT 79.7%, SLVT 13.4% after the
-ECO) and `make check-models` on the new hand-off views passed.
+ECO) and `make check-models` on the new hand-off views passed. `make ci` in
+a fresh clone of commit 32aa694, with an empty HOME, ended
+`ci: 5 passed, 0 failed`.
 
 The figures below come from that release run. Its layout is the same as
 that of the clean-checkout run of commit 117ca6a (`runs/signoff_fanout.rst`)
