@@ -176,3 +176,40 @@ From the windows that ran, ``make drc-deck`` on the whole die takes about
 
 The table of markers is written to ``markers.tsv`` and the place of every
 routing marker to ``routing_markers.txt`` in that folder.
+
+The capture memories' grid bands with the new stack vias
+--------------------------------------------------------
+
+``flow/pdn_stacks.tcl`` now draws the capture memories' M4 to M6 stacks with
+``VIA_VIA45_5_1_58_58_m4odd``, an M4 pad of 96 by 312 nm. ``make drc-deck``
+takes ``DRC_AREAS`` to check given areas in place of the whole die, and the
+back part ran over the two bands that hold these vias, x 0 to 170 um at
+y 0 to 23 um and at y 129.82 to 152.82 um, in 34 windows of 10 by 23 um
+(7,820 um2, 21% of the die), at three jobs::
+
+   make drc-deck DRC_PARTS=back DRC_COLUMNS_back=17 DRC_ROWS=1 \
+     DRC_AREAS="0,0,170,23 0,129.82,170,152.82" DRC_GDS=... DRC_DIR=...
+
+It ran on two layouts. The first is the record layout of release 1.1's
+leakage ECO (``hold_recovery.rst``), which still has the release 1.0 grid;
+the second a GDS streamed by the flow's ``def2stream.py`` from the clock
+tree database of a clean checkout at commit 0e34dfa, which has the new grid
+and the placed cells but no signal wires.
+
+=============  =================================  ===============================
+rule           release 1.0 grid, record layout    new grid, clock tree database
+               (526 s, 1.6 GB)                    (505 s, 0.6 GB)
+=============  =================================  ===============================
+M4.W.3         6,510, alone in                    none
+               ``VIA_VIA45_5_1_58_58``
+V1.S.4         6, routing                         none (no signal wires)
+V4.M5.AUX.2    16,275, every instance             16,275, every instance
+V5.M6.AUX.2    6,527, alone                       6,510, alone
+V7.M8.AUX.2    20,224, alone                      20,224, alone
+=============  =================================  ===============================
+
+The 6,510 markers of ``M4.W.3`` are two on each of the 3,255 old stack
+vias, and none is left with the new ones. The rules ending in ``AUX.2``
+are among the command's stock rules and come from the kit's and the
+router's via masters, as on the whole die above. A run on a routed layout
+with the new vias is recorded in ``release_1_1.rst``.

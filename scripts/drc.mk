@@ -13,6 +13,11 @@ DRC_COLUMNS_back ?= 24
 DRC_ROWS ?= 4
 DRC_MARGIN ?= 1.5
 DRC_PARTS ?= front back
+# Areas "x0,y0,x1,y1" in um to check in place of the whole die, each split into the part's
+# columns and DRC_ROWS rows. For the capture memories' grid bands of this outline:
+#   make drc-deck DRC_PARTS=back DRC_COLUMNS_back=17 DRC_ROWS=1 \
+#     DRC_AREAS="0,0,170,23 0,129.82,170,152.82"
+DRC_AREAS ?=
 
 .PHONY: drc-deck
 
@@ -27,7 +32,7 @@ drc-deck:
 	done
 	python3 scripts/drc/deck_part.py $(DRC_DECK) cells flat $(DRC_DIR)/cells.drc
 	$(foreach part,$(DRC_PARTS),python3 scripts/drc/windows.py $(DRC_GDS) $(DRC_TOP) \
-	  $(DRC_COLUMNS_$(part)) $(DRC_ROWS) $(DRC_MARGIN) > $(DRC_DIR)/$(part)_windows.txt &&) true
+	  $(DRC_COLUMNS_$(part)) $(DRC_ROWS) $(DRC_MARGIN) $(DRC_AREAS) > $(DRC_DIR)/$(part)_windows.txt &&) true
 
 # every master alone
 	python3 scripts/drc/lone_cells.py $(DRC_GDS) $(DRC_TOP) $(DRC_DIR)/lone_cells.gds
