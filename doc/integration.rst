@@ -2,7 +2,7 @@ Amboseli-DPD integration notes
 ==============================
 
 The hub chip carries eight instances of ``amboseli_dpd``, one for each
-transponder feeder. Each is the same flat hard macro of 103,148 standard
+transponder feeder. Each is the same flat hard macro of 97,352 standard
 cells and five SRAM macros, built from this repository and handed over as
 the views below. The ports and their behaviour are given in the interface
 specification, and the floorplan, clocking and power grid in the
@@ -13,10 +13,10 @@ Views
 
 ``make handoff`` writes the views of the leakage ECO's layout, which is the
 layout to be placed, into ``build/handoff/``. The current views come from the
-layout that the release run built from a clean checkout of commit f364cb2
-(tag ``v1.0``, run record Release 1.0), where both sign-off configurations
-passed. Its layout is the same as that of commit 117ca6a, figure for
-figure.
+layout that release 1.1's release run built from a clean checkout of commit
+01db1c0 (tag ``v1.1``, run record Release 1.1), where both sign-off
+configurations passed. Its cells and signal wiring are those of the record
+run of the same flow (run record Hold recovery), figure for figure.
 
 ==============================  ====================================================
 file                            content
@@ -44,7 +44,7 @@ through a memory is an estimate at SS and FF.
 
 Each model has one clock-to-output arc for every output, which carries the
 latest arrival at that output. Read alone, it would give a top level up to
-93 ps too much hold slack at FF on the ready outputs, whose early and late
+118 ps too much hold slack at FF on the ready outputs, whose early and late
 paths differ most, and 6 to 15 ps on the registered outputs. The min library
 of each corner is the same model with every clock-to-output table moved down
 by the spread between the latest and the earliest arrival at its output, so
@@ -52,8 +52,8 @@ a top level reads it for hold (``read_liberty -min``) and the model for setup
 (``read_liberty -max``). ``make check-models`` times both against the
 block's netlist and SPEF with a zero budget at every port. In its run at
 commit 5a992a4 on the views of the layout of commit 117ca6a, and in the
-release run on its own views, they agree within 0.01 ps in 1,622 checks at
-each corner. The check and its earlier results are described in
+release runs of releases 1.0 and 1.1 on their own views, they agree within
+0.01 ps in 1,622 checks at each corner. The check and its earlier results are described in
 the run record Timing models against flat timing.
 
 Outline and pins
@@ -181,19 +181,19 @@ Clocks and port timing
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other.
 Each has its own balanced tree inside the block. The registers on
 ``core_clk`` port paths lie within 47 ps of the mean arrival at the block's
-registers (27.6 ps at SS), and those on ``ring_clk`` port paths within
-400 ps (84.3 ps at SS). The mean arrival from the clock pin, which is the
+registers (21.0 ps at SS), and those on ``ring_clk`` port paths within
+400 ps (90.1 ps at SS). The mean arrival from the clock pin, which is the
 block's insertion delay, is:
 
 ============  ========  ========  ========
 clock         SS        TT        FF
 ============  ========  ========  ========
-``core_clk``  325 ps    242 ps    196 ps
-``ring_clk``  223 ps    163 ps    129 ps
+``core_clk``  325 ps    242 ps    195 ps
+``ring_clk``  222 ps    161 ps    127 ps
 ============  ========  ========  ========
 
 These figures come from the release run's sign-off of the closed block
-(commit f364cb2). Its sign-off of the leakage layout gives the same within
+(release 1.1, commit 01db1c0). Its sign-off of the leakage layout gives the same within
 0.1 ps.
 
 The port budgets of ``func`` (``constraints/func.sdc``) count from the mean
@@ -273,7 +273,7 @@ them shows any shortfall. In ``shift`` every timed port has a budget of
 (``amboseli_dpd_shift.sdc``).
 
 The block keeps at least 6 ps of hold slack at FF above the 8 ps hold
-uncertainty (+10.9 ps on the handed-off layout) as a margin for a chip that
+uncertainty (+9.0 ps on the handed-off layout, +6.0 ps on the closed block) as a margin for a chip that
 times it flat, where its hold may read worse than the block alone. No
 top level has been timed with it.
 
@@ -292,12 +292,13 @@ VSS    12      2.28 to 3.88            21.6 um
 =====  ======  ======================  ========
 
 The block's own static IR drop, with ideal supplies at these pins and the
-workload's power at TT and 0.7 V, is 0.63% (4.39 mV) on VDD and 0.52%
-(3.61 mV) on VSS in the release run's sign-off of the closed block (commit
-f364cb2). The leakage layout gives 0.60% and 0.51% in the same run. The
+workload's power at TT and 0.7 V, is 0.63% (4.38 mV) on VDD and 0.51%
+(3.60 mV) on VSS in the release run's sign-off of the closed block (release
+1.1, commit 01db1c0). The leakage layout gives 0.61% and 0.51% in the same
+run. The
 chip's drop to the block's pins adds to the block's own, and the two
 together must stay within 3% per rail. Taking the closed block's figures,
-that leaves the chip about 2.37% on VDD and 2.48% on VSS at every instance.
+that leaves the chip about 2.37% on VDD and 2.49% on VSS at every instance.
 The drop is an estimate, because the memories' power is only what their
 Liberty views give plus the 4 mW for each capture memory and 2 mW for each
 table memory that the specification adds.
@@ -358,7 +359,7 @@ Test
 
 Full scan has 16 chains of 8,431 registers in all, each chain within one
 clock domain and balanced with the other chains of that domain. The lengths
-are those of the scan stitching in the release run (commit f364cb2), and
+are those of release 1.1's release run (commit 01db1c0), and
 ``make check-scan`` shifted through every chain of both layouts.
 
 ==================================  ==========  =========  ======================
@@ -392,7 +393,7 @@ Leakage ECO
 -----------
 
 The handed-off layout is the closed block after the leakage ECO
-(``make leakage``, ``flow/leakage_eco.tcl``), which changed 17,535 cells of
+(``make leakage``, ``flow/leakage_eco.tcl``), which changed 18,545 cells of
 the routed closure layout to their RVT masters. No cell was added, removed
 or moved, and no wire, pin or clock tree cell changed, which the frozen check
 of the leakage layout's sign-off in the release run confirms against the
@@ -402,14 +403,14 @@ layouts.
 =====================  ==============  ===============
 figure                 closed block    handed off
 =====================  ==============  ===============
-RVT, of 103,148 cells  62.9%           79.9%
-LVT                    16.6%           6.0%
-SLVT                   20.5%           14.1%
-setup at SS            +43.5 ps        +20.2 ps
-hold at FF             +6.4 ps         +10.9 ps
+RVT, of 97,352 cells   60.7%           79.7%
+LVT                    17.6%           6.9%
+SLVT                   21.8%           13.3%
+setup at SS            +49.1 ps        +20.1 ps
+hold at FF             +6.0 ps         +9.0 ps
 =====================  ==============  ===============
 
-The Vt mix comes from the leakage ECO of the release run (commit f364cb2)
+The Vt mix comes from the leakage ECO of the release run (commit 01db1c0)
 and from ``amboseli_dpd_vt.rpt``. The slack comes from the sign-off of the
 closed block and of the leakage layout in the same run.
 
@@ -418,7 +419,7 @@ Power
 
 Power is computed at TT on the testbench's workload run, with ``core_clk`` at
 941 ps and ``ring_clk`` at 8 ns. The activity comes from a simulation
-without cell delays, so glitch power is left out. Of the 84.1 mW of the
+without cell delays, so glitch power is left out. Of the 83.1 mW of the
 closed block, 30.0 mW is in the memories. That share is their Liberty
 figures plus the 4 mW for each capture memory and 2 mW for each table memory
 that the specification adds, so every figure below is an estimate. The
@@ -434,26 +435,26 @@ Eight instances take eight times the figures of one.
      - eight instances
      - run
    * - power at TT, closed block
-     - 84.1 mW
-     - 673 mW
+     - 83.1 mW
+     - 665 mW
      - release run, sign-off of the closed block
    * - power at TT, handed off
-     - 82.9 mW
-     - 663 mW
+     - 81.8 mW
+     - 654 mW
      - release run, sign-off of the leakage layout
    * - leakage at TT, closed block
      - 0.915 mW
      - 7.32 mW
      - release run, sign-off of the closed block
    * - leakage at TT, handed off
-     - 0.826 mW
-     - 6.61 mW
+     - 0.811 mW
+     - 6.49 mW
      - release run, sign-off of the leakage layout
    * - leakage at SS, closed block
-     - 2.427 mW
-     - 19.42 mW
+     - 2.416 mW
+     - 19.33 mW
      - release run, leakage ECO, before
    * - leakage at SS, handed off
-     - 1.852 mW
-     - 14.82 mW
+     - 1.762 mW
+     - 14.10 mW
      - release run, leakage ECO, after

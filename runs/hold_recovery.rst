@@ -226,15 +226,15 @@ into.
 The project's checks ran on both layouts after the sign-off runs, with the
 hand-off views written again from the leakage ECO's layout:
 
-==============================  ===============================  ===============================
-check                           closure layout                   leakage ECO layout
-==============================  ===============================  ===============================
+==============================  ==================================  ================================
+check                           closure layout                      leakage ECO layout
+==============================  ==================================  ================================
 ``make check-fourstate``        pass, no control output unknown
-``make check-scan``             pass, 16 chains, 8,431 registers pass, 16 chains, 8,431 registers
-``make check-targets``          pass, SLVT 21.76%, RVT 60.68%    pass, RVT 79.73%, SLVT 13.35%
-``make check-models``                                            pass, 0 misses in 1,622 checks
-                                                                 at each corner
-==============================  ===============================  ===============================
+``make check-scan``             pass, 16 chains, 8,431 registers    pass, 16 chains, 8,431 registers
+``make check-targets``          pass, SLVT 21.76%, RVT 60.68%       pass, RVT 79.73%, SLVT 13.35%
+``make check-models``                                               pass, 0 misses in 1,622 checks
+                                                                    at each corner
+==============================  ==================================  ================================
 
 
 The record check wrote the run's figures to ``runs/signoff.csv``. Against
@@ -347,17 +347,17 @@ round), with ``--record``::
    PASS  rtl          7 of 7 items passed, 2336 s
    SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-=============================  ==================  ==================
-figure, leakage ECO            release 1.0         record run
-=============================  ==================  ==================
-cells to RVT                   17,535              18,545
-setup at SS                    +20.2 ps            +20.1 ps
-hold at FF, TT, SS             +10.9, +15.2, +26.5 +9.0, +19.1, +24.9
-power at TT, workload          82.9 mW             81.8 mW
-leakage at TT                  0.83 mW             0.81 mW
-leakage at SS by the flow      1.85 mW             1.76 mW
-IR drop, VDD                   0.60%               0.61%
-=============================  ==================  ==================
+=============================  =====================  ====================
+figure, leakage ECO            release 1.0            record run
+=============================  =====================  ====================
+cells to RVT                   17,535                 18,545
+setup at SS                    +20.2 ps               +20.1 ps
+hold at FF, TT, SS             +10.9, +15.2, +26.5    +9.0, +19.1, +24.9
+power at TT, workload          82.9 mW                81.8 mW
+leakage at TT                  0.83 mW                0.81 mW
+leakage at SS by the flow      1.85 mW                1.76 mW
+IR drop, VDD                   0.60%                  0.61%
+=============================  =====================  ====================
 
 Worst setup path at SS of the leakage layout. The ECO swaps cells to RVT
 until 20 ps of setup is left, so this path sits at its floor::
@@ -434,6 +434,6 @@ on the closure layout, 3 ps better since the ECO moved the buffer
                                           -0.2690   data arrival time
                                            0.0090   slack (MET)
 
-``layout_record.png`` shows the leakage ECO's layout of the record run,
-drawn by the scripts of ``make picture`` (``scripts/picture``) with the
-colours of the README's picture.
+The leakage ECO's layout of the record run, drawn by the scripts of
+``make picture`` (``scripts/picture``), equals byte for byte the picture
+of release 1.1's release run, ``layout.png`` (``release_1_1.rst``).

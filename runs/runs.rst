@@ -221,3 +221,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 97,352 placed, 2,798 hold buffers, 18,545 to RVT
      - 36,350
      - hold_recovery.rst
+   * - release 1.1, make signoff --release from a clean checkout
+     - 01db1c0
+     - closed block and leakage ECO, whole sign-off with faults and record, PASS both
+     - +49.1 closed, +20.1 leakage ECO (sign-off, extracted)
+     - 0
+     - +6.0 at FF closed, +9.0 leakage ECO
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 97,352 placed, 2,798 hold buffers, 18,545 to RVT
+     - 36,350
+     - release_1_1.rst

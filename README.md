@@ -11,8 +11,8 @@ carries configuration, timed tracker updates and capture readout.
 
 ![routed layout, registers coloured by unit](runs/layout.png)
 
-The picture shows the released layout, the leakage ECO's layout of the
-release run (`runs/release.rst`), as `make picture` draws it: the
+The picture shows the released layout, the leakage ECO's layout of
+release 1.1's release run (`runs/release_1_1.rst`), as `make picture` draws it: the
 capture memories along the north and south edges, the three table memories in
 one row in the middle of the band, and the registers of each unit
 (oscillators blue, rotators cyan, interpolator green, table address yellow,
@@ -23,48 +23,41 @@ layout.
 
 ## Status
 
-Release 1.0 is commit f364cb2, tagged `v1.0`. The RTL is frozen at commit
-b4e6dc9, and the outline follows from its netlist at 53% starting
-utilisation and 1.6:1 (`doc/specification.rst`, Floorplan). In a fresh
-clone with an empty build folder, `make leakage` and then
-`make signoff SIGNOFF_ARGS=--release` built the layout from synthesis
-through the closure stage and the leakage ECO, wrote the hand-off views and
-ran the sign-off command on both configurations, one after the other, with
-the faults of the project's own checks and the comparison with
-`runs/signoff.csv`, then the project's checks on both layouts and the model
-check, in 5 h 33 min (`runs/release.rst`). The sign-off command ended
+Release 1.1 is the current release, tagged `v1.1`. Release 1.0 is commit
+f364cb2, tagged `v1.0`, and stays buildable from its tag. The RTL is frozen
+at commit b4e6dc9, and the outline follows from its netlist at 53%
+starting utilisation and 1.6:1 (`doc/specification.rst`, Floorplan).
+Release 1.1 keeps that RTL, outline, constraints, limits and testbench, and
+recovers the hold buffers' area and power: the flow stitches the scan
+chains again in clock tree order once the tree is built, sets each stage's
+hold repair margin from what the next stage was measured to take, lets the
+closure stage repair the few endpoints that detailed routing leaves under
+6 ps, gives the leakage ECO 25 give-back steps a round, and draws the
+capture memories' grid stacks with an M4 enclosure that M4.W.3 allows
+(`runs/hold_recovery.rst`, `runs/drc_full_die.rst`).
+
+In a fresh clone of commit 01db1c0 with an empty build folder,
+`make signoff SIGNOFF_ARGS=--release`, alone on the machine at 12 threads,
+built the layout from synthesis through the closure stage and the leakage
+ECO, wrote the hand-off views and ran the sign-off command on both
+configurations, one after the other, with the faults of the project's own
+checks and the comparison with `runs/signoff.csv`, then the project's checks
+on both layouts and the model check, in 3 h 49 min
+(`runs/release_1_1.rst`). The sign-off command ended
 
     SIGNOFF PASS amboseli_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS amboseli_dpd_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 and the four-state simulation, the scan shift simulation on both layouts,
-the targets on both layouts and `make check-models` passed. `make ci` in
-another fresh clone of f364cb2, with an empty HOME, ended
-`ci: 5 passed, 0 failed`.
+the targets on both layouts and `make check-models` passed. Later commits
+change documents and the DRC window script only. `make ci` in a fresh
+clone of commit 32aa694, which has the same flow inputs, with an empty
+HOME, ended `ci: 5 passed, 0 failed`.
 
-### Release 1.1, in progress
+The targets of release 1.1, from that release run, against the release run
+of 1.0 (`runs/release.rst`):
 
-Release 1.1 recovers the hold buffers' area and power with the same RTL,
-outline, constraints and limits. The flow at the head of `main` stitches the
-scan chains again in tree order once the clock tree is built, sets each
-stage's hold repair margin from what the next stage was measured to take,
-lets the closure stage repair the few endpoints that detailed routing leaves
-under 6 ps, gives the leakage ECO 25 give-back steps a round, and gives the
-capture memories' grid stacks an M4 enclosure that M4.W.3 allows
-(`runs/hold_recovery.rst`, `runs/drc_full_die.rst`). Its layout was built
-by restarting the release 1.0 build from its placement, which no change
-touches, at 12 threads (the record run below). A clean checkout built the
-same placement, instance for instance, the same hold buffer counts after
-the tree and global routing and the same global routing guides, byte for
-byte. Its detailed routing was then killed by the kernel for memory beside
-the sign-off runs, so no clean-checkout layout of release 1.1 exists yet. The release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout, has not been made, and
-`v1.1` is not tagged.
-
-The record run, at commits 84d258d (closed block) and d60812e (leakage
-ECO), against the release run of 1.0 (`runs/release.rst`):
-
-| target of release 1.1 | release 1.0 | record run | run |
+| target of release 1.1 | release 1.0 | release 1.1 | run |
 |---|---|---|---|
 | hold buffers on the closure layout, at most 5,700 | 8,573 (625 um2) | 2,798 (205 um2) | `scripts/hold_buffers.tcl` |
 | scan hops with 20 ps or more of effective skew | 748 of 8,415 | 9 of 8,415 | `scripts/scan_hops.tcl` |
@@ -78,28 +71,17 @@ ECO), against the release run of 1.0 (`runs/release.rst`):
 | clock slew at TT, at most 60 ps | 43.4 ps | 43.6 ps | sign-off, clocks |
 | data slew, at most 320 ps | 260.2 ps | 291.3 ps | sign-off, electrical |
 | IR drop on VDD, at most 3% | 0.63% | 0.63% | sign-off, ir |
-| Vt mix: SLVT at most 35% closed, RVT at least 30% after the ECO | SLVT 20.5%, RVT 79.9% | SLVT 21.8%, RVT 79.7% | `flow/leakage_eco.tcl` |
+| Vt mix: SLVT at most 35% closed, RVT at least 30% after the ECO | SLVT 20.5%, RVT 79.9% | SLVT 21.8%, RVT 79.7% | `make check-targets` |
 | outline and RTL | 243.432 x 152.82 um, b4e6dc9 | unchanged | sign-off, placement and design |
 
-The sign-off command ended
+The closed block's power falls by 0.96 mW, 1.03 mW of combinational power
+less 0.08 mW more sequential power on the longer scan hop wires. The
+release run's layout equals the record run's (`runs/hold_recovery.rst`) in
+cells and signal wiring, and differs only in the capture memories' grid
+stacks; every recorded figure equals the record's as printed.
 
-    SIGNOFF FAIL amboseli_dpd (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The closed block's run shared the machine with a clean checkout's flow, and
-its rtl check failed as in release 1.0's paired runs (see Open). Run again
-alone (`--only rtl`), the same check passed on the same layout, 7 of 7 in
-890 s, with 59 of 26,238 compare points resting on 20,000 random cycles.
-The leakage configuration ran alone and passed whole. On both layouts the
-four-state simulation, the scan shift simulation of all 16 chains,
-`make check-targets` (SLVT 21.8% closed; RVT 79.7%, SLVT 13.4% after the
-ECO) and `make check-models` on the new hand-off views passed. `make ci` in
-a fresh clone of commit 32aa694, with an empty HOME, ended
-`ci: 5 passed, 0 failed`.
-
-The figures below come from that release run. Its layout is the same as
-that of the clean-checkout run of commit 117ca6a (`runs/signoff_fanout.rst`)
-figure for figure, and later commits change documents only. The design has
+The figures below come from the release run of release 1.1 (commit
+01db1c0, `runs/release_1_1.rst`). The design has
 one level, so the flat timing of the sign-off command is the block's
 sign-off timing and no separate flat timing script is needed. Figures on
 paths through the memories, and the power and IR drop, rest on the
@@ -111,35 +93,35 @@ capture memories' pins rest on the project's abstract of that memory.
 | throughput | 1 sample per cycle, 1,062.5 MS/s | 1 sample per cycle, 1,062.7 MS/s | sign-off, goals |
 | latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | sign-off, bench |
 | bit-exact against the model | every DAC word | 10 of 10 runs, RTL and both netlists | sign-off, bench and gatesim |
-| core clock at SS | 941 ps | +43.5 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
-| hold | met at every corner | +6.4 ps at FF, +15.2 ps at TT, +26.5 ps at SS, both modes | sign-off, slack |
-| port register window | 47 ps on `core_clk` | 27.6 ps at SS | sign-off, clocks |
-| clock slew at TT | at most 60 ps | 43.4 ps | sign-off, clocks |
-| data slew | the Liberty limit, 320 ps | 260.2 ps at SS | sign-off, electrical |
-| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.63% (4.4 mV) on VDD, 0.52% on VSS, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
-| power | reported | 84.1 mW at TT on the workload, 30.0 mW of it the memories, 0.92 mW leakage | sign-off, power |
+| core clock at SS | 941 ps | +49.1 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
+| hold | met at every corner | +6.0 ps at FF, +16.7 ps at TT, +19.6 ps at SS, both modes | sign-off, slack |
+| port register window | 47 ps on `core_clk` | 21.0 ps at SS | sign-off, clocks |
+| clock slew at TT | at most 60 ps | 43.6 ps | sign-off, clocks |
+| data slew | the Liberty limit, 320 ps | 291.3 ps at SS | sign-off, electrical |
+| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.63% (4.4 mV) on VDD, 0.51% on VSS, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
+| power | reported | 83.1 mW at TT on the workload, 30.0 mW of it the memories, 0.91 mW leakage | sign-off, power |
 | DRC | no class beyond a stock block's | none, on the 80 of 400 windows that the command samples | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, mutants |
-| cells | about 92,000 synthesised and 103,000 placed at M = 3, 100,000 ceiling after synthesis | 92,275 synthesised, 103,148 placed | sign-off, size and placement |
-| outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 58.1% placed) | sign-off, placement |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20, mutant 93 proved equivalent | sign-off, mutants |
+| cells | about 92,000 synthesised and 97,000 placed at M = 3, 100,000 ceiling after synthesis | 92,275 synthesised, 97,352 placed | sign-off, size and placement |
+| outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 57.0% placed) | sign-off, placement |
 | scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` |
 | four-state outputs after reset | none unknown | none, after either reset | `make check-fourstate` |
-| Vt mix | SLVT at most 35% | SLVT 20.5%, LVT 16.6%, RVT 62.9% | `make check-targets` |
+| Vt mix | SLVT at most 35% | SLVT 21.8%, LVT 17.6%, RVT 60.7% | `make check-targets` |
 
-The leakage ECO (`make leakage`) moved 17,535 cells to RVT on the routed
+The leakage ECO (`make leakage`) moved 18,545 cells to RVT on the routed
 closure layout, with no cell moved and no wire changed, which the sign-off
 configuration `signoff/amboseli_dpd_leakage.toml` holds by its `[frozen]`
 table:
 
 | target | specification | measured, after the leakage ECO | run |
 |---|---|---|---|
-| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 79.9%, LVT 6.0%, SLVT 14.1% | `make check-targets` with `TARGETS_ECO=1` |
-| timing met | as the closed block | +20.2 ps setup at SS, +10.9 ps hold at FF | sign-off, slack |
-| leakage | the chip's budget for eight instances | 0.83 mW at TT (0.92 mW before), 1.85 mW at SS by the flow (2.43 mW before) | sign-off, power, and `flow/leakage_eco.tcl` |
-| power | reported | 82.9 mW at TT on the workload | sign-off, power |
-| layout held | only Vt changes | 17,535 cells resized, none added, removed or moved, no net rerouted | sign-off, frozen |
+| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 79.7%, LVT 6.9%, SLVT 13.3% | `make check-targets` with `TARGETS_ECO=1` |
+| timing met | as the closed block | +20.1 ps setup at SS, +9.0 ps hold at FF | sign-off, slack |
+| leakage | the chip's budget for eight instances | 0.81 mW at TT (0.91 mW before), 1.76 mW at SS by the flow (2.42 mW before) | sign-off, power, and `flow/leakage_eco.tcl` |
+| power | reported | 81.8 mW at TT on the workload | sign-off, power |
+| layout held | only Vt changes | 18,545 cells resized, none added, removed or moved, no net rerouted | sign-off, frozen |
 
 ## Hand-off
 
@@ -152,7 +134,7 @@ clock-to-output arrival at each output, and the min libraries the earliest,
 so a top level reads the model for setup and the min library for hold.
 `make check-models` times both against the hand-off netlist and SPEF at
 every port, with a zero budget. In the release run they agreed within
-0.01 ps in 1,622 checks at each corner (`runs/release.rst`); with the late
+0.01 ps in 1,622 checks at each corner (`runs/release_1_1.rst`); with the late
 model read for hold as well, the check fails with 373 misses, the worst
 92.76 ps at FF (`runs/model_check.rst`, at commit 5a992a4).
 `doc/integration.rst` gives the outline, pins, memory assumption, clock
@@ -173,36 +155,29 @@ with the message given:
 | `make check-targets` | every RVT cell moved to SLVT (release only) | above 35% |
 | `make check-models` | the slow models copied over the fast (release only) | FLW-0953 model at fast |
 
-The release run's faults check caught all five in 585 s
-(`runs/release.rst`).
+The release run of release 1.1 caught all five in 464 s
+(`runs/release_1_1.rst`).
 
 ## Open
 
-- Release 1.1 has no release run. Its figures come from a layout built by
-  restarting the release 1.0 build from its placement (`runs/hold_recovery.rst`),
-  which has the grid vias of release 1.0 on the capture memories. A clean
-  checkout of the flow at the head of `main`, with the new vias, reproduced
-  the placement, the hold buffer counts and the global routing guides, and
-  its detailed routing was killed for memory beside the sign-off runs.
-  `runs/signoff.csv` holds the record run's figures, which the release run
-  must reproduce within 2%.
-- The rtl check failed in the record run of the closed block, with the
-  231 registers of `u_nco1` and `u_delay` that release 1.0 met when two
-  whole runs ran side by side (`runs/signoff_fanout.rst`). The record run
-  shared the machine with a clean checkout's flow, and its reading of the
-  RTL as written did not finish, so the check went on with the optimised
-  reading. Run alone on the same layout, the check passed, as in every run
-  of release 1.0 made alone. The cause inside the command has not been
-  found; its logs were read, its code was not. Whole runs are made one at a
-  time, alone on the machine.
-- DRC: the sign-off command judges 80 of the die's 400 windows of 10 um.
-  `make drc-deck` runs the flow's own deck in windows, and on the release 1.0
-  layout it covered 48% of the die with the back-end rules and 21% with
-  the front-end rules before its time box ended (`runs/drc_full_die.rst`).
-  The latch-up rule `ACTIVE.LUP.1` was not run. It found M4.W.3 on the
-  capture memories' grid stacks, which the flow now draws 24 nm taller; the
-  new vias have been built on the floorplan of release 1.0, and no layout
-  with them has been through DRC.
+- The rtl check of the sign-off command fails when a whole run shares the
+  machine with another flow or sign-off run: its reading of the RTL as
+  written does not finish, and the optimised reading that it falls back on
+  leaves 231 registers of `u_nco1` and `u_delay` unmatched
+  (`runs/signoff_fanout.rst`, `runs/hold_recovery.rst`). Every run made
+  alone passed it, the release runs of 1.0 and 1.1 included. The cause
+  inside the command has not been found; its logs were read, its code was
+  not. Whole runs are made one at a time, alone on the machine.
+- DRC: the sign-off command judges 80 of the die's 400 windows of 10 um
+  in a run, and a second draw, `--seed 11`, judged 80 other windows of the
+  1.1 leakage layout with 0 violations (`runs/release_1_1.rst`). `make drc-deck` runs the flow's own deck in windows: on
+  the release 1.0 layout it covered 48% of the die with the back-end rules
+  and 21% with the front-end rules before its time box ended, and on the
+  release 1.1 layout only the capture memories' grid bands (21% of the die,
+  back-end rules), where the M4.W.3 markers of the old stacks are gone
+  (`runs/drc_full_die.rst`, `runs/release_1_1.rst`). The rest of the 1.1
+  die has not been through the flow's deck, and the latch-up rule
+  `ACTIVE.LUP.1` was not run on either layout.
 - The capture memories are routed to the project's abstract of
   `fakeram7_2048x39`, with its pins on M5 along its long edge. The kit's
   own view, turned, with pin escapes drawn by the flow, failed pin access
@@ -210,25 +185,26 @@ The release run's faults check caught all five in 585 s
   memory with the abstract's pins, which the specification (Floorplan) and
   the integration notes state as an assumption.
 - The memories have typical timing views only, so every path through them
-  is an estimate at SS and FF. The worst hold path at FF of the record run
-  ends at a capture memory's data pin.
+  is an estimate at SS and FF. The worst hold path at FF of the release
+  run ends at a capture memory's data pin.
 - The hand-off SPEF comes from the flow's one set of extraction rules.
 - The rtl equivalence check proved 8,400 of 8,457 registers and compared
   the other 57, all in the interpolator's products, in 64 random runs of
   20,000 cycles (`runs/signoff_fanout.rst`).
-- Five mutants of the command's draw survive the testbench: 5, 8, 91 and
-  106 change no behaviour that the specification defines at the pins, and
-  93 is equivalent, as the reasoning and a proof on the correlator alone
-  show, while the command's proof on the whole design reaches its time
-  limit in some runs (`runs/mutants_survivors.rst`).
+- Four mutants of the command's draw survive the testbench: 5, 8, 91 and
+  106 change no behaviour that the specification defines at the pins
+  (`runs/mutants_survivors.rst`). Mutant 93 is equivalent, as the reasoning
+  and a proof on the correlator alone show; the command proved it so in
+  both configurations of the 1.1 release run, while its proof on the whole
+  design reached its time limit in some earlier runs.
 - The leakage ECO keeps 20 ps of setup at SS. Cells with less slack stay
   LVT or SLVT.
-- Hold buffers left: 2,798 on the record run's closure layout, 1,683 of
+- Hold buffers left: 2,798 on the release run's closure layout, 1,683 of
   them on input ports, 1,286 of those on the first through-bus stage. They
   follow from the port budgets, a minimum input delay of 0 ps at the mean
   clock arrival, which this release keeps.
 - The closure stage keeps hold at FF at its 6 ps floor (6.001 ps at
-  sign-off in the record run), with no margin above it.
+  sign-off in the release run), with no margin above it.
 - No top level has been timed with the block. The block keeps at least
   6 ps of hold slack at FF above the hold uncertainty as a margin for flat
   timing at the top.
@@ -286,13 +262,15 @@ hand-off Liberty models against the hand-off netlist and SPEF.
 compares the figures with that record. `make picture` draws the README's
 pictures from the hand-off layout. `make drc-deck DRC_GDS=...` runs the
 flow's own DRC deck over a whole GDS in windows (`scripts/drc.mk`). On this
-machine's 15 cores the flow runs at 12 threads. With the margins of release
-1.1, global routing with its hold repair took 17 minutes (51 before) and
-detailed routing 84 minutes, at up to 34 GB, so no second flow or whole
-sign-off run fits beside detailed routing. The closure stage takes 5
-minutes, the leakage ECO about 25, the hand-off views 7, each sign-off run
-about 35 to 60 (more with the faults of `--release`), the project's checks
-12 and the model check 7. Build output goes to `build/`.
+machine's 15 cores the flow runs at 12 threads. In the release run of
+release 1.1, synthesis to placement took 23 minutes, the clock tree 7,
+global routing with its hold repair 14 (61 in release 1.0) and detailed
+routing 67, at up to 34 GB, so no second flow or whole sign-off run fits
+beside detailed routing. The closure stage took 3 minutes, the leakage ECO
+14, the hand-off views 5, the sign-off runs 38 and 35 with `--release`, the
+project's checks 8 and the model check 4, 3 h 49 min in all. Build output
+goes to `build/`.
+`make drc-deck DRC_AREAS="x0,y0,x1,y1 ..."` checks given areas only.
 
 `signoff/amboseli_dpd.toml` reads the closure stage's layout and
 `signoff/amboseli_dpd_leakage.toml` the leakage ECO's, with a `[frozen]`
