@@ -23,7 +23,8 @@ layout.
 
 ## Status
 
-Release 1.1 is the current release, tagged `v1.1`. Release 1.0 is commit
+Release 1.1 is the current release: commit 01db1c0, tagged `v1.1`, the
+commit of its release run. Release 1.0 is commit
 f364cb2, tagged `v1.0`, and stays buildable from its tag. The RTL is frozen
 at commit b4e6dc9, and the outline follows from its netlist at 53%
 starting utilisation and 1.6:1 (`doc/specification.rst`, Floorplan).
