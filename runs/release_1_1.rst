@@ -214,3 +214,21 @@ SIGNOFF PARTIAL, as any run of one check does. With the release run's
 draw, 160 of the die's 400 windows of 10 um have been judged on the 1.1
 layout; the other 240 have been judged by neither the command nor the
 flow's deck.
+
+A second release run
+--------------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 926d508,
+which changes documents and the DRC windows script only, with an empty
+build folder, alone at 12 threads, ended in 3 h 48 min (13,708 s)::
+
+   SIGNOFF PASS amboseli_dpd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with faults 5 of 5, record 19 of 19 in each configuration, rtl 7 of 7
+(1,691 s and 2,076 s), and four-state, scan shift and targets on both
+layouts and the model check (1,622 checks at each corner) passing. The
+lock check was not applicable there, since that clone lay outside the
+folder where the command finds the locked files; the first release run
+judged it and passed. Its figures were not yet compared one by one with
+the first run's beyond the record check's 2%.
