@@ -51,7 +51,9 @@ on both layouts and the model check, in 3 h 49 min
 
 and the four-state simulation, the scan shift simulation on both layouts,
 the targets on both layouts and `make check-models` passed. Later commits
-change documents and the DRC window script only. `make ci` in a fresh
+change documents and the DRC window script only; a second release run at
+commit 926d508 passed both configurations too (`runs/release_1_1.rst`).
+`make ci` in a fresh
 clone of commit 32aa694, which has the same flow inputs, with an empty
 HOME, ended `ci: 5 passed, 0 failed`.
 
