@@ -14,7 +14,7 @@ Views
 ``make handoff`` writes the views of the leakage ECO's layout, which is the
 layout to be placed, into ``build/handoff/``. The current views come from the
 layout that release 1.1's release run built from a clean checkout of commit
-01db1c0 (tag ``v1.1``, run record Release 1.1), where both sign-off
+01db1c0 (release 1.1, run record Release 1.1), where both sign-off
 configurations passed. Its cells and signal wiring are those of the record
 run of the same flow (run record Hold recovery), figure for figure.
 

@@ -107,7 +107,7 @@ The worst differences were -0.01 ps (``ring_in_data[62]`` hold, SS) and
 ``make picture`` on this run's leakage layout rewrote ``runs/layout.png``
 and ``runs/layout_routed.png`` byte for byte.
 
-Commit f364cb2 is tagged ``v1.0``.
+Release 1.0 is commit f364cb2, and it is built by checking out that commit.
 
 Not run
 -------

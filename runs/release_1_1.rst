@@ -11,7 +11,7 @@ then the project's checks on both layouts and the model check. The flow
 inputs of 01db1c0 are those of the record run (``hold_recovery.rst``) with
 the new stack vias of the capture memories' grid (``drc_full_die.rst``).
 Later commits change documents and the DRC windows script only.
-Commit 01db1c0 is tagged ``v1.1``.
+Release 1.1 is commit 01db1c0, and it is built by checking out that commit.
 
 Times
 -----

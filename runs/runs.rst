@@ -200,7 +200,7 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 36,350
      - signoff_fanout.rst
    * - release 1.0, make signoff --release from a clean checkout
-     - f364cb2 (v1.0)
+     - f364cb2 (release 1.0)
      - closed block and leakage ECO, whole sign-off with faults and record, PASS both
      - +43.5 closed, +20.2 leakage ECO (sign-off, extracted)
      - 0

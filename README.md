@@ -23,9 +23,15 @@ layout.
 
 ## Status
 
-Release 1.1 is the current release: commit 01db1c0, tagged `v1.1`, the
-commit of its release run. Release 1.0 is commit
-f364cb2, tagged `v1.0`, and stays buildable from its tag. The RTL is frozen
+Release 1.1 is the current release. Each release is named by the commit of
+its release run, and an earlier release is built by checking out its commit:
+
+| release | commit | release run record | what changed |
+|---|---|---|---|
+| 1.0 | f364cb2 | `runs/release.rst` | the first signed-off block |
+| 1.1 | 01db1c0 | `runs/release_1_1.rst` | scan chains in clock tree order, hold margins from measured loss, hold buffers and power recovered, M4.W.3 kept clear on the capture memories' grids |
+
+The RTL is frozen
 at commit b4e6dc9, and the outline follows from its netlist at 53%
 starting utilisation and 1.6:1 (`doc/specification.rst`, Floorplan).
 Release 1.1 keeps that RTL, outline, constraints, limits and testbench, and
