@@ -87,6 +87,8 @@ handoff: leakage
 	    openroad -exit -no_splash -threads $(NUM_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/$$step.log 2>&1 || exit 1; \
 	  grep -q FLW-0991 $(HANDOFF_DIR)/$$step.log || exit 1; \
 	done
+	$(MAKE) --no-print-directory check-spares CHECKS_RESULTS=$(LEAKAGE_RESULTS) CHECKS_OUT=build/checks/handoff
+	cp build/checks/handoff/spares/spare_cells.csv $(HANDOFF_DIR)/spare_cells.csv
 	ls -l $(HANDOFF_DIR)
 
 # the hand-off's Liberty models against flat timing of its netlist and SPEF

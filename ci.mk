@@ -36,7 +36,7 @@ signoff: cases leakage
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(LEAKAGE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory check-scan check-targets CHECKS_RESULTS=$(LEAKAGE_RESULTS) \
+	$(MAKE) --no-print-directory check-scan check-targets check-spares CHECKS_RESULTS=$(LEAKAGE_RESULTS) \
 	  CHECKS_OUT=build/checks/leakage TARGETS_ECO=1 || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	exit $$status

@@ -432,6 +432,78 @@ give a core of 241.272 x 150.66 um (1.60:1, 53.0%) inside a die of 243.432 x
   edge carry soft placement blockages, and no standard cell row is narrower
   than 14 um, because the flow places no tap cell in a shorter row.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a functional fix found after the base layers are made be
+built in the metal layers alone. The fixes that the block must be able to take
+set their mix. A fix on a core-clock path next to any unit needs a register
+and a few gates. A new ring register, with its address decode, read data
+and status, needs about 20 gates and a few registers in the ring domain,
+which the control clusters hold together with the basic clusters around them.
+The gate types follow the synthesised netlist, in which XNOR2, NOR2, AO21,
+AND2, MAJ, INV, XOR2 and NAND2 are the most common functions (92,275 cells
+at commit b4e6dc9).
+
+=============  ============================  ===================================
+cluster        registers                     gates
+=============  ============================  ===================================
+basic          1 ``SDFHx1``, ``core_clk``    2 NAND2, 2 NOR2, 2 INV, AOI22,
+                                             OAI21, AO21, 2 XNOR2, XOR2, MAJ,
+                                             BUFx2, TIEHI, 2 TIELO (18 cells,
+                                             2.01 um2)
+control        4 ``SDFHx1``, ``ring_clk``,   3 NAND2, 3 NOR2, 3 INV, 2 AOI22,
+               1 ``SDFHx1``, ``core_clk``    OAI21, AO21, NAND3, XNOR2, XOR2,
+                                             MAJ, BUFx2, TIEHI, 3 TIELO
+                                             (27 cells, 3.86 um2)
+=============  ============================  ===================================
+
+Gates are of drive x1 (MAJ and the buffer x2), the smallest that the flow may
+use. Every cell is LVT, the Vt of the design's registers, because a metal-only
+fix cannot change it. At SS an LVT gate is fast enough to close a fix on a
+core-clock path, and at TT the whole set leaks 1.7 uW, against about 17 uW as
+SLVT.
+
+A fix reaches its spare cells over wire that no buffer can break, so the
+distance to a cluster is set by the wire delay that a core-clock path can
+give. The two legs of a fix, from its source to the cluster and back, are
+allowed 5% of the period, 47 ps at SS, so 23.5 ps each. An x1 LVT gate at SS
+drives about 5.1 ps/fF (NAND2x1, Liberty), and the flow's wire estimate is
+0.173 fF/um and 32 ohm/um. A leg of length L then takes 0.88 L + 0.0028 L^2
+ps, which is 23.5 ps at L = 25 um. Every row of the core therefore lies
+within 25 um (Manhattan) of a cluster. The basic clusters stand on a square
+grid of 11 by 7 points, 21.93 by 21.52 um, which reaches 21.7 um and leaves
+3 um for a cluster's own offset from its point. A point over a macro moves to
+the edge of the macro's halo, or is dropped where that edge lies more than
+half a pitch away. The control clusters take the grid's inner corners over
+the ring registers, ring node, event unit, event bridge, capture control,
+capture readout and correlator, which the placement puts west of x = 112 um
+between y = 23 and 68 um. There they double the density.
+
+Each cluster fills a block of three rows at its point, left to right. The
+cells are fixed after the macros and tap cells and before global placement,
+so the placer works around them. Every input, including each register's
+data, scan enable and scan input, goes to a tie-low cell of the cluster, at
+most 20 pins each, and every output is left open. The spare registers are on
+no scan chain. Their clocks are on the clock of their domain, so the tree
+balances them with the registers around them and a fix leaves the tree as
+it is. A spare register costs about 1.4 uW of clock power at TT on
+``core_clk`` with its share of the tree, and the timing checks see a clocked
+register with a constant input and an open output, which times no path.
+The combinational spares and tie nets are marked do-not-touch, and the
+repair steps, the closure stage and the leakage ECO leave every spare cell
+as placed.
+
+The flow inserts 73 clusters (63 basic and 10 control), 1,404 cells of
+165.4 um2, 1.4% of the 12,075 um2 of standard cells of the synthesised
+netlist, with 113 registers (73 on ``core_clk`` and 40 on ``ring_clk``).
+They raise the starting utilisation from 53.0% to 53.4%. ``make
+check-spares`` compares every spare cell of the final layout with the
+insertion database (cell, master, place and orientation), and checks that it
+is fixed, tied to a tie cell of its own cluster, drives nothing and is
+clocked from its domain's clock port. ``make handoff`` writes the spare cell
+map (``spare_cells.csv``: instance, master, Vt, place, cluster and clock).
+
 Power grid
 ----------
 

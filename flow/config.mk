@@ -50,6 +50,10 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_stacks.tcl
 export ROW_MIN_WIDTH = 14
+# spare cells: every row within 25 um (Manhattan) of a cluster, control
+# clusters between them over the ring, event and capture control logic
+export SPARE_DISTANCE = 25
+export SPARE_CONTROL_AREA = 0 23 112 68
 
 # placement
 export PLACE_DENSITY = 0.62

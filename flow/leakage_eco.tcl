@@ -71,11 +71,13 @@ set capacitance_ceiling [sta::max_capacitance_violation_count]
 # candidates
 # Clock tree cells and clock gates keep their Vt, so skew and hold stay as
 # built. A cell whose net's slew is already near the limit stays too, because
-# an RVT driver is slower to switch.
+# an RVT driver is slower to switch. Spare cells keep the Vt that a metal-only
+# fix will find.
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { ![regexp {^(.+_ASAP7_75t_)(L|SL)$} $master -> stem] || [regexp {^(TAPCELL|FILLER|DECAP|ICG)} $master] } {
+  if { ![regexp {^(.+_ASAP7_75t_)(L|SL)$} $master -> stem] || [regexp {^(TAPCELL|FILLER|DECAP|ICG)} $master]
+       || [string match spare_* [$inst getName]] } {
     continue
   }
   set rvt [get_lib_cells -quiet */${stem}R]

@@ -63,7 +63,7 @@ proc scan_tree { net } {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK" } {
-      if { [dict exists $second_stage [$inst getName]] } {
+      if { [dict exists $second_stage [$inst getName]] || [string match spare_* [$inst getName]] } {
         continue
       }
       lassign [scan_center $inst] x y
@@ -242,7 +242,7 @@ dict for {domain range} $chain_ranges {
 
 set scan_registers 0
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     incr scan_registers
   }
 }

@@ -62,7 +62,8 @@ dict for {name second} $partner {
   dict set paired [$second getName] 1
 }
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] || [dict exists $paired [$inst getName]] } {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [dict exists $paired [$inst getName]]
+       || [string match spare_* [$inst getName]] } {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]

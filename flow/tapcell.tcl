@@ -5,3 +5,5 @@ tapcell \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
   -row_min_width $::env(ROW_MIN_WIDTH)
+
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -5,9 +5,9 @@ CHECKS_KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # the closure stage's layout, which sign-off reads
 CHECKS_RESULTS ?= build/flow/results/asap7/amboseli_dpd/eco
 
-.PHONY: check-fourstate check-scan check-targets checks
+.PHONY: check-fourstate check-scan check-targets check-spares checks
 
-checks: check-fourstate check-scan check-targets
+checks: check-fourstate check-scan check-targets check-spares
 
 # four-state simulation of the RTL
 # FOURSTATE_RTL points the check at another copy of the sources
@@ -42,3 +42,18 @@ check-targets:
 	test -f $(CHECKS_FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
 	FLOW_VARS=$(CHECKS_FLOW_VARS) TARGETS_ECO=$(TARGETS_ECO) TARGETS_OUT=$(CHECKS_OUT)/targets \
 	  scripts/targets/check_targets.sh $(TARGETS_ODB)
+
+# spare cells of the layout against those of the insertion database
+SPARE_START ?= build/flow/results/asap7/amboseli_dpd/base/2_3_floorplan_tapcell.odb
+SPARE_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+
+check-spares:
+	@mkdir -p $(CHECKS_OUT)/spares
+	SPARE_STEP=plan SPARE_ODB=$(SPARE_START) SPARE_PLAN=$(CHECKS_OUT)/spares/plan.tsv \
+	  openroad -exit -no_splash scripts/spare_cells.tcl > $(CHECKS_OUT)/spares/plan.log 2>&1
+	SPARE_STEP=check SPARE_ODB=$(SPARE_ODB) SPARE_PLAN=$(CHECKS_OUT)/spares/plan.tsv \
+	  SPARE_DISTANCE=$$(sed -n 's/^export SPARE_DISTANCE = //p' flow/config.mk) \
+	  SPARE_MAP=$(CHECKS_OUT)/spares/spare_cells.csv \
+	  openroad -exit -no_splash scripts/spare_cells.tcl > $(CHECKS_OUT)/spares/check.log 2>&1; \
+	  status=$$?; grep 'FLW-093' $(CHECKS_OUT)/spares/check.log; \
+	  test $$status -eq 0 && grep -q 'SPARE PASS' $(CHECKS_OUT)/spares/check.log

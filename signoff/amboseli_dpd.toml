@@ -29,6 +29,13 @@ command = "make check-floorplan"
 says = "u_capture_lb.u_ram (R180) has its pins on the north edge, not facing south into the band"
 needs = ["build/flow/results/asap7/amboseli_dpd/base/3_3_place_gp.odb"]
 
+[[fault]]
+name = "spare_cell_moved"
+build = "openroad -exit -no_splash -threads 1 tests/faults/spare_cell_moved.tcl"
+command = "make check-spares"
+says = "spare_b00_sdfh_0 lies at"
+needs = ["build/flow/results/asap7/amboseli_dpd/eco/6_final.odb", "build/flow/results/asap7/amboseli_dpd/base/2_3_floorplan_tapcell.odb"]
+
 # about four minutes a run, in three sessions on the routed database
 [[fault]]
 name = "slvt_over_cap"

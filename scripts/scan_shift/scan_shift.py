@@ -8,6 +8,7 @@ import sys
 
 CHAINS = 16
 CLOCK_PORTS = ("core_clk", "ring_clk")
+SPARE = re.compile(r"spare_[a-z0-9_]+$")
 PATTERN = [0, 1, 1, 0, 1, 0, 0, 1]
 SCRIPT_DIR = os.path.dirname(os.path.abspath(__file__))
 
@@ -317,6 +318,15 @@ def main():
 
     chained = {name for chain in chains if chain for name, _ in chain[0]}
     flops = [name for name, (cell, _) in instances.items() if is_flop(cell)]
+
+    # spare registers stay off the chains
+    spares = [name for name in flops if SPARE.match(name)]
+    print(f"FIGURE scan_spare_registers {len(spares)}")
+    print(f"SCAN: {len(spares)} spare registers, named spare_*, are kept off the chains")
+    for name in spares:
+        if name in chained:
+            problems.append(f"spare register {name} is on a chain")
+    flops = [name for name in flops if not SPARE.match(name)]
     unchained = [name for name in flops if name not in chained]
     print(f"FIGURE scan_registers {len(flops)}")
     print(f"FIGURE scan_unchained_registers {len(unchained)}")
