@@ -7,12 +7,10 @@ include ci.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 NUM_CORES ?= 12
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/base
 FLOW_VARS = $(CURDIR)/$(FLOW_WORK)/objects/asap7/amboseli_dpd/base/vars.tcl
 PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb

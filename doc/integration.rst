@@ -389,6 +389,44 @@ it in the chain, and it leaves at ``scan_out`` inverted when the chain has
 an odd number of registers. Pattern generation needs the final netlist,
 which names every chain's order.
 
+Spare cells
+-----------
+
+The layout holds 73 clusters of spare cells, 1,404 LVT cells in all, for
+fixes made in the metal layers only. ``make handoff`` writes their map
+(``spare_cells.csv``: instance, master, Vt, place in um, cluster and clock).
+Every instance is named ``spare_`` and its cluster, ``b`` for the 63 basic
+clusters and ``c`` for the 10 control clusters, then its cell type.
+
+=========  ===================================================================
+cluster    cells
+=========  ===================================================================
+basic      ``SDFHx1`` on ``core_clk``, 2 NAND2, 2 NOR2, 2 INV, AOI22, OAI21,
+           AO21, 2 XNOR2, XOR2, MAJx2, BUFx2, TIEHI, 2 TIELO
+control    4 ``SDFHx1`` on ``ring_clk`` and 1 on ``core_clk``, 3 NAND2, 3 NOR2,
+           3 INV, 2 AOI22, OAI21, AO21, NAND3, XNOR2, XOR2, MAJx2, BUFx2,
+           TIEHI, 3 TIELO
+=========  ===================================================================
+
+Every register of the block lies within 25 um (Manhattan) of a cluster, so a
+fix's two legs of wire take at most about 47 ps at SS with an x1 spare as the
+driver. The control clusters lie over the ring registers, the event unit and
+the capture control, where a new ring register would go.
+
+Every input of a spare cell is tied to a tie-low cell of its own cluster,
+the registers' data, scan enable and scan input included, and every output
+is open. A fix lifts the inputs it uses off the tie net and wires them in
+metal. A spare register is already clocked from its domain's clock tree, so
+the fix touches no clock net. Spare registers are on no scan chain, so a
+register that a fix brings into use is not scanned.
+
+A fix is signed off with the sign-off command's ``[frozen]`` table against
+the released layout's database, which must keep at least ``base_layers``,
+``pins`` and ``outline``. The base layers check then fails for any cell that
+was added, removed, moved or changed in master, fill included. The logic
+checks compare the fixed netlist with the changed RTL, and timing and the
+other checks run as for a release.
+
 Leakage ECO
 -----------
 

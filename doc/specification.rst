@@ -485,11 +485,15 @@ cells are fixed after the macros and tap cells and before global placement,
 so the placer works around them. Every input, including each register's
 data, scan enable and scan input, goes to a tie-low cell of the cluster, at
 most 20 pins each, and every output is left open. The spare registers are on
-no scan chain. Their clocks are on the clock of their domain, so the tree
-balances them with the registers around them and a fix leaves the tree as
-it is. A spare register costs about 1.4 uW of clock power at TT on
-``core_clk`` with its share of the tree, and the timing checks see a clocked
-register with a constant input and an open output, which times no path.
+no scan chain. Each is clocked from the leaf net of the nearest register of
+its domain, which it joins once the tree is built, as the memory clock pins
+do, so a fix leaves the clock tree as it is. Built into the tree instead,
+the spare registers far from other sinks lengthened it and made the port
+registers late against the mean arrival, which cost 250 more hold buffers
+after the tree (2,762 against 2,512 at commit 943bafa). A spare register
+costs about 1.4 uW of clock power at TT on ``core_clk``, and the timing
+checks see a clocked register with a constant input and an open output,
+which times no path.
 The combinational spares and tie nets are marked do-not-touch, and the
 repair steps, the closure stage and the leakage ECO leave every spare cell
 as placed.
@@ -794,6 +798,13 @@ was not measured on a top level.
   of the endpoints within 25 ps of the floor on the layout of commit
   117ca6a. The median loss there was 0.8 ps, 99.9% lost 11.1 ps or less, and
   the worst 13.8 ps (run record Hold recovery).
+- Hold repair in both steps inserts the kit's delay cell ``HB4xp67`` (RVT),
+  38 ps at FF for 0.102 um2, where a ``BUFx2`` gives 17 ps for 0.073 um2.
+  The stock list of cells that the flow may not use bars every xp cell, and
+  the flow lifts the bar for this one cell in these two steps only. On the
+  placement of commit 943bafa with the spare cells, hold repair after the
+  tree inserted 1,069 cells in place of 2,750 ``BUFx2``, and after global
+  routing 158 in place of 322.
 - On the routed database a scripted closure stage repairs the endpoints
   that detailed routing left under 6 ps. It moves LVT and SLVT registers and
   buffers on those paths to RVT, in up to five rounds, wherever every path

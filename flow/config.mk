@@ -21,6 +21,18 @@ export ADDITIONAL_LEFS = $(CAPTURE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.l
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# cells
+# Hold repair after the tree and after global routing may use the kit's
+# delay cell HB4xp67 (RVT), 38 ps at FF for 1.4 times the area of a BUFx2,
+# which cut the hold cells after the tree from 2,750 BUFx2 to 1,052. Every
+# other stage keeps the stock list, which bars the xp cells.
+DONT_USE_STOCK = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+XP_CELLS := $(sort $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_[A-Z]*$$/\1/p' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef))
+DONT_USE_HOLD = *x1p*_ASAP7* SDF* ICG* DFFHQx4* HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL \
+  $(addsuffix _ASAP7*,$(filter-out HB4xp67,$(XP_CELLS)))
+override export DONT_USE_CELLS = $(if $(filter do-4_1_cts do-5_1_grt,$(MAKECMDGOALS)),$(DONT_USE_HOLD),$(DONT_USE_STOCK))
+
 # corners
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC

@@ -1,8 +1,8 @@
-# memory clock pins
+# memory and spare register clock pins
 # Each pin joins the leaf net of the nearest register that was on its clock
-# net before the tree, so the memory is clocked like its neighbours.
+# net before the tree, so it is clocked like its neighbours.
 set block [ord::get_db_block]
-foreach memory_clock $::memory_clocks {
+foreach memory_clock [concat $::memory_clocks $::spare_clocks] {
   lassign $memory_clock name mterm peers
   set iterm [[$block findInst $name] getITerm $mterm]
   lassign [$iterm getAvgXY] - pin_x pin_y

@@ -32,3 +32,27 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 921 "[llength $::memory_clocks] memory clock pins taken off the tree"
+
+# spare register clock pins
+# Spare registers far from other sinks lengthened the tree and moved the
+# port registers' arrival later than the mean, which cost 250 hold buffers
+# after the tree. They are taken off the net here and joined to the leaf of
+# the nearest register once the tree is built, as the memories are.
+set ::spare_clocks {}
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set peers {}
+  foreach other [$net getITerms] {
+    set peer [$other getInst]
+    if { [string match SDFH* [[$peer getMaster] getName]] && ![string match spare_* [$peer getName]] } {
+      lappend peers [$peer getName]
+    }
+  }
+  lappend ::spare_clocks [list [$inst getName] [$iterm getMTerm] $peers]
+  $iterm disconnect
+}
+utl::info FLW 928 "[llength $::spare_clocks] spare register clock pins taken off the tree"

@@ -230,7 +230,7 @@ foreach point $points {
   set width [expr {int(ceil($total / 3.0 / $site_width) + 2) * $site_width}]
   set found [find_block $x $y $width]
   if { $found eq "" } {
-    utl::warn FLW 920 "$name: no free block near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+    utl::warn FLW 924 "$name: no free block near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
     continue
   }
   lassign $found block_x block_row
@@ -322,8 +322,8 @@ foreach y [lmap {y - - - - - - -} $row_ys {set y}] {
 }
 
 set kinds [lmap cluster $report {lindex $cluster 1}]
-utl::info FLW 921 "spare cells: $covered grid points over macros, [llength $report] clusters ([llength [lsearch -all $kinds basic]] basic, [llength [lsearch -all $kinds control]] control), $count cells, [format %.1f [expr {$area / double($dbu) / $dbu}]] um2"
-utl::info FLW 922 "spare cells: worst distance to a cluster [format %.1f $worst] um at ($worst_at), limit $::env(SPARE_DISTANCE) um"
+utl::info FLW 925 "spare cells: $covered grid points over macros, [llength $report] clusters ([llength [lsearch -all $kinds basic]] basic, [llength [lsearch -all $kinds control]] control), $count cells, [format %.1f [expr {$area / double($dbu) / $dbu}]] um2"
+utl::info FLW 926 "spare cells: worst distance to a cluster [format %.1f $worst] um at ($worst_at), limit $::env(SPARE_DISTANCE) um"
 if { $worst > $::env(SPARE_DISTANCE) } {
-  utl::error FLW 923 "a row site lies [format %.1f $worst] um from the nearest spare cluster, over $::env(SPARE_DISTANCE) um"
+  utl::error FLW 927 "a row site lies [format %.1f $worst] um from the nearest spare cluster, over $::env(SPARE_DISTANCE) um"
 }

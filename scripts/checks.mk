@@ -55,5 +55,5 @@ check-spares:
 	  SPARE_DISTANCE=$$(sed -n 's/^export SPARE_DISTANCE = //p' flow/config.mk) \
 	  SPARE_MAP=$(CHECKS_OUT)/spares/spare_cells.csv \
 	  openroad -exit -no_splash scripts/spare_cells.tcl > $(CHECKS_OUT)/spares/check.log 2>&1; \
-	  status=$$?; grep 'FLW-093' $(CHECKS_OUT)/spares/check.log; \
+	  status=$$?; grep 'FLW-097[4-9]' $(CHECKS_OUT)/spares/check.log; \
 	  test $$status -eq 0 && grep -q 'SPARE PASS' $(CHECKS_OUT)/spares/check.log

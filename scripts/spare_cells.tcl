@@ -43,7 +43,7 @@ if { $::env(SPARE_STEP) eq "plan" } {
     puts $file [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]] "\t"]
   }
   close $file
-  utl::info FLW 930 "[llength $spares] spare cells in the plan"
+  utl::info FLW 974 "[llength $spares] spare cells in the plan"
   exit
 }
 
@@ -189,7 +189,7 @@ foreach {label list} [list all $distances control $control_distances] {
     lappend problems "no $label registers found"
     continue
   }
-  utl::info FLW 935 [format "%s registers: %d, distance to the nearest cluster median %.1f um, 99%% %.1f um, worst %.1f um, limit %s um" \
+  utl::info FLW 979 [format "%s registers: %d, distance to the nearest cluster median %.1f um, 99%% %.1f um, worst %.1f um, limit %s um" \
     $label $count [lindex $sorted [expr {$count / 2}]] [lindex $sorted [expr {$count * 99 / 100}]] [lindex $sorted end] $::env(SPARE_DISTANCE)]
 }
 
@@ -202,14 +202,14 @@ foreach row $map {
 close $file
 
 set clusters [lsort -unique [lmap row $map {lindex $row 5}]]
-utl::info FLW 931 "[llength $spares] spare cells in [llength $clusters] clusters, [dict size $plan] planned; registers on core_clk [dict get $domains core_clk], on ring_clk [dict get $domains ring_clk]"
+utl::info FLW 975 "[llength $spares] spare cells in [llength $clusters] clusters, [dict size $plan] planned; registers on core_clk [dict get $domains core_clk], on ring_clk [dict get $domains ring_clk]"
 foreach problem [lrange $problems 0 19] {
-  utl::warn FLW 932 $problem
+  utl::warn FLW 976 $problem
 }
 if { [llength $problems] } {
-  utl::error FLW 933 "SPARE FAIL: [llength $problems] problems, such as [lindex $problems 0]"
+  utl::error FLW 977 "SPARE FAIL: [llength $problems] problems, such as [lindex $problems 0]"
 }
 if { ![dict size $plan] } {
-  utl::error FLW 933 "SPARE FAIL: the plan holds no spare cell"
+  utl::error FLW 977 "SPARE FAIL: the plan holds no spare cell"
 }
-utl::info FLW 934 "SPARE PASS: every planned spare cell in place, tied, open and clocked"
+utl::info FLW 978 "SPARE PASS: every planned spare cell in place, tied, open and clocked"

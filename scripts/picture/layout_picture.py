@@ -11,6 +11,7 @@ boxes_path, png_path = sys.argv[1], sys.argv[2]
 groups = [
     ("capture memories", r"u_capture_(pd|lb)\.u_ram$", "#4a4a4a"),
     ("table memories", r"u_table\[\d+\]\.u_memory\.u_ram$", "#7a4a00"),
+    ("spare cells", r"^spare_", "#000000"),
     ("oscillators", r"u_datapath\.u_nco", "#1f77b4"),
     ("rotators and sum", r"u_datapath\.(u_rotator|u_sum|carrier)", "#17becf"),
     ("interpolator", r"u_datapath\.u_delay", "#2ca02c"),
