@@ -284,15 +284,24 @@ foreach point $points {
         incr pin_index
       }
     }
-    if { ![string match SDFH* [[$inst getMaster] getName]] } {
-      $inst setDoNotTouch 1
-    }
   }
   foreach net $ties {
     $net setDoNotTouch 1
   }
   lappend report [list $name $kind [expr {($block_x + $width / 2.0) / $dbu}] \
     [expr {([lindex $row_ys $block_row] + 1.5 * $row_height) / $dbu}]]
+}
+
+# supplies
+# The grid's global connect passes over do-not-touch cells, so the spare
+# cells are tied to the supply nets here, before they are marked.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+  }
 }
 
 # coverage

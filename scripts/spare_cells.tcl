@@ -90,6 +90,13 @@ foreach inst $spares {
   set clock -
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      set supply [dict get {POWER VDD GROUND VSS} [$mterm getSigType]]
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply } {
+        lappend problems "$name/[$mterm getName] is not on $supply"
+      }
+      continue
+    }
     if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
       continue
     }
@@ -212,4 +219,4 @@ if { [llength $problems] } {
 if { ![dict size $plan] } {
   utl::error FLW 977 "SPARE FAIL: the plan holds no spare cell"
 }
-utl::info FLW 978 "SPARE PASS: every planned spare cell in place, tied, open and clocked"
+utl::info FLW 978 "SPARE PASS: every planned spare cell in place, supplied, tied, open and clocked"
