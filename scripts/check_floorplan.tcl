@@ -353,6 +353,12 @@ foreach inst [$block getInsts] {
   if { [string match DFF* $master] } {
     finding "register [$inst getName] is not a scan flop"
   }
+  if { [string match SDFH* $master] && [string match spare_* [$inst getName]] } {
+    if { [dict exists $in_chain [$inst getName]] } {
+      finding "spare register [$inst getName] is in chain [dict get $in_chain [$inst getName]]"
+    }
+    continue
+  }
   if { [string match SDFH* $master] } {
     incr registers
     if { ![dict exists $in_chain [$inst getName]] } {
