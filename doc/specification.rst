@@ -802,9 +802,9 @@ was not measured on a top level.
   38 ps at FF for 0.102 um2, where a ``BUFx2`` gives 17 ps for 0.073 um2.
   The stock list of cells that the flow may not use bars every xp cell, and
   the flow lifts the bar for this one cell in these two steps only. On the
-  placement of commit 943bafa with the spare cells, hold repair after the
-  tree inserted 1,069 cells in place of 2,750 ``BUFx2``, and after global
-  routing 158 in place of 322.
+  placement with the spare cells, hold repair after the tree inserted 1,197
+  cells in place of 2,750 ``BUFx2``, and after global routing 87 in place of
+  322 (run record Spare cells and hold repair).
 - On the routed database a scripted closure stage repairs the endpoints
   that detailed routing left under 6 ps. It moves LVT and SLVT registers and
   buffers on those paths to RVT, in up to five rounds, wherever every path

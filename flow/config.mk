@@ -24,7 +24,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # cells
 # Hold repair after the tree and after global routing may use the kit's
 # delay cell HB4xp67 (RVT), 38 ps at FF for 1.4 times the area of a BUFx2,
-# which cut the hold cells after the tree from 2,750 BUFx2 to 1,052. Every
+# which cut the hold cells after the tree from 2,750 BUFx2 to 1,197. Every
 # other stage keeps the stock list, which bars the xp cells.
 DONT_USE_STOCK = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 XP_CELLS := $(sort $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_[A-Z]*$$/\1/p' \

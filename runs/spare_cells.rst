@@ -63,17 +63,17 @@ stage left out, the same thread count) reproduced release 1.1's 1,084
 endpoints and 2,512 buffers after the tree, and with them every stage
 repaired more:
 
-=================================  ============  ==========  ===========  ==============
-figure                             no spare      spare, in   spare, on    spare, on leaf,
-                                   cells         the tree    a leaf       ``HB4xp67``
-=================================  ============  ==========  ===========  ==============
-endpoints under 12 ps, tree        1,084         1,130       1,127        1,086
-hold cells after the tree          2,512         2,762       2,750        1,069
-endpoints under 13 ps, global      not run       444         341          179
-hold cells at global routing       not run       426         322          158
-total                              2,798 (1.1)   3,188       3,072        1,227
-worst setup at global routing      +11.7 (1.1)   +0.12       +0.96        +1.70
-=================================  ============  ==========  ===========  ==============
+=================================  ============  =========  =========  =========  =========
+figure                             no spare      spare, in  spare, on  any Vt     RVT
+                                   cells         the tree   a leaf     HB4xp67    HB4xp67
+=================================  ============  =========  =========  =========  =========
+endpoints under 12 ps, tree        1,084         1,130      1,127      1,086      1,127
+hold cells after the tree          2,512         2,762      2,750      1,069      1,197
+endpoints under 13 ps, global      not run       444        341        179        93
+hold cells at global routing       not run       426        322        158        87
+total                              2,798 (1.1)   3,188      3,072      1,227      1,284
+worst setup at global routing      +11.7 (1.1)   +0.12      +0.96      +1.70      +2.08
+=================================  ============  =========  =========  =========  =========
 
 The second column built the spare registers into the tree, which moved the
 port registers later than the mean clock arrival, against which the port
@@ -96,13 +96,45 @@ endpoint that each buffer serves, the 250 more buffers were 220 on the first
 through-bus stage's data inputs, 36 on the carrier input registers and 75 on
 gate inputs behind ports, less 53 on the event bridge's mirror word.
 
-The fourth column lets hold repair use the kit's delay cell ``HB4xp67``
-(RVT), 38 ps at FF where a ``BUFx2`` gives 17 ps, for 1.4 times its area.
-A hold path that needed two or three buffers now takes one cell, and the
-hold cells at global routing take 1,210 x 0.102 = 123 um2, against 205 um2
-for the 2,798 ``BUFx2`` of release 1.1. The flow lifts the stock bar on xp
-cells for this one cell (RVT only), and in the clock tree and global
-routing steps only. The first experiment ran the clock tree and global
-routing steps of the spare cell placement with every ``HB4xp67`` allowed,
-and repair chose the RVT cell every time, so the flow's list gives the same
-database; it was copied into the build and routed from there.
+The last two columns let hold repair use the kit's delay cell ``HB4xp67``,
+38 ps at FF where a ``BUFx2`` gives 17 ps, for 1.4 times its area, so a
+hold path that needed two or three buffers takes one cell. The first, an
+experiment, ran the clock tree and global routing steps of the spare cell placement with
+``HB4xp67`` of every Vt allowed, and repair chose the RVT cell each time.
+The flow lifts the stock bar on xp cells for the RVT ``HB4xp67`` only, and
+in the clock tree and global routing steps only (``flow/config.mk``).
+
+Rebuilt from the tap cell stage with that list (and the spare cells' supply
+pins tied, see below), the flow inserted 1,197 hold cells after the tree
+(1,127 endpoints) and 87 at global routing (93 endpoints), and global
+routing ended at +2.08 ps of setup on the flow's estimate. Detailed routing
+ended with 0 violations. The closure layout holds 1,284 hold cells
+(1,267 ``HB4xp67`` and 17 ``BUFx2``, all RVT), 130.5 um2, against release
+1.1's 2,798 ``BUFx2`` of 204.6 um2.
+
+Supply pins
+-----------
+
+The first routed layout failed the sign-off grid check: 2,270 supply pins
+of the spare gates and tie cells were on no net, because the grid stage's
+global connect passes over do-not-touch cells. The stage now ties them
+before marking them, ``make check-spares`` checks every spare cell's supply
+pins (it failed on that layout with ``spare_b00_nand2_1/VDD is not on
+VDD``), and the flow was rebuilt from the tap cell stage. The same run
+showed that ``make check-floorplan`` counted the 113 spare registers as off
+the chains; it now passes over them and fails on a spare register found in
+a chain.
+
+Worst data slew
+---------------
+
+The sign-off electrical check of the first routed layout gave its worst
+data slew at SS as 248.6 ps at ``_139354_/A``, 71 ps under the Liberty
+limit (release 1.1: 291.3 ps). The net, ``_008534_``, is the ``QN`` output
+of ``u_datapath.u_nco1.sine_step[7]`` (``SDFHx1``, LVT), with 13 loads of
+the oscillator's step logic spread over 28 um east of the register and the
+scan input of ``u_datapath.u_nco1.sine_base[8]`` 5.7 um west of it. The
+scan hop adds the shortest branch, so the slew comes from the functional
+fanout of an x1 register, which placement repair leaves within its 20%
+margin of the limit. The layout of release 1.1, with its 291.3 ps, was not
+rebuilt in this session, so its net was not named.
