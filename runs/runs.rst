@@ -232,3 +232,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 97,352 placed, 2,798 hold buffers, 18,545 to RVT
      - 36,350
      - release_1_1.rst
+   * - spare cells, delay cell for hold repair, rebuilt from the tap cell stage, make signoff --record
+     - 18d04a8
+     - closed block and leakage ECO, whole sign-off with faults and record, PASS both
+     - +2.1 at global route (flow), +25.0 closed, +20.1 leakage ECO (sign-off, extracted)
+     - 0
+     - +8.2 at FF closed, +8.8 leakage ECO
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 97,218 placed, 1,404 spare, 1,284 hold cells, 18,132 to RVT
+     - 36,350
+     - spare_cells.rst

@@ -128,9 +128,10 @@ a chain.
 Worst data slew
 ---------------
 
-The sign-off electrical check of the first routed layout gave its worst
-data slew at SS as 248.6 ps at ``_139354_/A``, 71 ps under the Liberty
-limit (release 1.1: 291.3 ps). The net, ``_008534_``, is the ``QN`` output
+The sign-off electrical check gave the worst data slew at SS as 248.6 ps
+on the first routed layout and 252.3 ps on the rebuilt one, both at
+``_139354_/A``, 68 ps or more under the Liberty limit (release 1.1:
+291.3 ps). The net, ``_008534_``, is the ``QN`` output
 of ``u_datapath.u_nco1.sine_step[7]`` (``SDFHx1``, LVT), with 13 loads of
 the oscillator's step logic spread over 28 um east of the register and the
 scan input of ``u_datapath.u_nco1.sine_base[8]`` 5.7 um west of it. The
@@ -138,3 +139,37 @@ scan hop adds the shortest branch, so the slew comes from the functional
 fanout of an x1 register, which placement repair leaves within its 20%
 margin of the limit. The layout of release 1.1, with its 291.3 ps, was not
 rebuilt in this session, so its net was not named.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` at commit 18d04a8, on
+the rebuilt layout in the same build folder, wrote the hand-off views with
+the spare cell map, ran the command on both configurations and the
+project's checks, and wrote ``runs/signoff.csv``::
+
+   SIGNOFF PASS amboseli_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   spare_cell_moved | the command exited with 2 and printed 'spare_b00_sdfh_0 lies at'
+   [INFO FLW-0978] SPARE PASS: every planned spare cell in place, supplied, tied, open and clocked
+   SCAN PASS: 16 chains shift from scan_in to scan_out, 8431 registers
+   FLW-0954 model at slow matches flat timing within 3 ps in 1622 checks
+
+=============================  ================  ================
+figure                         closed block      leakage ECO
+=============================  ================  ================
+setup at SS                    +25.0 ps          +20.1 ps
+hold at FF                     +8.2 ps           +8.8 ps
+power at TT on the workload    82.87 mW          81.56 mW
+leakage at TT                  0.916 mW          0.817 mW
+data slew at SS                252.3 ps          313.6 ps
+IR drop                        0.62%             0.62%
+Vt mix                         SLVT 21.8%,       RVT 77.9%,
+                               LVT 19.0%         LVT 8.4%
+=============================  ================  ================
+
+The four-state check, scan shift and targets on both layouts and the model
+check passed. The command's drc check judged 80 windows of each layout with
+0 violations and 42,830 stock markers. The clock slew at TT, 42.2 ps, is
+worst at a spare register's clock pin (``spare_c64_sdfh_3/CLK``). The DRC
+of the flow's deck over the whole die was not run on this layout.

@@ -11,14 +11,14 @@ carries configuration, timed tracker updates and capture readout.
 
 ![routed layout, registers coloured by unit](runs/layout.png)
 
-The picture shows the released layout, the leakage ECO's layout of
-release 1.1's release run (`runs/release_1_1.rst`), as `make picture` draws it: the
+The picture shows the leakage ECO's layout of the record run of release
+1.2's changes (`runs/spare_cells.rst`), as `make picture` draws it: the
 capture memories along the north and south edges, the three table memories in
 one row in the middle of the band, and the registers of each unit
 (oscillators blue, rotators cyan, interpolator green, table address yellow,
 predistorter red, ring and events pink, through-bus purple, its first stage
-near the north pins and its second along the south edge). Unnamed logic is
-grey. `runs/layout_routed.png` shows the routing on M3 to M7 of the same
+near the north pins and its second along the south edge), and the spare cell
+clusters black on their grid. Unnamed logic is grey. `runs/layout_routed.png` shows the routing on M3 to M7 of the same
 layout.
 
 ## Status
@@ -63,7 +63,49 @@ commit 926d508 passed both configurations too (`runs/release_1_1.rst`).
 clone of commit 32aa694, which has the same flow inputs, with an empty
 HOME, ended `ci: 5 passed, 0 failed`.
 
-The targets of release 1.1, from that release run, against the release run
+Release 1.2 is in progress. It adds 73 clusters of spare cells for
+metal-only fixes (1,404 cells, 165.4 um2), fixed before global placement and
+tied off (`doc/specification.rst`, Spare cells), and lets hold repair use
+the kit's delay cell `HB4xp67`. The RTL, outline, constraints, locked limits
+and testbench are those of release 1.1. At commit 18d04a8, with the flow
+rebuilt from the tap cell stage in the session's build folder and the
+synthesis and floorplan of the same flow inputs, `make signoff
+SIGNOFF_ARGS=--record` at 12 threads ended
+
+    SIGNOFF PASS amboseli_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the faults of the project's own checks caught (4 of 4, the two
+release-only faults not planted), and wrote `runs/signoff.csv`. The release
+run from a clean checkout, and the DRC over the whole die, are not made yet.
+Against release 1.1's release run (`runs/spare_cells.rst`):
+
+| target of release 1.2 | release 1.1 | record run of 1.2 | run |
+|---|---|---|---|
+| spare cells in both final layouts where the plan put them, supplied, tied, open | none | 1,404 in 73 clusters, every register within 21.8 um (limit 25 um) | `make check-spares` |
+| hold cells on the closure layout, at most 2,938 (1.1 + 5%) | 2,798 `BUFx2`, 204.6 um2 | 1,284 (1,267 `HB4xp67`), 130.5 um2 | count of the repair's `hold` cells |
+| power at TT, closed block, within 1% of 83.1 mW | 83.1 mW | 82.87 mW (-0.3%) | sign-off, power |
+| power at TT after the leakage ECO, within 1% of 81.8 mW | 81.8 mW | 81.56 mW (-0.3%) | sign-off, power |
+| setup at SS, closed block and leakage ECO | +49.1, +20.1 ps | +25.0, +20.1 ps | sign-off, slack |
+| hold at FF, at least 6 ps, closed block and leakage ECO | +6.0, +9.0 ps | +8.2, +8.8 ps | sign-off, slack |
+| port register window at SS, at most 47 ps | 21.0 ps | 32.1 ps | sign-off, clocks |
+| clock slew at TT, at most 60 ps | 43.6 ps | 42.2 ps | sign-off, clocks |
+| data slew at SS, at most 320 ps, closed block and leakage ECO | 291.3 ps | 252.3, 313.6 ps | sign-off, electrical |
+| IR drop, at most 3% | 0.63% | 0.62% | sign-off, ir |
+| placed cells | 97,352 | 97,218 | sign-off, placement |
+| outline and RTL | 243.432 x 152.82 um, b4e6dc9 | unchanged | sign-off, placement and design |
+| Vt mix: SLVT at most 35% closed, RVT at least 30% after the ECO | SLVT 21.8%, RVT 79.7% | SLVT 21.8%, RVT 77.9% | `make check-targets` |
+| DRC over the whole die by the flow's deck, no rule outside the stock list | not run | not run | `make drc-deck` |
+
+The placed cells fall by 134: the 1,404 spare cells and 1,514 fewer hold
+cells, with the rest in repair and tap cells. The closed block's power
+falls by 0.27 mW with fewer hold cells toggling; the spare registers are
+clocked on the leaves of their neighbours. Setup at SS keeps 25.0 ps
+where 1.1 kept 49.1 ps, because global routing's repair ended nearer zero
+on this placement. The leakage ECO moved 18,132 cells to RVT (18,545 in
+1.1), and the spare cells keep their LVT.
+
+The targets of release 1.1, from its release run, against the release run
 of 1.0 (`runs/release.rst`):
 
 | target of release 1.1 | release 1.0 | release 1.1 | run |
@@ -163,9 +205,12 @@ with the message given:
 | `make check-floorplan` | a capture memory turned in the placed database | has its pins on the north edge |
 | `make check-targets` | every RVT cell moved to SLVT (release only) | above 35% |
 | `make check-models` | the slow models copied over the fast (release only) | FLW-0953 model at fast |
+| `make check-spares` | a spare register moved two sites in the closure layout | spare_b00_sdfh_0 lies at |
 
-The release run of release 1.1 caught all five in 464 s
-(`runs/release_1_1.rst`).
+The release run of release 1.1 caught the first five in 464 s
+(`runs/release_1_1.rst`), and the record run of release 1.2's changes
+caught the four that are planted outside a release
+(`runs/spare_cells.rst`).
 
 ## Open
 
@@ -186,7 +231,12 @@ The release run of release 1.1 caught all five in 464 s
   back-end rules), where the M4.W.3 markers of the old stacks are gone
   (`runs/drc_full_die.rst`, `runs/release_1_1.rst`). The rest of the 1.1
   die has not been through the flow's deck, and the latch-up rule
-  `ACTIVE.LUP.1` was not run on either layout.
+  `ACTIVE.LUP.1` was not run on either layout. For release 1.2 the sign-off
+  command's drc check passed on the record run's layouts (80 windows,
+  0 violations); the whole-die run of the flow's deck is not made yet.
+- Release 1.2 has no release run yet. The record run of its changes was
+  made in a build folder that kept the synthesis and floorplan of the same
+  flow inputs, not from a clean checkout.
 - The capture memories are routed to the project's abstract of
   `fakeram7_2048x39`, with its pins on M5 along its long edge. The kit's
   own view, turned, with pin escapes drawn by the flow, failed pin access
@@ -199,7 +249,9 @@ The release run of release 1.1 caught all five in 464 s
 - The hand-off SPEF comes from the flow's one set of extraction rules.
 - The rtl equivalence check proved 8,400 of 8,457 registers and compared
   the other 57, all in the interpolator's products, in 64 random runs of
-  20,000 cycles (`runs/signoff_fanout.rst`).
+  20,000 cycles (`runs/signoff_fanout.rst`). On the record run of release
+  1.2's changes it proved 8,399 and left 58 compare points to the random
+  runs.
 - Four mutants of the command's draw survive the testbench: 5, 8, 91 and
   106 change no behaviour that the specification defines at the pins
   (`runs/mutants_survivors.rst`). Mutant 93 is equivalent, as the reasoning
@@ -211,7 +263,17 @@ The release run of release 1.1 caught all five in 464 s
 - Hold buffers left: 2,798 on the release run's closure layout, 1,683 of
   them on input ports, 1,286 of those on the first through-bus stage. They
   follow from the port budgets, a minimum input delay of 0 ps at the mean
-  clock arrival, which this release keeps.
+  clock arrival, which this release keeps. With the delay cell of release
+  1.2 the closure layout holds 1,284 hold cells.
+- The worst data slew at SS of the leakage layout of the 1.2 record run is
+  313.6 ps, 6.4 ps under the Liberty limit, on a net of 18 loads whose
+  OR3x1 driver the leakage ECO moved to RVT. The ECO guards against slew
+  misses only, not against the 80% ceiling it keeps for its candidates.
+  The net of release 1.1's 291.3 ps was not named, since that layout was
+  not rebuilt (`runs/spare_cells.rst`).
+- The spare cells' control area comes from a placement without them; a fix
+  that needs more than a cluster's cells takes those of the clusters
+  around it.
 - The closure stage keeps hold at FF at its 6 ps floor (6.001 ps at
   sign-off in the release run), with no margin above it.
 - No top level has been timed with the block. The block keeps at least
