@@ -59,9 +59,8 @@ and the four-state simulation, the scan shift simulation on both layouts,
 the targets on both layouts and `make check-models` passed. Later commits
 change documents and the DRC window script only; a second release run at
 commit 926d508 passed both configurations too (`runs/release_1_1.rst`).
-`make ci` in a fresh
-clone of commit 32aa694, which has the same flow inputs, with an empty
-HOME, ended `ci: 5 passed, 0 failed`.
+`make ci` through `.ci/run`, in a fresh clone of commit f2e406f (the flow
+with the spare cells) with an empty HOME, ended `ci: 5 passed, 0 failed`.
 
 Release 1.2 is in progress. It adds 73 clusters of spare cells for
 metal-only fixes (1,404 cells, 165.4 um2), fixed before global placement and
