@@ -213,3 +213,47 @@ vias, and none is left with the new ones. The rules ending in ``AUX.2``
 are among the command's stock rules and come from the kit's and the
 router's via masters, as on the whole die above. A run on a routed layout
 with the new vias is recorded in ``release_1_1.rst``.
+
+The whole die of the 1.2 record run's leakage layout
+----------------------------------------------------
+
+``make drc-deck`` of commit f2e406f (front and back parts, as above) ran
+over the whole GDS of the leakage ECO's layout of the record run of release
+1.2's changes (``spare_cells.rst``), a copy of
+``results/asap7/amboseli_dpd/leakage/6_final.gds``, at twelve jobs with the
+machine otherwise nearly idle::
+
+   make drc-deck DRC_GDS=.../leakage_1_2.gds DRC_DIR=.../drc12 DRC_JOBS=12
+
+It took 20 min 33 s. All 24 front-end windows (69 to 249 s each) and all 96
+back-end windows (25 to 136 s) ended their runs, at most 1.15 GB each, and
+the lone-cell run took 139 s. The count reads ``front: 37201 of 37201 um2``
+and ``back: 37201 of 37201 um2``:
+
+==================  =======  =======  ========  =======  ==================
+rule                markers  alone    every     routing  command's stock
+                                      instance           list
+==================  =======  =======  ========  =======  ==================
+GATE.ACTIVE.S.4     25       25                          yes
+LIG.LISD.S.7        932      932                         yes
+LIG.S.4-5           8,544    8,544                       yes
+M1.S.2              9,284    8,544              740      yes
+M1.S.4-5            1                           1        yes
+M1.S.6              332                         332      yes
+M4.S.3              42                          42       yes
+M4.S.4              18                          18       yes
+M4.S.5              1,096                       1,096    yes
+M5.S.5              76                          76       yes
+V0.S.1              286      286                         yes
+V1.S.4              1,740                       1,740    yes
+V2.M3.AUX.2         18,933   18,933                      yes
+V4.M5.AUX.2         56,253   39,978   16,275             yes
+V5.M6.AUX.2         12,300   12,300                      yes
+V7.M8.AUX.2         100,352  100,352                     yes
+==================  =======  =======  ========  =======  ==================
+
+Every rule broken lies in the command's stock list. ``M4.W.3`` is gone
+from the whole die. ``GATE.ACTIVE.S.4`` shows alone in ``AO211x2`` of the
+kit, and ``LIG.LISD.S.7`` and ``V0.S.1`` in the tie cells, of which the
+spare clusters add 229. The latch-up rule ``ACTIVE.LUP.1`` did not run, and
+the deck's ``OFFGRID`` block stays switched off in the deck itself.
