@@ -257,3 +257,36 @@ from the whole die. ``GATE.ACTIVE.S.4`` shows alone in ``AO211x2`` of the
 kit, and ``LIG.LISD.S.7`` and ``V0.S.1`` in the tie cells, of which the
 spare clusters add 229. The latch-up rule ``ACTIVE.LUP.1`` did not run, and
 the deck's ``OFFGRID`` block stays switched off in the deck itself.
+
+Latch-up over the whole die
+---------------------------
+
+``make drc-deck`` now has a third part, ``latchup``, which keeps the deck's
+two ``ACTIVE.LUP.1`` statements unchanged and runs them in one window over
+the whole die with a margin of 30 um, so it reads what the rule reads. The
+part stops if it does not find both statements, and a window whose run
+fails or whose report is missing is counted as not covered and fails the
+target. The run copies the layout into its folder first.
+
+It ran on the closure GDS (``eco/6_final.gds``) of the first routed layout
+of release 1.2's changes, the one whose spare cells' supply pins were still
+open in the database (``spare_cells.rst``), at three jobs beside other
+runs. Its cells and places are those of the rebuilt layout. The back part
+had to run again on a saved copy, since the rebuild replaced the GDS
+during the first run, so the table below combines the latch-up and front
+parts of the first run with the back part of the second.
+
+==========  =======  ========  ============  ===========  ============  =======
+part        windows  finished  area (um2)    total time   longest       peak
+==========  =======  ========  ============  ===========  ============  =======
+latchup     1        1         37,201        4.15 h       249 min       22.2 GB
+front       24       24        37,201        0.71 h       2.7 min       1.35 GB
+back        96       96        37,201        2.13 h       2.3 min       0.90 GB
+==========  =======  ========  ============  ===========  ============  =======
+
+``ACTIVE.LUP.1`` reported no marker anywhere on the die. The other rules
+are those of the whole-die run above, all in the command's stock list.
+The latch-up window needs 22 GB, so it is run alone or with few other jobs.
+Windows of 40 um with 30 um margins took 17 min and 4.7 GB each, about
+6.8 h over the die. The latch-up part has not run on the leakage GDS of the
+record run.

@@ -13,6 +13,7 @@ parts = [argument.split("=", 1) for argument in sys.argv[4:]]
 # metal and cut layers of the deck, by name as the rules spell them
 LAYERS = {"M1": (19, 0), "M2": (20, 0), "V1": (21, 0), "V0": (18, 0)}
 LAYERS |= {f"M{n}": (10 * n, 0) for n in range(3, 10)} | {f"V{n}": (10 * n + 5, 0) for n in range(2, 10)}
+LATCHUP = "ACTIVE.LUP.1"
 
 
 def rule_name(category):
@@ -42,39 +43,89 @@ def items(path):
                     yield rule_name(category), cells[item.cell_id()], box
 
 
+def run_status(path):
+    # /usr/bin/time opens its file at the start and writes its own line ahead of the figures
+    # when the command fails or is killed
+    lines = open(path).read().split("\n") if os.path.exists(path) else []
+    numbers = [line.split() for line in lines if re.fullmatch(r"[\d.]+ \d+ \d+", line.strip())]
+    if not numbers:
+        return None, "did not finish"
+    seconds, kilobytes, status = float(numbers[-1][0]), int(numbers[-1][1]), int(numbers[-1][2])
+    signal = re.search(r"terminated by signal (\d+)", "\n".join(lines))
+    if signal:
+        return (seconds, kilobytes), f"killed by signal {signal.group(1)}"
+    if status != 0:
+        return (seconds, kilobytes), f"klayout exit status {status}"
+    return (seconds, kilobytes), None
+
+
 layout = db.Layout()
 layout.read(gds_path)
 top = layout.cell(top_name)
 dbu = layout.dbu
 die = top.dbbox()
+die_area = die.width() * die.height()
 
 
 def key(box):
     return (round(box.left / dbu), round(box.bottom / dbu), round(box.right / dbu), round(box.top / dbu))
 
 
-# markers of every window, each counted in the one window that holds its centre
+# markers of every window that finished
 markers = collections.defaultdict(list)
 part_of = {}
 covered = collections.Counter()
 windows_run = collections.defaultdict(list)
+figures = collections.defaultdict(list)
+failures = []
+window_count = collections.Counter()
 for part, windows_path in parts:
     for line in open(windows_path):
         name, core, _ = line.split()
+        window_count[part] += 1
         x0, y0, x1, y1 = map(float, core.split(","))
         path = f"{report_dir}/{part}_{name}.lyrdb"
-        if not os.path.exists(path):
-            print(f"{part} {name} {core} not run", file=sys.stderr)
+        usage, failure = run_status(f"{report_dir}/{part}_{name}.time")
+        if usage:
+            figures[part].append(usage)
+        if failure is None and not os.path.exists(path):
+            failure = "no report"
+        if failure:
+            failures.append((part, name, core, failure))
             continue
-        covered[part] += (x1 - x0) * (y1 - y0)
-        windows_run[part].append(db.DBox(x0, y0, x1, y1))
+        core_box = db.DBox(x0, y0, x1, y1)
+        covered[part] += core_box.area()
+        windows_run[part].append(core_box)
         for rule, _, box in items(path):
+            # a latch-up marker can be larger than a window, so it is counted in every window it overlaps
+            if rule == LATCHUP:
+                if box.overlaps(core_box):
+                    markers[rule].append(box & core_box)
+                    part_of[rule] = part
+                continue
+
+            # any other marker is counted in the one window that holds its centre
             centre = box.center()
             inside_x = x0 <= centre.x < x1 or (x1 >= die.right and centre.x == x1)
             inside_y = y0 <= centre.y < y1 or (y1 >= die.top and centre.y == y1)
             if inside_x and inside_y:
                 markers[rule].append(box)
                 part_of[rule] = part
+
+# area, time and memory of each part
+print("part\twindows\tfinished\tcovered_um2\tof_die\twindow_hours\tlongest_min\tpeak_gb")
+for part, _ in parts:
+    seconds = [usage[0] for usage in figures[part]]
+    peak = max((usage[1] for usage in figures[part]), default=0) / 1024 / 1024
+    finished = window_count[part] - sum(1 for failure in failures if failure[0] == part)
+    print(f"{part}\t{window_count[part]}\t{finished}\t{covered[part]:.0f}\t{100 * covered[part] / die_area:.1f}%\t"
+          f"{sum(seconds) / 3600:.2f}\t{max(seconds, default=0) / 60:.1f}\t{peak:.2f}")
+lone_usage, _ = run_status(f"{report_dir}/lone.time")
+if lone_usage:
+    print(f"lone cells\t1\t1\t\t\t{lone_usage[0] / 3600:.2f}\t{lone_usage[0] / 60:.1f}\t{lone_usage[1] / 1024 / 1024:.2f}")
+for part, name, core, failure in failures:
+    print(f"NOT COVERED\t{part}\t{name}\t{core}\t{failure}")
+print()
 
 # markers that a master shows alone, placed as in the die
 lone_layout = db.Layout()
@@ -113,8 +164,6 @@ for name, (number, datatype) in LAYERS.items():
         region.insert(shapes)
     routing[name] = region
 
-for part, _ in parts:
-    print(f"# {part}: {covered[part]:.0f} of {die.width() * die.height():.0f} um2")
 # markers left over, by the instances that hold them
 left = {}
 for rule, boxes in markers.items():
@@ -167,7 +216,7 @@ for (rule, master, _), numbers in groups.items():
         every_masters[rule].add(master)
 
 listing = open(f"{report_dir}/routing_markers.txt", "w")
-print("rule\tmarkers\talone\tevery_instance\tcells\trouting\tmasters")
+print("rule\tpart\tmarkers\talone\tevery_instance\tcells\trouting\tmasters")
 for rule in sorted(markers):
     boxes = markers[rule]
     rest = [box for number, box in enumerate(left[rule]) if number not in every[rule]]
@@ -187,4 +236,8 @@ for rule in sorted(markers):
             listing.write(f"{rule} {box.to_dtype(dbu)}\n")
     masters = sorted(set(lone.get(rule, {})) & set(placements)) + sorted(every_masters[rule])
     alone = len(boxes) - len(left[rule])
-    print(f"{rule}\t{len(boxes)}\t{alone}\t{len(every[rule])}\t{len(rest) - touching}\t{touching}\t{' '.join(masters)}")
+    print(f"{rule}\t{part_of[rule]}\t{len(boxes)}\t{alone}\t{len(every[rule])}\t{len(rest) - touching}\t{touching}\t{' '.join(masters)}")
+
+if failures:
+    print(f"{len(failures)} windows failed or did not finish, so their area is not covered", file=sys.stderr)
+    sys.exit(1)

@@ -76,8 +76,7 @@ SIGNOFF_ARGS=--record` at 12 threads ended
 
 with the faults of the project's own checks caught (4 of 4, the two
 release-only faults not planted), and wrote `runs/signoff.csv`. The release
-run from a clean checkout is not made yet, and the latch-up rule of the
-DRC over the whole die has not run.
+run from a clean checkout is not made yet.
 Against release 1.1's release run (`runs/spare_cells.rst`):
 
 | target of release 1.2 | release 1.1 | record run of 1.2 | run |
@@ -95,7 +94,7 @@ Against release 1.1's release run (`runs/spare_cells.rst`):
 | placed cells | 97,352 | 97,218 | sign-off, placement |
 | outline and RTL | 243.432 x 152.82 um, b4e6dc9 | unchanged | sign-off, placement and design |
 | Vt mix: SLVT at most 35% closed, RVT at least 30% after the ECO | SLVT 21.8%, RVT 79.7% | SLVT 21.8%, RVT 77.9% | `make check-targets` |
-| DRC over the whole die by the flow's deck, no rule outside the stock list | not run | front and back end over all 37,201 um2 of the leakage layout, 16 rules broken, all in the stock list; `ACTIVE.LUP.1` not run | `make drc-deck` (`runs/drc_full_die.rst`) |
+| DRC over the whole die by the flow's deck, no rule outside the stock list | not run | front and back end over all 37,201 um2 of the leakage layout, 16 rules broken, all in the stock list; `ACTIVE.LUP.1` no marker, on the first routed layout's closure GDS | `make drc-deck` (`runs/drc_full_die.rst`) |
 
 The placed cells fall by 134: the 1,404 spare cells and 1,514 fewer hold
 cells, with the rest in repair and tap cells. The closed block's power
@@ -235,8 +234,10 @@ caught the four that are planted outside a release
   command's drc check passed on the record run's layouts (80 windows,
   0 violations), and `make drc-deck` ran the flow's front-end and back-end
   rules over the whole die of its leakage layout with no rule broken outside
-  the command's stock list (`runs/drc_full_die.rst`). `ACTIVE.LUP.1` has
-  still run nowhere.
+  the command's stock list (`runs/drc_full_die.rst`). `ACTIVE.LUP.1`, in
+  one window over the whole die, found no marker on the closure GDS of the
+  first routed 1.2 layout (same cells and places); it has not run on the
+  record run's leakage GDS.
 - Release 1.2 has no release run yet. The record run of its changes was
   made in a build folder that kept the synthesis and floorplan of the same
   flow inputs, not from a clean checkout.
