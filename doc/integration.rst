@@ -2,7 +2,7 @@ Amboseli-DPD integration notes
 ==============================
 
 The hub chip carries eight instances of ``amboseli_dpd``, one for each
-transponder feeder. Each is the same flat hard macro of 97,352 standard
+transponder feeder. Each is the same flat hard macro of 97,218 standard
 cells and five SRAM macros, built from this repository and handed over as
 the views below. The ports and their behaviour are given in the interface
 specification, and the floorplan, clocking and power grid in the
@@ -13,10 +13,11 @@ Views
 
 ``make handoff`` writes the views of the leakage ECO's layout, which is the
 layout to be placed, into ``build/handoff/``. The current views come from the
-layout that release 1.1's release run built from a clean checkout of commit
-01db1c0 (release 1.1, run record Release 1.1), where both sign-off
-configurations passed. Its cells and signal wiring are those of the record
-run of the same flow (run record Hold recovery), figure for figure.
+layout that release 1.2's release run built from a clean checkout of commit
+8c4134c (release 1.2, run record Release 1.2), where both sign-off
+configurations passed. Its cells and places are those of the record run of
+the same flow inputs (run record Spare cells and hold repair), while its
+detailed routing and leakage ECO differ a little (run record Release 1.2).
 
 ==============================  ====================================================
 file                            content
@@ -32,6 +33,7 @@ file                            content
 ``amboseli_dpd_slow_min.lib``   min library at SS, for hold
 ``amboseli_dpd_fast_min.lib``   min library at FF, for hold
 ``amboseli_dpd_vt.rpt``         Vt mix by cell count and cell class
+``spare_cells.csv``             spare cell map, see Spare cells
 ``fakeram7_2048x39.lef``        capture memory abstract that the layout is routed to
 ==============================  ====================================================
 
@@ -52,7 +54,7 @@ a top level reads it for hold (``read_liberty -min``) and the model for setup
 (``read_liberty -max``). ``make check-models`` times both against the
 block's netlist and SPEF with a zero budget at every port. In its run at
 commit 5a992a4 on the views of the layout of commit 117ca6a, and in the
-release runs of releases 1.0 and 1.1 on their own views, they agree within
+release runs of releases 1.0, 1.1 and 1.2 on their own views, they agree within
 0.01 ps in 1,622 checks at each corner. The check and its earlier results are described in
 the run record Timing models against flat timing.
 
@@ -181,27 +183,27 @@ Clocks and port timing
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other.
 Each has its own balanced tree inside the block. The registers on
 ``core_clk`` port paths lie within 47 ps of the mean arrival at the block's
-registers (21.0 ps at SS), and those on ``ring_clk`` port paths within
-400 ps (90.1 ps at SS). The mean arrival from the clock pin, which is the
+registers (32.3 ps at SS), and those on ``ring_clk`` port paths within
+400 ps (75.8 ps at SS). The mean arrival from the clock pin, which is the
 block's insertion delay, is:
 
 ============  ========  ========  ========
 clock         SS        TT        FF
 ============  ========  ========  ========
-``core_clk``  325 ps    242 ps    195 ps
-``ring_clk``  222 ps    161 ps    127 ps
+``core_clk``  336 ps    250 ps    202 ps
+``ring_clk``  234 ps    170 ps    135 ps
 ============  ========  ========  ========
 
 These figures come from the release run's sign-off of the closed block
-(release 1.1, commit 01db1c0). Its sign-off of the leakage layout gives the same within
+(release 1.2, commit 8c4134c). Its sign-off of the leakage layout gives the same within
 0.1 ps.
 
 The port budgets of ``func`` (``constraints/func.sdc``) count from the mean
 clock arrival at the block's registers, not from the clock pin. Each budget
 is referred to the register whose clock arrival on the routed tree is
 nearest that mean, and ``make handoff`` writes that register into the
-hand-off SDC by name (``u_correlator.pd_address[4]`` for ``core_clk`` and
-``u_ring_registers.u_event[5].u_word[1].data[13]`` for ``ring_clk`` in
+hand-off SDC by name (``u_capture_readout.read_address[3]`` for ``core_clk`` and
+``u_event_bridge.mirror_copy[97]`` for ``ring_clk`` in
 ``amboseli_dpd_func.sdc``). An input's budget is the time after that clock
 edge by which the chip must present the data at the pin. An output's budget
 is the time that the chip may take from the pin to its own register, setup
@@ -273,7 +275,7 @@ them shows any shortfall. In ``shift`` every timed port has a budget of
 (``amboseli_dpd_shift.sdc``).
 
 The block keeps at least 6 ps of hold slack at FF above the 8 ps hold
-uncertainty (+9.0 ps on the handed-off layout, +6.0 ps on the closed block) as a margin for a chip that
+uncertainty (+9.3 ps on the handed-off layout, +8.1 ps on the closed block) as a margin for a chip that
 times it flat, where its hold may read worse than the block alone. No
 top level has been timed with it.
 
@@ -292,13 +294,13 @@ VSS    12      2.28 to 3.88            21.6 um
 =====  ======  ======================  ========
 
 The block's own static IR drop, with ideal supplies at these pins and the
-workload's power at TT and 0.7 V, is 0.63% (4.38 mV) on VDD and 0.51%
-(3.60 mV) on VSS in the release run's sign-off of the closed block (release
-1.1, commit 01db1c0). The leakage layout gives 0.61% and 0.51% in the same
-run. The
-chip's drop to the block's pins adds to the block's own, and the two
-together must stay within 3% per rail. Taking the closed block's figures,
-that leaves the chip about 2.37% on VDD and 2.49% on VSS at every instance.
+workload's power at TT and 0.7 V, is 0.59% (4.10 mV) on VDD and 0.62%
+(4.36 mV) on VSS in the release run's sign-off of the closed block (release
+1.2, commit 8c4134c). The leakage layout gives 0.57% and 0.62% in the same
+run. The chip's drop to the block's pins adds to the block's own, and the
+two together must stay within 3% per rail. Taking the closed block's
+figures, that leaves the chip about 2.41% on VDD and 2.38% on VSS at every
+instance.
 The drop is an estimate, because the memories' power is only what their
 Liberty views give plus the 4 mW for each capture memory and 2 mW for each
 table memory that the specification adds.
@@ -359,7 +361,7 @@ Test
 
 Full scan has 16 chains of 8,431 registers in all, each chain within one
 clock domain and balanced with the other chains of that domain. The lengths
-are those of release 1.1's release run (commit 01db1c0), and
+are those of release 1.2's release run (commit 8c4134c), and
 ``make check-scan`` shifted through every chain of both layouts.
 
 ==================================  ==========  =========  ======================
@@ -431,7 +433,7 @@ Leakage ECO
 -----------
 
 The handed-off layout is the closed block after the leakage ECO
-(``make leakage``, ``flow/leakage_eco.tcl``), which changed 18,545 cells of
+(``make leakage``, ``flow/leakage_eco.tcl``), which changed 14,096 cells of
 the routed closure layout to their RVT masters. No cell was added, removed
 or moved, and no wire, pin or clock tree cell changed, which the frozen check
 of the leakage layout's sign-off in the release run confirms against the
@@ -441,14 +443,14 @@ layouts.
 =====================  ==============  ===============
 figure                 closed block    handed off
 =====================  ==============  ===============
-RVT, of 97,352 cells   60.7%           79.7%
-LVT                    17.6%           6.9%
-SLVT                   21.8%           13.3%
-setup at SS            +49.1 ps        +20.1 ps
-hold at FF             +6.0 ps         +9.0 ps
+RVT, of 97,218 cells   59.2%           73.7%
+LVT                    19.0%           10.1%
+SLVT                   21.8%           16.2%
+setup at SS            +22.2 ps        +20.2 ps
+hold at FF             +8.1 ps         +9.3 ps
 =====================  ==============  ===============
 
-The Vt mix comes from the leakage ECO of the release run (commit 01db1c0)
+The Vt mix comes from the leakage ECO of the release run (commit 8c4134c)
 and from ``amboseli_dpd_vt.rpt``. The slack comes from the sign-off of the
 closed block and of the leakage layout in the same run.
 
@@ -457,7 +459,7 @@ Power
 
 Power is computed at TT on the testbench's workload run, with ``core_clk`` at
 941 ps and ``ring_clk`` at 8 ns. The activity comes from a simulation
-without cell delays, so glitch power is left out. Of the 83.1 mW of the
+without cell delays, so glitch power is left out. Of the 82.9 mW of the
 closed block, 30.0 mW is in the memories. That share is their Liberty
 figures plus the 4 mW for each capture memory and 2 mW for each table memory
 that the specification adds, so every figure below is an estimate. The
@@ -473,26 +475,33 @@ Eight instances take eight times the figures of one.
      - eight instances
      - run
    * - power at TT, closed block
-     - 83.1 mW
-     - 665 mW
+     - 82.9 mW
+     - 663 mW
      - release run, sign-off of the closed block
    * - power at TT, handed off
-     - 81.8 mW
-     - 654 mW
+     - 81.9 mW
+     - 655 mW
      - release run, sign-off of the leakage layout
    * - leakage at TT, closed block
-     - 0.915 mW
-     - 7.32 mW
+     - 0.916 mW
+     - 7.33 mW
      - release run, sign-off of the closed block
    * - leakage at TT, handed off
-     - 0.811 mW
-     - 6.49 mW
+     - 0.846 mW
+     - 6.76 mW
      - release run, sign-off of the leakage layout
    * - leakage at SS, closed block
-     - 2.416 mW
-     - 19.33 mW
+     - 2.429 mW
+     - 19.43 mW
      - release run, leakage ECO, before
    * - leakage at SS, handed off
-     - 1.762 mW
-     - 14.10 mW
+     - 1.976 mW
+     - 15.81 mW
      - release run, leakage ECO, after
+
+The figures include the spare cells. At TT their 1,404 cells leak about
+1.7 uW in one instance and 14 uW in eight, and their 113 registers, clocked
+on the leaves of the tree, take about 0.1 mW of clock power in one instance
+and 0.9 mW in eight, nearly all on ``core_clk`` (specification, Spare
+cells). A fix that brings spare cells into use adds the power of its own
+logic.

@@ -357,9 +357,8 @@ Size
 ----
 
 The block is planned at M = 3 with about 92,000 cells after synthesis and
-97,000 as placed, the counts of the closed block of release 1.1's release
-run, which equal those of the record run of the flow with scan chains in tree
-order (run records Release 1.1 and Hold recovery). Most of the logic is
+97,000 as placed (92,275 and 97,218 in the closed block of release 1.2's
+release run, spare cells included; run record Release 1.2). Most of the logic is
 the partial-product arrays of 36 multipliers: eight in the rotators, twelve in
 the predistorter, eight in the interpolator, four in the oscillator
 corrections and four in the squares. Each memory tap adds about 8,000 cells

@@ -243,3 +243,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 97,218 placed, 1,404 spare, 1,284 hold cells, 18,132 to RVT
      - 36,350
      - spare_cells.rst
+   * - release 1.2, make signoff --release from a clean checkout
+     - 8c4134c
+     - closed block and leakage ECO, whole sign-off with faults and record, PASS both
+     - +22.2 closed, +20.2 leakage ECO (sign-off, extracted)
+     - 0
+     - +8.1 at FF closed, +9.3 leakage ECO
+     - 0
+     - 0 judged
+     - 92,275 synthesised, 97,218 placed, 1,404 spare, 1,284 hold cells, 14,096 to RVT
+     - 36,350
+     - release_1_2.rst

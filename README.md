@@ -23,86 +23,83 @@ layout.
 
 ## Status
 
-Release 1.1 is the current release. Each release is named by the commit of
+Release 1.2 is the current release. Each release is named by the commit of
 its release run, and an earlier release is built by checking out its commit:
 
 | release | commit | release run record | what changed |
 |---|---|---|---|
 | 1.0 | f364cb2 | `runs/release.rst` | the first signed-off block |
 | 1.1 | 01db1c0 | `runs/release_1_1.rst` | scan chains in clock tree order, hold margins from measured loss, hold buffers and power recovered, M4.W.3 kept clear on the capture memories' grids |
+| 1.2 | 8c4134c | `runs/release_1_2.rst` | spare cells for metal-only fixes, hold repair with the kit's delay cell, the flow's DRC deck over the whole die |
 
-The RTL is frozen
-at commit b4e6dc9, and the outline follows from its netlist at 53%
-starting utilisation and 1.6:1 (`doc/specification.rst`, Floorplan).
-Release 1.1 keeps that RTL, outline, constraints, limits and testbench, and
-recovers the hold buffers' area and power: the flow stitches the scan
-chains again in clock tree order once the tree is built, sets each stage's
-hold repair margin from what the next stage was measured to take, lets the
-closure stage repair the few endpoints that detailed routing leaves under
-6 ps, gives the leakage ECO 25 give-back steps a round, and draws the
-capture memories' grid stacks with an M4 enclosure that M4.W.3 allows
-(`runs/hold_recovery.rst`, `runs/drc_full_die.rst`).
+The RTL is frozen at commit b4e6dc9, and the outline follows from its
+netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
+Floorplan). Release 1.2 keeps that RTL, outline, constraints, locked limits
+and testbench. It adds 73 clusters of spare cells for fixes in the metal
+layers only (1,404 LVT cells, 165.4 um2, 1.4% of the standard cell area),
+fixed before global placement, supplied and tied off, with their registers
+clocked on the leaves of the tree once it is built (`doc/specification.rst`,
+Spare cells, and `runs/spare_cells.rst`). Hold repair may use the kit's
+delay cell `HB4xp67` (RVT), which brings the hold cells from 2,798 to
+1,284. `make drc-deck` runs the flow's own DRC deck over the whole die,
+the latch-up rule included (`runs/drc_full_die.rst`).
 
-In a fresh clone of commit 01db1c0 with an empty build folder,
+In a fresh clone of commit 8c4134c with an empty build folder,
 `make signoff SIGNOFF_ARGS=--release`, alone on the machine at 12 threads,
 built the layout from synthesis through the closure stage and the leakage
 ECO, wrote the hand-off views and ran the sign-off command on both
 configurations, one after the other, with the faults of the project's own
 checks and the comparison with `runs/signoff.csv`, then the project's checks
-on both layouts and the model check, in 3 h 49 min
-(`runs/release_1_1.rst`). The sign-off command ended
+on both layouts, the spare cell check and the model check, in 2 h 8 min
+(`runs/release_1_2.rst`). The sign-off command ended
 
     SIGNOFF PASS amboseli_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS amboseli_dpd_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-and the four-state simulation, the scan shift simulation on both layouts,
-the targets on both layouts and `make check-models` passed. Later commits
-change documents and the DRC window script only; a second release run at
-commit 926d508 passed both configurations too (`runs/release_1_1.rst`).
+and the four-state simulation, the scan shift simulation, the targets and
+the spare cell check on both layouts and `make check-models` passed.
+The lock check compared the locked limits and testbench and passed in both,
+the faults check caught all six faults of the project's own checks, and the
+record check found every recorded figure within its bar of
+`runs/signoff.csv`. The layout's cells and places are the record run's
+(`runs/spare_cells.rst`), with the same global routing guides, but detailed
+routing gave 881,756 vias against 882,475 and the leakage ECO moved fewer
+cells, so the figures below are the release run's own.
+Release 1.1's release run is described in `runs/release_1_1.rst`.
 `make ci` through `.ci/run`, in a fresh clone of commit f2e406f (the flow
 with the spare cells) with an empty HOME, ended `ci: 5 passed, 0 failed`.
 
-Release 1.2 is in progress. It adds 73 clusters of spare cells for
-metal-only fixes (1,404 cells, 165.4 um2), fixed before global placement and
-tied off (`doc/specification.rst`, Spare cells), and lets hold repair use
-the kit's delay cell `HB4xp67`. The RTL, outline, constraints, locked limits
-and testbench are those of release 1.1. At commit 18d04a8, with the flow
-rebuilt from the tap cell stage in the session's build folder and the
-synthesis and floorplan of the same flow inputs, `make signoff
-SIGNOFF_ARGS=--record` at 12 threads ended
+The targets of release 1.2, from its release run, against the release run
+of 1.1 (`runs/release_1_1.rst`):
 
-    SIGNOFF PASS amboseli_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-with the faults of the project's own checks caught (4 of 4, the two
-release-only faults not planted), and wrote `runs/signoff.csv`. The release
-run from a clean checkout is not made yet.
-Against release 1.1's release run (`runs/spare_cells.rst`):
-
-| target of release 1.2 | release 1.1 | record run of 1.2 | run |
+| target of release 1.2 | release 1.1 | release 1.2 | run |
 |---|---|---|---|
-| spare cells in both final layouts where the plan put them, supplied, tied, open | none | 1,404 in 73 clusters, every register within 21.8 um (limit 25 um) | `make check-spares` |
+| spare cells in both final layouts where the plan put them, supplied, tied, open | none | 1,404 in 73 clusters, every register within 21.8 um (limit 25 um), map equal to the record run's | `make check-spares` |
 | hold cells on the closure layout, at most 2,938 (1.1 + 5%) | 2,798 `BUFx2`, 204.6 um2 | 1,284 (1,267 `HB4xp67`), 130.5 um2 | count of the repair's `hold` cells |
-| power at TT, closed block, within 1% of 83.1 mW | 83.1 mW | 82.87 mW (-0.3%) | sign-off, power |
-| power at TT after the leakage ECO, within 1% of 81.8 mW | 81.8 mW | 81.56 mW (-0.3%) | sign-off, power |
-| setup at SS, closed block and leakage ECO | +49.1, +20.1 ps | +25.0, +20.1 ps | sign-off, slack |
-| hold at FF, at least 6 ps, closed block and leakage ECO | +6.0, +9.0 ps | +8.2, +8.8 ps | sign-off, slack |
-| port register window at SS, at most 47 ps | 21.0 ps | 32.1 ps | sign-off, clocks |
-| clock slew at TT, at most 60 ps | 43.6 ps | 42.2 ps | sign-off, clocks |
-| data slew at SS, at most 320 ps, closed block and leakage ECO | 291.3 ps | 252.3, 313.6 ps | sign-off, electrical |
+| power at TT, closed block, within 1% of 83.1 mW | 83.1 mW | 82.86 mW (-0.3%) | sign-off, power |
+| power at TT after the leakage ECO, within 1% of 81.8 mW | 81.8 mW | 81.91 mW (+0.1%) | sign-off, power |
+| setup at SS, closed block and leakage ECO | +49.1, +20.1 ps | +22.2, +20.2 ps | sign-off, slack |
+| hold at FF, at least 6 ps, closed block and leakage ECO | +6.0, +9.0 ps | +8.1, +9.3 ps | sign-off, slack |
+| port register window at SS, at most 47 ps | 21.0 ps | 32.3 ps | sign-off, clocks |
+| clock slew at TT, at most 60 ps | 43.6 ps | 42.8 ps | sign-off, clocks |
+| data slew at SS, at most 320 ps, closed block and leakage ECO | 291.3 ps | 248.1, 315.9 ps | sign-off, electrical |
 | IR drop, at most 3% | 0.63% | 0.62% | sign-off, ir |
 | placed cells | 97,352 | 97,218 | sign-off, placement |
 | outline and RTL | 243.432 x 152.82 um, b4e6dc9 | unchanged | sign-off, placement and design |
-| Vt mix: SLVT at most 35% closed, RVT at least 30% after the ECO | SLVT 21.8%, RVT 79.7% | SLVT 21.8%, RVT 77.9% | `make check-targets` |
-| DRC over the whole die by the flow's deck, no rule outside the stock list | not run | front and back end over all 37,201 um2 of the leakage layout, 16 rules broken, all in the stock list; `ACTIVE.LUP.1` no marker, on the first routed layout's closure GDS | `make drc-deck` (`runs/drc_full_die.rst`) |
+| Vt mix: SLVT at most 35% closed, RVT at least 30% after the ECO | SLVT 21.8%, RVT 79.7% | SLVT 21.8%, RVT 73.7% | `make check-targets` |
+| DRC over the whole die by the flow's deck, no rule outside the stock list | not run | front and back end over all 37,201 um2 of the record run's leakage layout, 16 rules broken, all in the stock list; `ACTIVE.LUP.1` no marker, on the first routed layout's closure GDS; on the release layout itself not yet complete | `make drc-deck` (`runs/drc_full_die.rst`) |
 
 The placed cells fall by 134: the 1,404 spare cells and 1,514 fewer hold
 cells, with the rest in repair and tap cells. The closed block's power
-falls by 0.27 mW with fewer hold cells toggling; the spare registers are
-clocked on the leaves of their neighbours. Setup at SS keeps 25.0 ps
+falls by 0.28 mW with fewer hold cells toggling; the spare registers are
+clocked on the leaves of their neighbours. Setup at SS keeps 22.2 ps
 where 1.1 kept 49.1 ps, because global routing's repair ended nearer zero
-on this placement. The leakage ECO moved 18,132 cells to RVT (18,545 in
-1.1), and the spare cells keep their LVT.
+on this placement. The leakage ECO moved 14,096 cells to RVT (18,545 in
+1.1, 18,132 in the record run): its round above 100 ps ended at 19.9 ps of
+setup, under its 20 ps floor, and was undone, and the ECO stops at the first
+round it undoes. Leakage at TT after the ECO is therefore 0.846 mW against
+0.811 mW in 1.1, and power 0.11 mW higher, within the 1% of the target. The
+spare cells keep their LVT.
 
 The targets of release 1.1, from its release run, against the release run
 of 1.0 (`runs/release.rst`):
@@ -130,8 +127,8 @@ release run's layout equals the record run's (`runs/hold_recovery.rst`) in
 cells and signal wiring, and differs only in the capture memories' grid
 stacks; every recorded figure equals the record's as printed.
 
-The figures below come from the release run of release 1.1 (commit
-01db1c0, `runs/release_1_1.rst`). The design has
+The figures below come from the release run of release 1.2 (commit
+8c4134c, `runs/release_1_2.rst`). The design has
 one level, so the flat timing of the sign-off command is the block's
 sign-off timing and no separate flat timing script is needed. Figures on
 paths through the memories, and the power and IR drop, rest on the
@@ -143,53 +140,54 @@ capture memories' pins rest on the project's abstract of that memory.
 | throughput | 1 sample per cycle, 1,062.5 MS/s | 1 sample per cycle, 1,062.7 MS/s | sign-off, goals |
 | latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | sign-off, bench |
 | bit-exact against the model | every DAC word | 10 of 10 runs, RTL and both netlists | sign-off, bench and gatesim |
-| core clock at SS | 941 ps | +49.1 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
-| hold | met at every corner | +6.0 ps at FF, +16.7 ps at TT, +19.6 ps at SS, both modes | sign-off, slack |
-| port register window | 47 ps on `core_clk` | 21.0 ps at SS | sign-off, clocks |
-| clock slew at TT | at most 60 ps | 43.6 ps | sign-off, clocks |
-| data slew | the Liberty limit, 320 ps | 291.3 ps at SS | sign-off, electrical |
-| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.63% (4.4 mV) on VDD, 0.51% on VSS, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
-| power | reported | 83.1 mW at TT on the workload, 30.0 mW of it the memories, 0.91 mW leakage | sign-off, power |
+| core clock at SS | 941 ps | +22.2 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
+| hold | met at every corner | +8.1 ps at FF, +11.6 ps at TT, +14.7 ps at SS, both modes | sign-off, slack |
+| port register window | 47 ps on `core_clk` | 32.3 ps at SS | sign-off, clocks |
+| clock slew at TT | at most 60 ps | 42.8 ps | sign-off, clocks |
+| data slew | the Liberty limit, 320 ps | 248.1 ps at SS | sign-off, electrical |
+| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.62% (4.4 mV) on VSS, 0.59% on VDD, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
+| power | reported | 82.9 mW at TT on the workload, 30.0 mW of it the memories, 0.92 mW leakage | sign-off, power |
 | DRC | no class beyond a stock block's | none, on the 80 of 400 windows that the command samples | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20, mutant 93 proved equivalent | sign-off, mutants |
-| cells | about 92,000 synthesised and 97,000 placed at M = 3, 100,000 ceiling after synthesis | 92,275 synthesised, 97,352 placed | sign-off, size and placement |
-| outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.0% at the start, 57.0% placed) | sign-off, placement |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20, mutants 15 and 93 proved equivalent | sign-off, mutants |
+| cells | about 92,000 synthesised and 97,000 placed at M = 3, 100,000 ceiling after synthesis | 92,275 synthesised, 97,218 placed, 1,404 of them spare cells | sign-off, size and placement |
+| outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.4% at the start with the spare cells, 57.2% placed) | sign-off, placement |
 | scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` |
 | four-state outputs after reset | none unknown | none, after either reset | `make check-fourstate` |
-| Vt mix | SLVT at most 35% | SLVT 21.8%, LVT 17.6%, RVT 60.7% | `make check-targets` |
+| Vt mix | SLVT at most 35% | SLVT 21.8%, LVT 19.0%, RVT 59.2% | `make check-targets` |
 
-The leakage ECO (`make leakage`) moved 18,545 cells to RVT on the routed
+The leakage ECO (`make leakage`) moved 14,096 cells to RVT on the routed
 closure layout, with no cell moved and no wire changed, which the sign-off
 configuration `signoff/amboseli_dpd_leakage.toml` holds by its `[frozen]`
 table:
 
 | target | specification | measured, after the leakage ECO | run |
 |---|---|---|---|
-| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 79.7%, LVT 6.9%, SLVT 13.3% | `make check-targets` with `TARGETS_ECO=1` |
-| timing met | as the closed block | +20.1 ps setup at SS, +9.0 ps hold at FF | sign-off, slack |
-| leakage | the chip's budget for eight instances | 0.81 mW at TT (0.91 mW before), 1.76 mW at SS by the flow (2.42 mW before) | sign-off, power, and `flow/leakage_eco.tcl` |
-| power | reported | 81.8 mW at TT on the workload | sign-off, power |
-| layout held | only Vt changes | 18,545 cells resized, none added, removed or moved, no net rerouted | sign-off, frozen |
+| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 73.7%, LVT 10.1%, SLVT 16.2% | `make check-targets` with `TARGETS_ECO=1` |
+| timing met | as the closed block | +20.2 ps setup at SS, +9.3 ps hold at FF | sign-off, slack |
+| leakage | the chip's budget for eight instances | 0.85 mW at TT (0.92 mW before), 1.98 mW at SS by the flow (2.43 mW before) | sign-off, power, and `flow/leakage_eco.tcl` |
+| power | reported | 81.9 mW at TT on the workload | sign-off, power |
+| layout held | only Vt changes | 14,096 cells resized, none added, removed or moved, no net rerouted | sign-off, frozen |
 
 ## Hand-off
 
 `make handoff` writes the views of the leakage ECO's layout to
 `build/handoff/`: GDS, LEF, final netlist, SPEF, SDC for `func` and `shift`,
-a Liberty model and a min library for SS and for FF, the Vt-mix report, and
-the capture memory abstract that the layout is routed to. Each corner's
+a Liberty model and a min library for SS and for FF, the Vt-mix report, the
+spare cell map, and the capture memory abstract that the layout is routed to. Each corner's
 views are written in a session of their own. The models carry the latest
 clock-to-output arrival at each output, and the min libraries the earliest,
 so a top level reads the model for setup and the min library for hold.
 `make check-models` times both against the hand-off netlist and SPEF at
-every port, with a zero budget. In the release run they agreed within
-0.01 ps in 1,622 checks at each corner (`runs/release_1_1.rst`); with the late
+every port, with a zero budget. In the release run of 1.2 they agreed within
+0.01 ps in 1,622 checks at each corner (`runs/release_1_2.rst`); with the late
 model read for hold as well, the check fails with 373 misses, the worst
 92.76 ps at FF (`runs/model_check.rst`, at commit 5a992a4).
 `doc/integration.rst` gives the outline, pins, memory assumption, clock
-insertion delays, port budgets, supply, resets, scan, the leakage ECO, and
-power and leakage for eight instances.
+insertion delays, port budgets, supply, resets, scan, the spare cells and how
+a metal-only fix uses them, the leakage ECO, and power and leakage for one
+and eight instances.
 
 ## The project's own checks
 
@@ -206,10 +204,8 @@ with the message given:
 | `make check-models` | the slow models copied over the fast (release only) | FLW-0953 model at fast |
 | `make check-spares` | a spare register moved two sites in the closure layout | spare_b00_sdfh_0 lies at |
 
-The release run of release 1.1 caught the first five in 464 s
-(`runs/release_1_1.rst`), and the record run of release 1.2's changes
-caught the four that are planted outside a release
-(`runs/spare_cells.rst`).
+The release run of release 1.2 caught all six in 360 s
+(`runs/release_1_2.rst`).
 
 ## Open
 
@@ -222,25 +218,14 @@ caught the four that are planted outside a release
   inside the command has not been found; its logs were read, its code was
   not. Whole runs are made one at a time, alone on the machine.
 - DRC: the sign-off command judges 80 of the die's 400 windows of 10 um
-  in a run, and a second draw, `--seed 11`, judged 80 other windows of the
-  1.1 leakage layout with 0 violations (`runs/release_1_1.rst`). `make drc-deck` runs the flow's own deck in windows: on
-  the release 1.0 layout it covered 48% of the die with the back-end rules
-  and 21% with the front-end rules before its time box ended, and on the
-  release 1.1 layout only the capture memories' grid bands (21% of the die,
-  back-end rules), where the M4.W.3 markers of the old stacks are gone
-  (`runs/drc_full_die.rst`, `runs/release_1_1.rst`). The rest of the 1.1
-  die has not been through the flow's deck, and the latch-up rule
-  `ACTIVE.LUP.1` was not run on either layout. For release 1.2 the sign-off
-  command's drc check passed on the record run's layouts (80 windows,
-  0 violations), and `make drc-deck` ran the flow's front-end and back-end
-  rules over the whole die of its leakage layout with no rule broken outside
-  the command's stock list (`runs/drc_full_die.rst`). `ACTIVE.LUP.1`, in
-  one window over the whole die, found no marker on the closure GDS of the
-  first routed 1.2 layout (same cells and places); it has not run on the
-  record run's leakage GDS.
-- Release 1.2 has no release run yet. The record run of its changes was
-  made in a build folder that kept the synthesis and floorplan of the same
-  flow inputs, not from a clean checkout.
+  in a run, with 0 violations on both layouts of the 1.2 release run.
+  `make drc-deck` ran the flow's front-end and back-end rules over the whole
+  die of the 1.2 record run's leakage layout with no rule broken outside
+  the command's stock list, and `ACTIVE.LUP.1`, in one window over the whole
+  die, found no marker on the closure GDS of the first routed 1.2 layout
+  (`runs/drc_full_die.rst`). The release run's layout differs from the
+  record run's in detailed routing, and the deck over its whole die is not
+  yet complete.
 - The capture memories are routed to the project's abstract of
   `fakeram7_2048x39`, with its pins on M5 along its long edge. The kit's
   own view, turned, with pin escapes drawn by the flow, failed pin access
@@ -253,33 +238,38 @@ caught the four that are planted outside a release
 - The hand-off SPEF comes from the flow's one set of extraction rules.
 - The rtl equivalence check proved 8,400 of 8,457 registers and compared
   the other 57, all in the interpolator's products, in 64 random runs of
-  20,000 cycles (`runs/signoff_fanout.rst`). On the record run of release
-  1.2's changes it proved 8,399 and left 58 compare points to the random
-  runs.
+  20,000 cycles (`runs/signoff_fanout.rst`). In the release run of
+  release 1.2 it proved 8,399 in both configurations and left 58 compare
+  points to the random runs.
 - Four mutants of the command's draw survive the testbench: 5, 8, 91 and
   106 change no behaviour that the specification defines at the pins
   (`runs/mutants_survivors.rst`). Mutant 93 is equivalent, as the reasoning
   and a proof on the correlator alone show; the command proved it so in
-  both configurations of the 1.1 release run, while its proof on the whole
-  design reached its time limit in some earlier runs.
+  both configurations of the 1.1 and 1.2 release runs, while its proof on
+  the whole design reached its time limit in some earlier runs. The 1.2
+  release run also proved mutant 15 (`rtl/resync_control.v:56`) equivalent;
+  that proof was not examined by hand.
 - The leakage ECO keeps 20 ps of setup at SS. Cells with less slack stay
   LVT or SLVT.
-- Hold buffers left: 2,798 on the release run's closure layout, 1,683 of
-  them on input ports, 1,286 of those on the first through-bus stage. They
-  follow from the port budgets, a minimum input delay of 0 ps at the mean
-  clock arrival, which this release keeps. With the delay cell of release
-  1.2 the closure layout holds 1,284 hold cells.
-- The worst data slew at SS of the leakage layout of the 1.2 record run is
-  313.6 ps, 6.4 ps under the Liberty limit, on a net of 18 loads whose
-  OR3x1 driver the leakage ECO moved to RVT. The ECO guards against slew
-  misses only, not against the 80% ceiling it keeps for its candidates.
+- Hold cells left: 1,284 on the closure layout of the 1.2 release run
+  (2,798 in 1.1, 1,683 of them on input ports then). Most follow from the
+  port budgets, a minimum input delay of 0 ps at the mean clock arrival,
+  which this release keeps.
+- The worst data slew at SS of the leakage layout of the 1.2 release run
+  is 315.9 ps at `_163467_/A2`, 4.1 ps under the Liberty limit, on a net
+  whose driver the leakage ECO moved to RVT (313.6 ps on an OR3x1 net of 18
+  loads in the record run). The ECO guards against slew misses only: its log
+  shows the slew slack falling from 71.9 ps to 4.1 ps in its first round, and it keeps
+  no floor on it as it does the 20 ps on setup.
   The net of release 1.1's 291.3 ps was not named, since that layout was
   not rebuilt (`runs/spare_cells.rst`).
 - The spare cells' control area comes from a placement without them; a fix
   that needs more than a cluster's cells takes those of the clusters
   around it.
-- The closure stage keeps hold at FF at its 6 ps floor (6.001 ps at
-  sign-off in the release run), with no margin above it.
+- The closure stage repairs hold at FF only up to its 6 ps floor, with no
+  margin above it. In release 1.1 it ended at 6.001 ps; in the 1.2 release
+  run routing left 7.7 ps by the flow's timing (8.1 ps at sign-off) and the
+  stage changed nothing.
 - No top level has been timed with the block. The block keeps at least
   6 ps of hold slack at FF above the hold uncertainty as a margin for flat
   timing at the top.
@@ -338,12 +328,13 @@ compares the figures with that record. `make picture` draws the README's
 pictures from the hand-off layout. `make drc-deck DRC_GDS=...` runs the
 flow's own DRC deck over a whole GDS in windows (`scripts/drc.mk`). On this
 machine's 15 cores the flow runs at 12 threads. In the release run of
-release 1.1, synthesis to placement took 23 minutes, the clock tree 7,
-global routing with its hold repair 14 (61 in release 1.0) and detailed
-routing 67, at up to 34 GB, so no second flow or whole sign-off run fits
-beside detailed routing. The closure stage took 3 minutes, the leakage ECO
-14, the hand-off views 5, the sign-off runs 38 and 35 with `--release`, the
-project's checks 8 and the model check 4, 3 h 49 min in all. Build output
+release 1.2, synthesis to placement took 10 minutes, the clock tree 4,
+global routing with its hold repair 6 and detailed routing 37, at up to
+33 GB, so no second flow or whole sign-off run fits beside detailed routing.
+The final report and GDS took 6 minutes, the closure stage 2, the leakage
+ECO 7, the hand-off views 4, the sign-off runs 25 and 19 with `--release`,
+the project's checks 5 and the model check 3, 2 h 8 min in all (3 h 49 min
+for release 1.1). Build output
 goes to `build/`.
 `make drc-deck DRC_AREAS="x0,y0,x1,y1 ..."` checks given areas only.
 
