@@ -290,3 +290,59 @@ The latch-up window needs 22 GB, so it is run alone or with few other jobs.
 Windows of 40 um with 30 um margins took 17 min and 4.7 GB each, about
 6.8 h over the die. The latch-up part has not run on the leakage GDS of the
 record run.
+
+The whole die of the 1.2 release layout
+---------------------------------------
+
+The release run's layout differs from the record run's in detailed routing
+(``release_1_2.rst``), so the deck ran again, every part of it, on a copy
+of the leakage ECO's GDS of the release run (``leakage/6_final.gds`` of the
+clean checkout of 8c4134c), once that run had ended. The latch-up part ran
+in windows of 40.6 x 38.2 um with its 30 um margin, since one window over
+the whole die takes 22 GB and about four hours alone::
+
+   make drc-deck DRC_GDS=.../rel12_leakage.gds DRC_DIR=.../drc_rel12 DRC_JOBS=8 \
+     DRC_COLUMNS_latchup=6 DRC_ROWS_latchup=4
+
+It took 1 h 45 min. A second run of the front and back parts alone, at five
+jobs beside it (``DRC_PARTS="front back"``), ended in 39 min with the same
+markers, rule for rule. Every window of the first run ended its run:
+
+==========  =======  ========  ============  ============  ===========  =======
+part        windows  finished  area (um2)    window hours  longest      peak
+==========  =======  ========  ============  ============  ===========  =======
+latchup     24       24        37,201        10.47 h       63.7 min     5.14 GB
+front       24       24        37,201        0.72 h        2.7 min      1.35 GB
+back        96       96        37,201        2.28 h        2.1 min      0.93 GB
+==========  =======  ========  ============  ============  ===========  =======
+
+``ACTIVE.LUP.1`` reported no marker anywhere on the die. The front-end and
+back-end rules broke 15 rules, every one in the command's stock list:
+
+==================  =======  =======  ========  =======
+rule                markers  alone    every     routing
+                                      instance
+==================  =======  =======  ========  =======
+GATE.ACTIVE.S.4     25       25
+LIG.LISD.S.7        932      932
+LIG.S.4-5           8,544    8,544
+M1.S.2              9,302    8,544              758
+M1.S.6              345                         345
+M4.S.3              47                          47
+M4.S.4              17                          17
+M4.S.5              1,124                       1,124
+M5.S.5              78                          78
+V0.S.1              286      286
+V1.S.4              1,734                       1,734
+V2.M3.AUX.2         18,933   18,933
+V4.M5.AUX.2         56,253   39,978   16,275
+V5.M6.AUX.2         12,257   12,257
+V7.M8.AUX.2         100,352  100,352
+==================  =======  =======  ========  =======
+
+Against the record run's layout, the markers that the cells and the supply
+grid make are the same, and the routing's own differ by a few tens;
+``M1.S.4-5``, one routing marker there, is gone. ``M4.W.3`` is absent from
+the whole die. The latch-up windows ran eight at a time and took 5.7 min (at the corners)
+to 64 min each; those in the middle of the die took about twice the 17 min
+that a window of this size took at three jobs.

@@ -51,8 +51,11 @@ wire and 881,756 vias, against 410,874 um and 882,475 in the record run.
 The cause of the renumbered nets was not found; the record run's build had
 kept its synthesis and floorplan from an earlier run of the same inputs.
 The spare cell map that ``make handoff`` wrote equals the record run's
-byte for byte. ``scripts/gds_same.py`` finds the two leakage GDS files
-different, as the routing is.
+byte for byte. ``scripts/gds_same.py``, which compares two GDS files record
+by record without their header dates, finds the two leakage GDS files
+different, as the routing is. It was seen to give SAME for a file against a
+copy with its library date changed, DIFFERENT for the closure against the
+leakage GDS of the record run, and an error for a truncated copy.
 
 The closure stage found hold at FF at 7.7 ps and setup at SS at 22.2 ps by
 the flow's timing, above its floors, and changed nothing. The leakage ECO
@@ -182,7 +185,7 @@ the ECO
 outline and RTL                                       243.432 x        unchanged (sign-off placement,
                                                       152.82 um,       design)
                                                       b4e6dc9
-DRC over the whole die by the flow's deck             not run          see DRC below
+DRC over the whole die by the flow's deck             not run          15 stock rules, no latch-up marker
 ====================================================  ===============  ==================================
 
 The closed block's power falls by 0.28 mW against 1.1 (82.863 against
@@ -193,3 +196,14 @@ spare cells add about 0.1 mW of clock power and 1.7 uW of leakage
 (specification, Spare cells). After the leakage ECO the power is 0.11 mW
 above 1.1's, because the ECO moved 14,096 cells to RVT where 1.1's moved
 18,545: leakage at TT is 0.846 mW against 0.811 mW.
+
+DRC
+---
+
+The sign-off command's drc check judged its 80 windows of each layout with
+0 violations. Once the release run had ended, ``make drc-deck`` ran every
+part of the flow's deck over the whole die of this run's leakage GDS, the
+latch-up rule in 24 windows with its 30 um margin, in 1 h 45 min at eight
+jobs: ``ACTIVE.LUP.1`` found no marker, and the front-end and back-end
+rules broke 15 rules, all in the command's stock list
+(``drc_full_die.rst``, The whole die of the 1.2 release layout).

@@ -87,7 +87,7 @@ of 1.1 (`runs/release_1_1.rst`):
 | placed cells | 97,352 | 97,218 | sign-off, placement |
 | outline and RTL | 243.432 x 152.82 um, b4e6dc9 | unchanged | sign-off, placement and design |
 | Vt mix: SLVT at most 35% closed, RVT at least 30% after the ECO | SLVT 21.8%, RVT 79.7% | SLVT 21.8%, RVT 73.7% | `make check-targets` |
-| DRC over the whole die by the flow's deck, no rule outside the stock list | not run | front and back end over all 37,201 um2 of the record run's leakage layout, 16 rules broken, all in the stock list; `ACTIVE.LUP.1` no marker, on the first routed layout's closure GDS; on the release layout itself not yet complete | `make drc-deck` (`runs/drc_full_die.rst`) |
+| DRC over the whole die by the flow's deck, no rule outside the stock list | not run | every part over all 37,201 um2 of the release run's leakage layout: `ACTIVE.LUP.1` no marker, 15 front-end and back-end rules broken, all in the stock list | `make drc-deck` (`runs/drc_full_die.rst`) |
 
 The placed cells fall by 134: the 1,404 spare cells and 1,514 fewer hold
 cells, with the rest in repair and tap cells. The closed block's power
@@ -147,7 +147,7 @@ capture memories' pins rest on the project's abstract of that memory.
 | data slew | the Liberty limit, 320 ps | 248.1 ps at SS | sign-off, electrical |
 | IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.62% (4.4 mV) on VSS, 0.59% on VDD, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
 | power | reported | 82.9 mW at TT on the workload, 30.0 mW of it the memories, 0.92 mW leakage | sign-off, power |
-| DRC | no class beyond a stock block's | none, on the 80 of 400 windows that the command samples | sign-off, drc |
+| DRC | no class beyond a stock block's | none, on the 80 of 400 windows that the command samples; the flow's deck over the whole die: stock rules only, no latch-up marker (`runs/drc_full_die.rst`) | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20, mutants 15 and 93 proved equivalent | sign-off, mutants |
@@ -219,13 +219,12 @@ The release run of release 1.2 caught all six in 360 s
   not. Whole runs are made one at a time, alone on the machine.
 - DRC: the sign-off command judges 80 of the die's 400 windows of 10 um
   in a run, with 0 violations on both layouts of the 1.2 release run.
-  `make drc-deck` ran the flow's front-end and back-end rules over the whole
-  die of the 1.2 record run's leakage layout with no rule broken outside
-  the command's stock list, and `ACTIVE.LUP.1`, in one window over the whole
-  die, found no marker on the closure GDS of the first routed 1.2 layout
-  (`runs/drc_full_die.rst`). The release run's layout differs from the
-  record run's in detailed routing, and the deck over its whole die is not
-  yet complete.
+  For release 1.2, `make drc-deck` ran every part of the flow's deck over
+  the whole die of the release run's leakage layout, `ACTIVE.LUP.1` in 24
+  windows with its 30 um margin: no latch-up marker, and no rule broken
+  outside the command's stock list (`runs/drc_full_die.rst`). The deck's
+  `OFFGRID` block stays switched off in the deck itself, and the deck
+  reads the memories as their abstracts.
 - The capture memories are routed to the project's abstract of
   `fakeram7_2048x39`, with its pins on M5 along its long edge. The kit's
   own view, turned, with pin escapes drawn by the flow, failed pin access
