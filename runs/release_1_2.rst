@@ -48,7 +48,7 @@ record run's in the names of six nets only (``net8898`` to ``net8903``, the
 same nets in another order), and detailed routing went another way from its
 track assignment on (31,447 against 31,478 vertical wires): 410,873 um of
 wire and 881,756 vias, against 410,874 um and 882,475 in the record run.
-The cause of the renumbered nets was not found; the record run's build had
+The ``COMPONENTS`` section of the closure layout's DEF, every cell with its master and place, equals the record run's byte for byte. The cause of the renumbered nets was not found; the record run's build had
 kept its synthesis and floorplan from an earlier run of the same inputs.
 The spare cell map that ``make handoff`` wrote equals the record run's
 byte for byte. ``scripts/gds_same.py``, which compares two GDS files record

@@ -65,7 +65,10 @@ record check found every recorded figure within its bar of
 (`runs/spare_cells.rst`), with the same global routing guides, but detailed
 routing gave 881,756 vias against 882,475 and the leakage ECO moved fewer
 cells, so the figures below are the release run's own.
-Release 1.1's release run is described in `runs/release_1_1.rst`.
+The figures of this README come from that release run at commit 8c4134c,
+unless a row names another run; later commits change documents and add
+`scripts/gds_same.py`, a GDS comparison used in the run record. Release
+1.1's release run is described in `runs/release_1_1.rst`.
 `make ci` through `.ci/run`, in a fresh clone of commit f2e406f (the flow
 with the spare cells) with an empty HOME, ended `ci: 5 passed, 0 failed`.
 
