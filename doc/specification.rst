@@ -366,9 +366,10 @@ corrections and four in the squares. Each memory tap adds about 8,000 cells
 about 82,000 and M = 4 about 98,000 (run record First synthesis and the number
 of memory taps). M stays at 3 because the five memories (three tables and two
 captures) are a requirement. Placement and routing add about 5,000 cells to
-the synthesised netlist, of which about 2,800 are hold buffers (run record
-Hold recovery, 8,573 before the chains followed the tree) and the rest taps,
-clock tree and repair buffers. The sign-off limit is 100,000 cells after synthesis.
+the synthesised netlist, of which 1,404 are spare cells and 1,284 hold cells
+(run records Spare cells and hold repair and Release 1.2; 2,798 hold buffers
+in release 1.1 and 8,573 before the chains followed the tree) and the rest
+taps, clock tree and repair buffers. The sign-off limit is 100,000 cells after synthesis.
 
 Floorplan
 ---------

@@ -11,8 +11,9 @@ carries configuration, timed tracker updates and capture readout.
 
 ![routed layout, registers coloured by unit](runs/layout.png)
 
-The picture shows the leakage ECO's layout of the record run of release
-1.2's changes (`runs/spare_cells.rst`), as `make picture` draws it: the
+The picture shows the leakage ECO's layout of the release run of release
+1.2 (`runs/release_1_2.rst`; the record run's picture is the same byte for
+byte), as `make picture` draws it: the
 capture memories along the north and south edges, the three table memories in
 one row in the middle of the band, and the registers of each unit
 (oscillators blue, rotators cyan, interpolator green, table address yellow,
