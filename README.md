@@ -253,7 +253,10 @@ The release run of release 1.2 caught all six in 360 s
   release run also proved mutant 15 (`rtl/resync_control.v:56`) equivalent;
   that proof was not examined by hand.
 - The leakage ECO keeps 20 ps of setup at SS. Cells with less slack stay
-  LVT or SLVT.
+  LVT or SLVT. It undoes a round whose give-back steps end under that
+  floor and then stops, so in the 1.2 release run its round above 100 ps
+  (19.9 ps) ended it at 14,096 cells, where the record run went on to its
+  round above 40 ps with 18,132; the later rounds were not tried.
 - Hold cells left: 1,284 on the closure layout of the 1.2 release run
   (2,798 in 1.1, 1,683 of them on input ports then). Most follow from the
   port budgets, a minimum input delay of 0 ps at the mean clock arrival,
