@@ -70,8 +70,9 @@ The figures of this README come from that release run at commit 8c4134c,
 unless a row names another run; later commits change documents and add
 `scripts/gds_same.py`, a GDS comparison used in the run record. Release
 1.1's release run is described in `runs/release_1_1.rst`.
-`make ci` through `.ci/run`, in a fresh clone of commit f2e406f (the flow
-with the spare cells) with an empty HOME, ended `ci: 5 passed, 0 failed`.
+`make ci` through `.ci/run`, in a fresh clone of commit 69e12f5 (the
+release's flow inputs, with the release run's documents) with an empty
+HOME, ended `ci: 5 passed, 0 failed` in 11 min 48 s.
 
 The targets of release 1.2, from its release run, against the release run
 of 1.1 (`runs/release_1_1.rst`):
