@@ -305,7 +305,7 @@ index 6150ada..f3781fd 100644
  
  def sine_tables():
 diff --git a/rtl/ring_registers.v b/rtl/ring_registers.v
-index e860b00..c81e4bf 100644
+index e860b00..ee68213 100644
 --- a/rtl/ring_registers.v
 +++ b/rtl/ring_registers.v
 @@ -51,12 +51,15 @@ module ring_registers #(
@@ -319,7 +319,7 @@ index e860b00..c81e4bf 100644
      localparam [15:0] ADDRESS_ARM = 16'h000B;
  
      localparam [31:0] IDENTITY = 32'h41445044;
-+    // metal revision, taken from tie cells in the netlist so that a metal change can alter it
++    // metal revision, built from tie cells in the ECO netlist so that a later metal change can alter it
 +    localparam [31:0] REVISION = 32'd1;
      localparam [2:0]  KIND_FETCH = 3'd6;
  
