@@ -1,0 +1,130 @@
+Repeatability of the release 1.2 layout
+=======================================
+
+Release 1.3 is a metal-only ECO on the leakage layout of release 1.2's
+release run, and ``make check-base`` holds that layout and its spare cell map
+to ``eco/base_1_2.fingerprint``. Two builds of 1.2 exist: the release run, a
+fresh clone of 8c4134c, and the earlier record run in the working checkout.
+They have the same cells in the same places, but their detailed routing
+differs (881,756 against 882,475 vias). This record finds where the two
+builds part and why.
+
+The fingerprint
+---------------
+
+``scripts/base_fingerprint.py`` was run on the release run's leakage DEF and
+hand-off spare map. Its figures agree with the release record (Release 1.2,
+The layout, and the table of figures):
+
+==========================  ==============  ===================================================
+figure                      fingerprint     how it is counted
+==========================  ==============  ===================================================
+placed cells                97,218          components less fillers, decaps, tap cells and the five memories
+RVT cells                   71,651          placed cells whose master ends in ``_R`` (73.70%)
+cells to RVT in the ECO     14,096          71,651 less 57,555 on the closure layout
+vias                        881,756         via names in the wiring of ``NETS``
+wire                        410,873.2 um    segment lengths in the wiring of ``NETS``
+spare cells                 1,404           rows of the spare cell map
+==========================  ==============  ===================================================
+
+A cell by cell comparison of the closure and leakage DEFs finds 14,096
+masters changed, 8,664 from LVT and 5,432 from SLVT, all to RVT and none
+moved. The routing of the two layouts is the same. ``make check-base``
+passes on a copy of the release build::
+
+   BASE PASS: build/flow/results/asap7/amboseli_dpd/leakage/6_final.def and its spare map equal eco/base_1_2.fingerprint
+
+It fails on a copy of that DEF with ``_139354_`` moved by one site::
+
+   BASE DIFFERENT: first differing component: base '_139354_ NAND2x1_ASAP7_75t_R PLACED 58482 68040 N', rebuild '_139354_ NAND2x1_ASAP7_75t_R PLACED 58536 68040 N'
+
+It also fails on the record run's leakage layout, which differs in these
+figures among others::
+
+   BASE DIFFERENT: rvt_cells 75687 against 71651 in the base
+   BASE DIFFERENT: vias 882475 against 881756 in the base
+
+Where the builds part
+---------------------
+
+Every OpenROAD stage of both builds ran at 12 threads (``ORD-0030 Using 12
+thread(s)``) with the same OpenROAD (26Q2) and Yosys (0.69) versions. The
+record run kept its synthesis and floorplan from 16:15 and was rebuilt from
+the tap cell stage at 19:26, the time of commit eec0c3b, whose flow,
+constraints and RTL differ from those of 8c4134c in one comment line of
+``flow/config.mk``. The logs of every stage from synthesis to global
+routing are equal line for line once times and the checkout folder (``/work/rel12`` against ``/work/main``) are set aside. The
+stage databases were written out as DEF and as lists of nets and instances in
+database order:
+
+=========================  ==========================================================
+stage                      release run against record run
+=========================  ==========================================================
+synthesis to placement     databases equal byte for byte once the 21 RTL source paths are set aside
+clock tree                 DEF equal, six nets and six buffers in other database slots
+global routing             DEF and ``route.guide`` equal, slot order as after the clock tree
+detailed routing           track assignment differs, then every wire after it
+=========================  ==========================================================
+
+The six nets are ``net8898`` to ``net8903``, driven by ``rebuffer8900`` to
+``rebuffer8905``, which the repair in the clock tree stage adds. They have the
+same names, pins and places in both builds. Only their order in the database
+differs, and the Verilog writer lists wires in that order, which is why the
+final netlists differ in six ``wire`` lines. No net was renamed. The SDC
+files that the stages write also differ in order only, from synthesis on,
+where two pairs of ``set_timing_derate`` lines on the memories change places.
+
+The detailed router's first pass over the tracks agrees, and the second
+does not::
+
+   release  [INFO DRT-0186] Done with 31447 vertical wires in 9 frboxes and 70451 horizontal wires in 6 frboxes.
+   record   [INFO DRT-0186] Done with 31478 vertical wires in 9 frboxes and 70499 horizontal wires in 6 frboxes.
+
+Reruns
+------
+
+Detailed routing was rerun in a scratch folder at 4 threads from a copy of
+each build's global routing database, with the flow's router settings, and
+stopped at the start of the first optimization pass, about 7 minutes each.
+The clock tree stage was rerun with ``do-4_1_cts`` from an export of 8c4134c
+at 4 threads, about 4 minutes each. The last column names the net in the
+first of the six database slots.
+
+=====================================  =======  ===========================  ======================
+run                                    threads  track assignment (V, H)      first slot of the six
+=====================================  =======  ===========================  ======================
+release run                            12       31,447, 70,451               ``net8902``
+record run                             12       31,478, 70,499               ``net8898``
+routing from the release's database    4        31,447, 70,451 (twice)
+routing from the record's database     4        31,478, 70,499
+clock tree from the release placement  4                                     ``net8901`` (twice)
+clock tree from the record placement   4                                     ``net8901``
+=====================================  =======  ===========================  ======================
+
+The router repeats each build's own track assignment, at 4 threads as at
+12, so the routing follows its input database, and the only difference
+found between the two inputs is the slot order of the six nets. The clock tree
+stage gave one slot order in all three reruns, from either build's placement,
+so the source paths and the SDC order that differ between the two placements
+do not change it. At 12 threads the two builds got two other orders from
+equal inputs and settings.
+
+The difference therefore comes from the clock tree stage's repair at 12
+threads, which gives the same cells, nets and places but not the same
+database order from run to run, and the router then turns that order into
+other wires. The two builds did not differ in inputs, settings, thread count
+or commit. The thread count changes the order as well, since 4 threads gave
+a third one. The leakage ECO judges the routed timing, so the record run's
+routing also led it to other rounds (18,132 cells to RVT against 14,096).
+A rebuild of 1.2 can therefore not be expected to pass ``make check-base``,
+and the 1.3 ECO has to start from the kept release layout.
+
+Not run
+-------
+
+The full detailed routing was not rerun, since it takes about 90 minutes at
+4 threads. The clock tree stage was not rerun at 12 threads, so a change of
+order between two 12-thread runs of equal inputs is inferred from the two
+builds, not reproduced. The tool's code that assigns the database slots was
+not traced. The fingerprint covers the DEF and the spare map only, not the
+database, GDS or netlist files.
