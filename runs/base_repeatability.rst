@@ -114,8 +114,9 @@ threads, which gives the same cells, nets and places but not the same
 database order from run to run, and the router then turns that order into
 other wires. The two builds did not differ in inputs, settings, thread count
 or commit. The thread count changes the order as well, since 4 threads gave
-a third one. The leakage ECO judges the routed timing, so the record run's
-routing also led it to other rounds (18,132 cells to RVT against 14,096).
+a third one. The leakage ECO judges the routed timing, and on the record
+run's routing it went on to other rounds (18,132 cells to RVT against
+14,096).
 A rebuild of 1.2 can therefore not be expected to pass ``make check-base``,
 and the 1.3 ECO has to start from the kept release layout.
 
