@@ -1,6 +1,8 @@
 -include model/model.mk
 include scripts/checks.mk
 include scripts/drc.mk
+include scripts/eco.mk
+include scripts/base.mk
 include ci.mk
 
 # physical flow
@@ -69,6 +71,44 @@ $(LEAKAGE_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/leakage_eco.tcl
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/leakage_eco.tcl 2>&1 | tee $(LEAKAGE_RESULTS)/leakage_eco.log
 	grep -q FLW-0966 $(LEAKAGE_RESULTS)/leakage_eco.log
 	$(FLOW) FLOW_VARIANT=leakage do-gds
+
+# metal revision 1: the patch's gates bound to spare cells of the leakage
+# layout and routed below the held layers, then its GDS; the patched RTL is
+# synthesised for the equivalence check
+REVISION_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/revision
+REVISION_GATES = eco/revision_1.eco
+REVISION_TOP_LAYER = M3
+REVISION_RTL = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(REVISION_DESIGN)'))['files']))" 2>/dev/null)
+
+.PHONY: revision revision-synth check-revision-spares
+
+revision: leakage
+	$(MAKE) --no-print-directory check-base
+	$(MAKE) --no-print-directory revision-synth
+	$(MAKE) --no-print-directory $(REVISION_RESULTS)/6_final.gds
+
+revision-synth: $(REVISION_DESIGN)
+	test -n "$(REVISION_RTL)"
+	$(FLOW) FLOW_VARIANT=revision FLOW_RTL="$(REVISION_RTL)" synth
+
+$(REVISION_RESULTS)/6_final.gds: $(LEAKAGE_RESULTS)/6_final.gds $(REVISION_GATES) flow/revision_eco.tcl
+	mkdir -p $(REVISION_RESULTS) $(FLOW_WORK)/logs/asap7/amboseli_dpd/revision $(FLOW_WORK)/reports/asap7/amboseli_dpd/revision
+	rm -f $(REVISION_RESULTS)/6_final.* $(REVISION_RESULTS)/6_1_merged.gds
+	cp $(LEAKAGE_RESULTS)/6_final.odb $(LEAKAGE_RESULTS)/6_final.sdc $(REVISION_RESULTS)/
+	test -f $(FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
+	ECO_DB=$(CURDIR)/$(REVISION_RESULTS)/6_final.odb ECO_DEF=$(CURDIR)/$(REVISION_RESULTS)/6_final.def \
+	  ECO_VERILOG=$(CURDIR)/$(REVISION_RESULTS)/6_final.v ECO_PATCH=$(CURDIR)/$(REVISION_GATES) \
+	  ECO_SPARES=$(CURDIR)/$(REVISION_RESULTS)/spares_used.tsv ECO_TOP_LAYER=$(REVISION_TOP_LAYER) ECO_ROUTE_ITERATIONS=64 \
+	  ECO_REPORT_DIR=$(CURDIR)/$(FLOW_WORK)/reports/asap7/amboseli_dpd/revision \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/revision_eco.tcl 2>&1 | tee $(REVISION_RESULTS)/revision_eco.log
+	grep -q FLW-0950 $(REVISION_RESULTS)/revision_eco.log
+	$(FLOW) FLOW_VARIANT=revision do-gds
+
+# spare cells of the revision layout, the bound ones marked in the map
+check-revision-spares:
+	$(MAKE) --no-print-directory check-spares CHECKS_RESULTS=$(REVISION_RESULTS) CHECKS_OUT=build/checks/revision \
+	  SPARE_USED=$(REVISION_RESULTS)/spares_used.tsv
 
 # hand-off views of the leakage ECO's layout
 HANDOFF_DIR = build/handoff

@@ -46,6 +46,8 @@ check-targets:
 # spare cells of the layout against those of the insertion database
 SPARE_START ?= build/flow/results/asap7/amboseli_dpd/base/2_3_floorplan_tapcell.odb
 SPARE_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+# SPARE_USED names the spares that a metal revision bound, a tab-separated line each
+SPARE_USED ?=
 
 check-spares:
 	@mkdir -p $(CHECKS_OUT)/spares
@@ -53,7 +55,7 @@ check-spares:
 	  openroad -exit -no_splash scripts/spare_cells.tcl > $(CHECKS_OUT)/spares/plan.log 2>&1
 	SPARE_STEP=check SPARE_ODB=$(SPARE_ODB) SPARE_PLAN=$(CHECKS_OUT)/spares/plan.tsv \
 	  SPARE_DISTANCE=$$(sed -n 's/^export SPARE_DISTANCE = //p' flow/config.mk) \
-	  SPARE_MAP=$(CHECKS_OUT)/spares/spare_cells.csv \
+	  SPARE_MAP=$(CHECKS_OUT)/spares/spare_cells.csv SPARE_USED=$(SPARE_USED) \
 	  openroad -exit -no_splash scripts/spare_cells.tcl > $(CHECKS_OUT)/spares/check.log 2>&1; \
 	  status=$$?; grep 'FLW-097[4-9]' $(CHECKS_OUT)/spares/check.log; \
 	  test $$status -eq 0 && grep -q 'SPARE PASS' $(CHECKS_OUT)/spares/check.log

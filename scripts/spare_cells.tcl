@@ -80,7 +80,24 @@ foreach inst $spares {
   }
 }
 
+# spares that a metal revision has taken, by gate
+set used [dict create]
+if { [info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne "" } {
+  set file [open $::env(SPARE_USED)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign [split $line "\t"] name gate
+    dict set used $name $gate
+  }
+  close $file
+}
+dict for {name gate} $used {
+  if { ![dict exists $plan $name] } {
+    lappend problems "$name, used by $gate, is not in the plan"
+  }
+}
+
 # ties, open outputs and clocks
+# A used spare may read and drive any net, and must drive one.
 set map {}
 set domains [dict create core_clk 0 ring_clk 0]
 foreach inst $spares {
@@ -108,6 +125,10 @@ foreach inst $spares {
         lappend problems "$name/CLK is clocked from $clock"
       } else {
         dict incr domains $clock
+      }
+    } elseif { [dict exists $used $name] } {
+      if { [$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2) } {
+        lappend problems "$name/$pin, used by [dict get $used $name], drives nothing"
       }
     } elseif { [$iterm isInputSignal] } {
       set driver ""
@@ -143,6 +164,9 @@ foreach inst $spares {
   lappend map [list $name $master [dict get {L LVT R RVT SL SLVT} $vt] \
     [format %.3f [expr {[$box xMin] / double($dbu)}]] [format %.3f [expr {[$box yMin] / double($dbu)}]] \
     $cluster $clock]
+  if { [dict size $used] } {
+    lset map end end+1 [expr {[dict exists $used $name] ? [dict get $used $name] : "-"}]
+  }
 }
 
 # reach
@@ -202,14 +226,14 @@ foreach {label list} [list all $distances control $control_distances] {
 
 # map
 set file [open $::env(SPARE_MAP) w]
-puts $file "instance,master,vt,x_um,y_um,cluster,clock"
+puts $file "instance,master,vt,x_um,y_um,cluster,clock[expr {[dict size $used] ? ",used_by" : ""}]"
 foreach row $map {
   puts $file [join $row ,]
 }
 close $file
 
 set clusters [lsort -unique [lmap row $map {lindex $row 5}]]
-utl::info FLW 975 "[llength $spares] spare cells in [llength $clusters] clusters, [dict size $plan] planned; registers on core_clk [dict get $domains core_clk], on ring_clk [dict get $domains ring_clk]"
+utl::info FLW 975 "[llength $spares] spare cells in [llength $clusters] clusters, [dict size $plan] planned, [dict size $used] used; registers on core_clk [dict get $domains core_clk], on ring_clk [dict get $domains ring_clk]"
 foreach problem [lrange $problems 0 19] {
   utl::warn FLW 976 $problem
 }
@@ -219,4 +243,4 @@ if { [llength $problems] } {
 if { ![dict size $plan] } {
   utl::error FLW 977 "SPARE FAIL: the plan holds no spare cell"
 }
-utl::info FLW 978 "SPARE PASS: every planned spare cell in place, supplied, tied, open and clocked"
+utl::info FLW 978 "SPARE PASS: every planned spare cell in place and supplied, every unused one tied, open and clocked"
