@@ -90,24 +90,50 @@ The clock tree stage was rerun with ``do-4_1_cts`` from an export of 8c4134c
 at 4 threads, about 4 minutes each. The last column names the net in the
 first of the six database slots.
 
-=====================================  =======  ===========================  ======================
-run                                    threads  track assignment (V, H)      first slot of the six
-=====================================  =======  ===========================  ======================
-release run                            12       31,447, 70,451               ``net8902``
-record run                             12       31,478, 70,499               ``net8898``
-routing from the release's database    4        31,447, 70,451 (twice)
-routing from the record's database     4        31,478, 70,499
-clock tree from the release placement  4                                     ``net8901`` (twice)
-clock tree from the record placement   4                                     ``net8901``
-=====================================  =======  ===========================  ======================
+============================================  =======  ===========================  ==================================
+run                                           threads  track assignment (V, H)      first slot of the six
+============================================  =======  ===========================  ==================================
+release run                                   12       31,447, 70,451               ``net8902``
+record run                                    12       31,478, 70,499               ``net8898``
+routing from the release's database           4        31,447, 70,451 (twice)
+routing from the record's database            4        31,478, 70,499
+clock tree from the release placement         4                                     ``net8901`` (twice)
+clock tree from the record placement          4                                     ``net8901``
+clock tree from the release placement, 1st    12                                    ``net8902``, the release run's order
+clock tree from the release placement, 2nd    12                                    ``net8898``, the record run's order
+clock tree from the release placement, 3rd    12                                    ``net8898``, the record run's order
+clock tree from the record placement          12                                    ``net8898``, the record run's order
+============================================  =======  ===========================  ==================================
 
 The router repeats each build's own track assignment, at 4 threads as at
 12, so the routing follows its input database, and the only difference
 found between the two inputs is the slot order of the six nets. The clock tree
-stage gave one slot order in all three reruns, from either build's placement,
+stage gave one slot order in all three reruns at 4 threads, from either build's placement,
 so the source paths and the SDC order that differ between the two placements
 do not change it. At 12 threads the two builds got two other orders from
 equal inputs and settings.
+
+The clock tree stage was then run four more times at 12 threads, one run
+after the other, with ``do-4_1_cts`` and ``NUM_CORES=12`` from a new export of
+8c4134c, each in its own scratch folder holding copies of one build's
+``3_place.odb``, ``3_place.sdc`` and capture memory abstract: three times from
+the release run's placement, then once from the record run's. Each took about
+4 minutes, while another OpenROAD job ran at 8 threads on the same 15-core
+machine. The four logs are equal line for line once times and folders are set
+aside, and the four DEFs are equal byte for byte. The first run from the
+release placement gave the release run's slot order, and its
+``4_1_cts.odb`` is equal byte for byte to the release run's. The second and
+third gave the record run's order, and their databases equal the record run's
+once the 21 RTL source paths are set aside. The run from the record placement
+gave the record run's order and a database equal byte for byte to the record
+run's. In the full lists of 196,656 nets and instances in database order,
+each run equals one of the two builds and differs from the other in the twelve
+lines of the six nets and six buffers only. So equal inputs at 12 threads do
+give different orders from run to run. The 12-thread runs gave only the two
+orders of the builds, and the 4-thread runs a third. A clean rebuild at 12
+threads can therefore give release 1.2's clock tree database, but cannot be
+expected to: from the release placement it did so once in three runs, too
+few runs to say how often.
 
 The difference therefore comes from the clock tree stage's repair at 12
 threads, which gives the same cells, nets and places but not the same
@@ -124,8 +150,8 @@ Not run
 -------
 
 The full detailed routing was not rerun, since it takes about 90 minutes at
-4 threads. The clock tree stage was not rerun at 12 threads, so a change of
-order between two 12-thread runs of equal inputs is inferred from the two
-builds, not reproduced. The tool's code that assigns the database slots was
+4 threads. How often each order comes at 12 threads, and whether the load
+of the machine changes it, was not measured. Routing was not rerun from
+the 12-thread clock tree databases. The tool's code that assigns the database slots was
 not traced. The fingerprint covers the DEF and the spare map only, not the
 database, GDS or netlist files.
