@@ -77,13 +77,25 @@ $(LEAKAGE_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/leakage_eco.tcl
 # synthesised for the equivalence check
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/revision
 REVISION_GATES = eco/revision_1.eco
+
+# The base is release 1.2's leakage layout. The one just built serves when it
+# equals the fingerprint; a kept copy of the release build may be named in its
+# place, since the clock tree stage does not repeat its database order from
+# run to run (runs/base_repeatability.rst). Either is checked and copied.
+REVISION_BASE ?= $(LEAKAGE_RESULTS)
+REVISION_BASE_SPARES ?= $(HANDOFF_DIR)/spare_cells.csv
+REVISION_BASE_COPY = $(FLOW_WORK)/results/asap7/amboseli_dpd/revision_base
 REVISION_TOP_LAYER = M3
 REVISION_RTL = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(REVISION_DESIGN)'))['files']))" 2>/dev/null)
 
-.PHONY: revision revision-synth check-revision-spares
+.PHONY: revision revision-synth check-revision-spares handoff-revision
 
-revision: leakage
-	$(MAKE) --no-print-directory check-base
+revision:
+	$(MAKE) --no-print-directory check-base BASE_DEF=$(REVISION_BASE)/6_final.def BASE_SPARES=$(REVISION_BASE_SPARES)
+	mkdir -p $(REVISION_BASE_COPY)
+	for file in 6_final.odb 6_final.def 6_final.sdc 6_final.gds; do \
+	  cmp -s $(REVISION_BASE)/$$file $(REVISION_BASE_COPY)/$$file || cp $(REVISION_BASE)/$$file $(REVISION_BASE_COPY)/$$file || exit 1; \
+	done
 	$(MAKE) --no-print-directory revision-synth
 	$(MAKE) --no-print-directory $(REVISION_RESULTS)/6_final.gds
 
@@ -91,10 +103,10 @@ revision-synth: $(REVISION_DESIGN)
 	test -n "$(REVISION_RTL)"
 	$(FLOW) FLOW_VARIANT=revision FLOW_RTL="$(REVISION_RTL)" synth
 
-$(REVISION_RESULTS)/6_final.gds: $(LEAKAGE_RESULTS)/6_final.gds $(REVISION_GATES) flow/revision_eco.tcl
+$(REVISION_RESULTS)/6_final.gds: $(REVISION_BASE_COPY)/6_final.odb $(REVISION_GATES) flow/revision_eco.tcl
 	mkdir -p $(REVISION_RESULTS) $(FLOW_WORK)/logs/asap7/amboseli_dpd/revision $(FLOW_WORK)/reports/asap7/amboseli_dpd/revision
 	rm -f $(REVISION_RESULTS)/6_final.* $(REVISION_RESULTS)/6_1_merged.gds
-	cp $(LEAKAGE_RESULTS)/6_final.odb $(LEAKAGE_RESULTS)/6_final.sdc $(REVISION_RESULTS)/
+	cp $(REVISION_BASE_COPY)/6_final.odb $(REVISION_BASE_COPY)/6_final.sdc $(REVISION_RESULTS)/
 	test -f $(FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
 	ECO_DB=$(CURDIR)/$(REVISION_RESULTS)/6_final.odb ECO_DEF=$(CURDIR)/$(REVISION_RESULTS)/6_final.def \
 	  ECO_VERILOG=$(CURDIR)/$(REVISION_RESULTS)/6_final.v ECO_PATCH=$(CURDIR)/$(REVISION_GATES) \
@@ -129,8 +141,26 @@ handoff: leakage
 	cp build/checks/handoff/spares/spare_cells.csv $(HANDOFF_DIR)/spare_cells.csv
 	ls -l $(HANDOFF_DIR)
 
+# hand-off views of the revision layout, in a folder of their own
+REVISION_HANDOFF_DIR = build/handoff_revision
+
+handoff-revision: revision
+	rm -rf $(REVISION_HANDOFF_DIR)
+	mkdir -p $(REVISION_HANDOFF_DIR)
+	cp $(REVISION_RESULTS)/6_final.gds $(REVISION_HANDOFF_DIR)/amboseli_dpd.gds
+	cp $(CAPTURE_LEF) $(REVISION_HANDOFF_DIR)/fakeram7_2048x39.lef
+	for step in $(HANDOFF_STEPS); do \
+	  HANDOFF_STEP=$$step HANDOFF_DIR=$(CURDIR)/$(REVISION_HANDOFF_DIR) HANDOFF_DB=$(CURDIR)/$(REVISION_RESULTS)/6_final.odb \
+	    PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/handoff.tcl > $(REVISION_HANDOFF_DIR)/$$step.log 2>&1 || exit 1; \
+	  grep -q FLW-0991 $(REVISION_HANDOFF_DIR)/$$step.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-revision-spares
+	cp build/checks/revision/spares/spare_cells.csv $(REVISION_HANDOFF_DIR)/spare_cells.csv
+	ls -l $(REVISION_HANDOFF_DIR)
+
 # the hand-off's Liberty models against flat timing of its netlist and SPEF
-MODEL_CHECK_DIR = build/checks/models
+MODEL_CHECK_DIR ?= build/checks/models
 MODEL_LIMIT_PS = 3
 
 check-models:

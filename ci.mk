@@ -30,6 +30,8 @@ ci-early:
 # The command runs one configuration at a time.
 LEAKAGE_CONFIG = signoff/amboseli_dpd_leakage.toml
 
+# The rebuilt base is held to its fingerprint whichever base the revision
+# takes (REVISION_BASE), and the revision runs even when that check fails.
 signoff: cases leakage
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -39,4 +41,11 @@ signoff: cases leakage
 	$(MAKE) --no-print-directory check-scan check-targets check-spares CHECKS_RESULTS=$(LEAKAGE_RESULTS) \
 	  CHECKS_OUT=build/checks/leakage TARGETS_ECO=1 || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
+	$(MAKE) --no-print-directory check-base BASE_OUT=build/checks/base_rebuilt || status=1; \
+	$(MAKE) --no-print-directory handoff-revision eco-cases || status=1; \
+	signoff run $(REVISION_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-fourstate || status=1; \
+	$(MAKE) --no-print-directory check-scan check-targets CHECKS_RESULTS=$(REVISION_RESULTS) \
+	  CHECKS_OUT=build/checks/revision TARGETS_ECO=1 || status=1; \
+	$(MAKE) --no-print-directory check-models HANDOFF_DIR=$(REVISION_HANDOFF_DIR) MODEL_CHECK_DIR=build/checks/models_revision || status=1; \
 	exit $$status

@@ -234,7 +234,7 @@ close $file
 # Only the changed nets are routed, below the held layers. Every other
 # routed net is made special for the routers, with its wires and vias copied
 # as special shapes, so that neither router moves it; the copies go again
-# afterwards and its own wiring was never touched.
+# afterwards and its own wire, held apart meanwhile, goes back unchanged.
 dict for {name net} $changed {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -273,7 +273,11 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     $iterm setSpecial
   }
-  lappend held [list $net $swire]
+  # the detailed router destroys the wire of every net that it does not
+  # route, special or not, so the wire waits detached
+  set wire [$net getWire]
+  $wire detach
+  lappend held [list $net $swire $wire]
 }
 utl::info FLW 947 "[llength $held] routed nets held as special nets"
 
@@ -299,12 +303,13 @@ global_route -verbose
 detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -output_drc $::env(ECO_REPORT_DIR)/revision_drc.rpt
 
 foreach entry $held {
-  lassign $entry net swire
+  lassign $entry net swire wire
   odb::dbSWire_destroy $swire
   $net clearSpecial
   foreach iterm [$net getITerms] {
     $iterm clearSpecial
   }
+  $wire attach $net
 }
 
 # held layers
