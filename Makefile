@@ -85,7 +85,7 @@ REVISION_GATES = eco/revision_1.eco
 REVISION_BASE ?= $(LEAKAGE_RESULTS)
 REVISION_BASE_SPARES ?= $(HANDOFF_DIR)/spare_cells.csv
 REVISION_BASE_COPY = $(FLOW_WORK)/results/asap7/amboseli_dpd/revision_base
-REVISION_TOP_LAYER = M3
+REVISION_TOP_LAYER = M6
 REVISION_RTL = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(REVISION_DESIGN)'))['files']))" 2>/dev/null)
 
 .PHONY: revision revision-synth check-revision-spares handoff-revision
@@ -109,6 +109,7 @@ $(REVISION_RESULTS)/6_final.gds: $(REVISION_BASE_COPY)/6_final.odb $(REVISION_GA
 	cp $(REVISION_BASE_COPY)/6_final.odb $(REVISION_BASE_COPY)/6_final.sdc $(REVISION_RESULTS)/
 	test -f $(FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
 	ECO_DB=$(CURDIR)/$(REVISION_RESULTS)/6_final.odb ECO_DEF=$(CURDIR)/$(REVISION_RESULTS)/6_final.def \
+	  ECO_BASE_DEF=$(CURDIR)/$(REVISION_BASE_COPY)/6_final.def \
 	  ECO_VERILOG=$(CURDIR)/$(REVISION_RESULTS)/6_final.v ECO_PATCH=$(CURDIR)/$(REVISION_GATES) \
 	  ECO_SPARES=$(CURDIR)/$(REVISION_RESULTS)/spares_used.tsv ECO_TOP_LAYER=$(REVISION_TOP_LAYER) ECO_ROUTE_ITERATIONS=64 \
 	  ECO_REPORT_DIR=$(CURDIR)/$(FLOW_WORK)/reports/asap7/amboseli_dpd/revision \

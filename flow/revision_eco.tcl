@@ -240,6 +240,29 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The path iterator gives wires and vias but not the router's patches (RECT
+# in the DEF), which the held copies need as well; the base's DEF lists them.
+set patches [dict create]
+set file [open $::env(ECO_BASE_DEF)]
+set in_nets 0
+while { [gets $file line] >= 0 } {
+  if { !$in_nets } {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if { [string match "END NETS*" $line] } {
+    break
+  }
+  if { [regexp {^\s*- (\S+)} $line -> net_name] } {
+    continue
+  }
+  if { [regexp {(?:ROUTED|NEW) (\S+) (?:TAPER )?\( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2] } {
+    dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+}
+close $file
+set tech [$db getTech]
+
 set held {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -264,6 +287,12 @@ foreach net [$block getNets] {
         set box [$shape getBox]
         odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
+    }
+  }
+  if { [dict exists $patches [$net getName]] } {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
     }
   }
   # the detailed router reads every net's guides, and the base's reach the
