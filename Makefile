@@ -19,13 +19,42 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts grt route final closure leakage handoff check-models ci-place check-floorplan flow-vars picture
+.PHONY: synth floorplan place cts cts-order grt route final closure leakage handoff check-models ci-place check-floorplan flow-vars picture
 
-synth floorplan place cts grt route: $(CAPTURE_LEF)
+synth floorplan place cts: $(CAPTURE_LEF)
 	$(FLOW) $@
 
-final: $(CAPTURE_LEF)
+grt route: cts-order
+	$(FLOW) $@
+
+final: cts-order
 	$(FLOW) finish
+
+# The clock tree stage's timing repair writes its six rebuffer nets (net8898
+# to net8903) in one of two database orders from run to run at 12 threads,
+# and detailed routing follows that order (runs/base_repeatability.rst).
+# Release 1.2's layout has net8902 first of the six, so at 12 threads the
+# stage is run again, up to CTS_TRIES times, until it gives that order;
+# make check-base still compares the whole leakage layout. At another thread
+# count the stage runs once and its order is printed.
+CTS_TRIES ?= 8
+CTS_FIRST ?= $(if $(filter 12,$(NUM_CORES)),net8902,)
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+CTS_ORDER_LOG = $(FLOW_WORK)/logs/asap7/amboseli_dpd/base/cts_order.log
+
+cts-order: $(CAPTURE_LEF)
+	@for try in $$(seq 1 $(CTS_TRIES)); do \
+	  $(FLOW) cts || exit 1; \
+	  CTS_ODB=$(CURDIR)/$(CTS_ODB) CTS_FIRST=$(or $(CTS_FIRST),none) \
+	    openroad -exit -no_splash -threads 1 scripts/cts_order.tcl > $(CTS_ORDER_LOG) 2>&1; \
+	  grep '^nets in\|^CTS ORDER' $(CTS_ORDER_LOG); \
+	  cp $(CTS_ORDER_LOG) $(CTS_ORDER_LOG).$$try; \
+	  grep -q '^CTS ORDER \(PASS\|OTHER\)' $(CTS_ORDER_LOG) || exit 1; \
+	  if [ -z "$(CTS_FIRST)" ] || grep -q '^CTS ORDER PASS' $(CTS_ORDER_LOG); then exit 0; fi; \
+	  echo "clock tree stage run $$try of $(CTS_TRIES) gave another order: running it again"; \
+	  rm -f $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc; \
+	done; \
+	echo "CTS ORDER FAIL: $(CTS_FIRST) not first of the six in $(CTS_TRIES) runs"; exit 1
 
 $(CAPTURE_LEF): flow/capture_abstract.tcl flow/config.mk
 	mkdir -p $(dir $@)
@@ -79,9 +108,9 @@ REVISION_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/revision
 REVISION_GATES = eco/revision_1.eco
 
 # The base is release 1.2's leakage layout. The one just built serves when it
-# equals the fingerprint; a kept copy of the release build may be named in its
-# place, since the clock tree stage does not repeat its database order from
-# run to run (runs/base_repeatability.rst). Either is checked and copied.
+# equals the fingerprint (cts-order reruns the clock tree stage for release
+# 1.2's database order, runs/base_repeatability.rst); a kept copy of the
+# release build may be named in its place. Either is checked and copied.
 REVISION_BASE ?= $(LEAKAGE_RESULTS)
 REVISION_BASE_SPARES ?= $(HANDOFF_DIR)/spare_cells.csv
 REVISION_BASE_COPY = $(FLOW_WORK)/results/asap7/amboseli_dpd/revision_base

@@ -2,12 +2,12 @@
 SIGNOFF_CONFIG = signoff/amboseli_dpd.toml
 CI_OUT = build/ci
 
-.PHONY: ci ci-function ci-early signoff
+.PHONY: ci ci-function ci-revision ci-early signoff
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/steps
-	@for step in cases ci-function check-fourstate ci-place ci-early; do \
+	@for step in cases ci-function check-fourstate ci-revision ci-place ci-early; do \
 	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $(CI_OUT)/steps; \
 	  else echo "fail $$step" >> $(CI_OUT)/steps; fi; \
 	done
@@ -17,6 +17,10 @@ ci:
 
 ci-function: cases
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+# the design and bench checks of metal revision 1 on the patched copy
+ci-revision: cases eco-copy eco-cases
+	signoff run $(REVISION_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(CI_OUT)/revision
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_ODB) --out $(CI_OUT)/early

@@ -14,7 +14,7 @@ gds = "build/flow/results/asap7/amboseli_dpd/revision/6_final.gds"
 start = "build/flow/results/asap7/amboseli_dpd/revision_base/6_final.odb"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only change: spare cells of the base take the new gates, routed on M1 to M3; the rerouted nets lose their old wires up to M6, so V1 to V5 and M1 to M6 change"
+reason = "a metal-only change: spare cells of the base take the new gates, routed on M1 to M6, the layer of the rerouted nets' old wires, so V1 to V5 and M1 to M6 change and V0, V6 to V9 and M7 to M9 are held"
 
 # the capture memory is placed from the project's wide abstract of the kit view
 [[macro]]
