@@ -19,7 +19,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CAPTURE_LEF = $(FLOW_WORK)/abstract/fakeram7_2048x39.lef
 CORE_X = $(word 1,$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk))
 
-.PHONY: synth floorplan place cts cts-order grt route final closure leakage handoff check-models ci-place check-floorplan flow-vars picture
+.PHONY: synth floorplan place cts cts-order grt route final closure leakage handoff check-models ci-place check-floorplan flow-vars picture picture-revision
 
 synth floorplan place cts: $(CAPTURE_LEF)
 	$(FLOW) $@
@@ -233,3 +233,11 @@ picture:
 	$(PYTHON_EXE) scripts/picture/layout_picture.py $(PICTURE_DIR)/boxes.txt runs/layout.png
 	$(PYTHON_EXE) scripts/picture/routed_picture.py $(LEAKAGE_RESULTS)/6_final.gds \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/layout_routed.png
+
+# the revision's layout, with the spare cells that it uses ringed in orange
+picture-revision:
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(REVISION_RESULTS)/6_final.odb PICTURE_BOXES=$(PICTURE_DIR)/boxes_revision.txt \
+	  openroad -exit -no_splash scripts/picture/dump_boxes.tcl
+	$(PYTHON_EXE) scripts/picture/layout_picture.py $(PICTURE_DIR)/boxes_revision.txt runs/layout_revision.png \
+	  $(REVISION_RESULTS)/spares_used.tsv

@@ -4,9 +4,16 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# usage: layout_picture.py BOXES PNG
-# BOXES comes from dump_boxes.tcl: the die, then one line per instance
+# usage: layout_picture.py BOXES PNG [USED]
+# BOXES comes from dump_boxes.tcl: the die, then one line per instance.
+# USED, the spares_used.tsv of a metal revision (instance, gate, master),
+# marks each spare cell that the revision uses with an orange ring of 6 um.
 boxes_path, png_path = sys.argv[1], sys.argv[2]
+used = set()
+if len(sys.argv) > 3:
+    used = {line.split("\t")[0] for line in open(sys.argv[3]) if line.strip()}
+    if not used:
+        raise SystemExit(f"no used spare cells in {sys.argv[3]}")
 
 groups = [
     ("capture memories", r"u_capture_(pd|lb)\.u_ram$", "#4a4a4a"),
@@ -26,8 +33,10 @@ groups = [
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("amboseli_dpd")
-layers = [layout.layer(index + 1, 0) for index in range(len(groups) + 1)]
-outline_layer = layers[-1]
+layers = [layout.layer(index + 1, 0) for index in range(len(groups) + 2)]
+outline_layer = layers[-2]
+used_layer = layers[-1]
+marked = set()
 
 for line in open(boxes_path):
     fields = line.split()
@@ -38,6 +47,12 @@ for line in open(boxes_path):
     kind, name = fields[0], fields[1]
     x0, y0, x1, y1 = map(int, fields[2:6])
     name = name.replace("\\", "")
+    if name in used:
+        cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
+        ring = db.Region(db.Box(cx - 3000, cy - 3000, cx + 3000, cy + 3000))
+        ring -= db.Region(db.Box(cx - 2200, cy - 2200, cx + 2200, cy + 2200))
+        top.shapes(used_layer).insert(ring)
+        marked.add(name)
     for index, (_, pattern, _) in enumerate(groups):
         if kind == "BLOCK" and index > 1:
             continue
@@ -64,6 +79,15 @@ props.source = f"{len(groups) + 1}/0@1"
 props.frame_color = 0x000000
 props.dither_pattern = 1
 view.insert_layer(view.end_layers(), props)
+props = lay.LayerPropertiesNode()
+props.source = f"{len(groups) + 2}/0@1"
+props.name = "used spare cells"
+props.fill_color = 0xFF7F0E
+props.frame_color = 0xFF7F0E
+props.dither_pattern = 0
+view.insert_layer(view.end_layers(), props)
+if used - marked:
+    raise SystemExit(f"used spare cells not in the layout: {sorted(used - marked)}")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_path, 960, 620)
