@@ -36,6 +36,8 @@ LEAKAGE_CONFIG = signoff/amboseli_dpd_leakage.toml
 
 # The rebuilt base is held to its fingerprint whichever base the revision
 # takes (REVISION_BASE), and the revision runs even when that check fails.
+# check-slew must pass on the revision and fail on its base, the leakage
+# layout, whose worst data slew at SS is above the revision's 300 ps target.
 signoff: cases leakage
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -52,4 +54,11 @@ signoff: cases leakage
 	$(MAKE) --no-print-directory check-scan check-targets CHECKS_RESULTS=$(REVISION_RESULTS) \
 	  CHECKS_OUT=build/checks/revision TARGETS_ECO=1 || status=1; \
 	$(MAKE) --no-print-directory check-models HANDOFF_DIR=$(REVISION_HANDOFF_DIR) MODEL_CHECK_DIR=build/checks/models_revision || status=1; \
+	$(MAKE) --no-print-directory check-slew CHECKS_RESULTS=$(REVISION_RESULTS) CHECKS_OUT=build/checks/revision \
+	  SLEW_SPEF=build/signoff/amboseli_dpd_revision/parasitics/SS.spef || status=1; \
+	if $(MAKE) --no-print-directory check-slew CHECKS_RESULTS=$(LEAKAGE_RESULTS) CHECKS_OUT=build/checks/leakage \
+	  SLEW_SPEF=build/signoff/amboseli_dpd_leakage/parasitics/SS.spef; then \
+	  echo "check-slew passed on the base layout, whose worst data slew at SS is 315.9 ps"; status=1; \
+	elif grep -q '^SLEW FAIL: [1-9]' build/checks/leakage/slew/check.log; then echo "check-slew failed on the base layout, as it must"; \
+	else echo "check-slew did not judge the base layout"; status=1; fi; \
 	exit $$status

@@ -59,3 +59,19 @@ check-spares:
 	  openroad -exit -no_splash scripts/spare_cells.tcl > $(CHECKS_OUT)/spares/check.log 2>&1; \
 	  status=$$?; grep 'FLW-097[4-9]' $(CHECKS_OUT)/spares/check.log; \
 	  test $$status -eq 0 && grep -q 'SPARE PASS' $(CHECKS_OUT)/spares/check.log
+
+# worst data slew at SS, the target of metal revision 1 (300 ps)
+SLEW_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+SLEW_SPEF ?= build/signoff/amboseli_dpd_revision/parasitics/SS.spef
+SLEW_LIMIT ?= 300
+
+.PHONY: check-slew
+
+check-slew:
+	@mkdir -p $(CHECKS_OUT)/slew
+	test -f $(CHECKS_FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
+	FLOW_VARS=$(CHECKS_FLOW_VARS) SLEW_ODB=$(SLEW_ODB) SLEW_SDC=constraints/func.sdc SLEW_SPEF=$(SLEW_SPEF) \
+	  SLEW_LIMIT=$(SLEW_LIMIT) openroad -exit -no_splash -threads 4 scripts/slew/slew_check.tcl \
+	  > $(CHECKS_OUT)/slew/check.log 2>&1; status=$$?; \
+	  grep '^worst\|^data pin\|^clock pin\|^SLEW' $(CHECKS_OUT)/slew/check.log; \
+	  test $$status -eq 0 && grep -q '^SLEW PASS' $(CHECKS_OUT)/slew/check.log
