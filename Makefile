@@ -106,6 +106,7 @@ $(LEAKAGE_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/leakage_eco.tcl
 # synthesised for the equivalence check
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/amboseli_dpd/revision
 REVISION_GATES = eco/revision_1.eco
+REVISION_KEEPOUT = eco/revision_1.keepout
 
 # The base is release 1.2's leakage layout. The one just built serves when it
 # equals the fingerprint (cts-order reruns the clock tree stage for release
@@ -132,14 +133,14 @@ revision-synth: $(REVISION_DESIGN)
 	test -n "$(REVISION_RTL)"
 	$(FLOW) FLOW_VARIANT=revision FLOW_RTL="$(REVISION_RTL)" synth
 
-$(REVISION_RESULTS)/6_final.gds: $(REVISION_BASE_COPY)/6_final.odb $(REVISION_GATES) flow/revision_eco.tcl
+$(REVISION_RESULTS)/6_final.gds: $(REVISION_BASE_COPY)/6_final.odb $(REVISION_GATES) $(REVISION_KEEPOUT) flow/revision_eco.tcl
 	mkdir -p $(REVISION_RESULTS) $(FLOW_WORK)/logs/asap7/amboseli_dpd/revision $(FLOW_WORK)/reports/asap7/amboseli_dpd/revision
 	rm -f $(REVISION_RESULTS)/6_final.* $(REVISION_RESULTS)/6_1_merged.gds
 	cp $(REVISION_BASE_COPY)/6_final.odb $(REVISION_BASE_COPY)/6_final.sdc $(REVISION_RESULTS)/
 	test -f $(FLOW_VARS) || $(MAKE) --no-print-directory flow-vars
 	ECO_DB=$(CURDIR)/$(REVISION_RESULTS)/6_final.odb ECO_DEF=$(CURDIR)/$(REVISION_RESULTS)/6_final.def \
 	  ECO_BASE_DEF=$(CURDIR)/$(REVISION_BASE_COPY)/6_final.def \
-	  ECO_VERILOG=$(CURDIR)/$(REVISION_RESULTS)/6_final.v ECO_PATCH=$(CURDIR)/$(REVISION_GATES) \
+	  ECO_VERILOG=$(CURDIR)/$(REVISION_RESULTS)/6_final.v ECO_PATCH=$(CURDIR)/$(REVISION_GATES) ECO_KEEPOUT=$(CURDIR)/$(REVISION_KEEPOUT) \
 	  ECO_SPARES=$(CURDIR)/$(REVISION_RESULTS)/spares_used.tsv ECO_TOP_LAYER=$(REVISION_TOP_LAYER) ECO_ROUTE_ITERATIONS=64 \
 	  ECO_REPORT_DIR=$(CURDIR)/$(FLOW_WORK)/reports/asap7/amboseli_dpd/revision \
 	  FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) \

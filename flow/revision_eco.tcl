@@ -328,8 +328,35 @@ foreach library [$db getLibs] {
     $master clearPinAccess 0
   }
 }
+# keep-out areas, each an obstruction on its layer while the routers run
+set keepouts {}
+if { [info exists ::env(ECO_KEEPOUT)] && $::env(ECO_KEEPOUT) ne "" } {
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $::env(ECO_KEEPOUT)]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+([0-9.]+)\s} $line -> layer_name x1 y1 x2 y2 grow] } {
+      utl::error FLW 951 "keep-out line not understood: $line"
+    }
+    set layer [$tech findLayer $layer_name]
+    if { $layer eq "NULL" } {
+      utl::error FLW 952 "keep-out layer $layer_name not in the technology"
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [expr {round(($x1 - $grow) * $dbu)}] [expr {round(($y1 - $grow) * $dbu)}] \
+      [expr {round(($x2 + $grow) * $dbu)}] [expr {round(($y2 + $grow) * $dbu)}]]
+  }
+  close $file
+  utl::info FLW 953 "[llength $keepouts] keep-out areas from $::env(ECO_KEEPOUT)"
+}
+
 global_route -verbose
 detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -output_drc $::env(ECO_REPORT_DIR)/revision_drc.rpt
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 foreach entry $held {
   lassign $entry net swire wire

@@ -33,3 +33,20 @@ amboseli_dpd_leakage,synth_cells,92275
 amboseli_dpd_leakage,throughput_msps,1062.7
 amboseli_dpd_leakage,timed_endpoints,35643
 amboseli_dpd_leakage,wire_length_um,410874
+amboseli_dpd_revision,bench_latency_cycles,23
+amboseli_dpd_revision,bench_samples_per_cycle,1
+amboseli_dpd_revision,cell_area_um2,13083.5
+amboseli_dpd_revision,core_area_um2,36350
+amboseli_dpd_revision,die_area_um2,37201.3
+amboseli_dpd_revision,excepted_endpoints,4479
+amboseli_dpd_revision,exceptions,13
+amboseli_dpd_revision,hold_slack_ns,0.00929
+amboseli_dpd_revision,latency_spread_cycles,0
+amboseli_dpd_revision,max_delays_ns,4.941
+amboseli_dpd_revision,period_ns,0.941
+amboseli_dpd_revision,power_mw,81.9087
+amboseli_dpd_revision,setup_slack_ns,0.020152
+amboseli_dpd_revision,synth_cells,92324
+amboseli_dpd_revision,throughput_msps,1062.7
+amboseli_dpd_revision,timed_endpoints,35650
+amboseli_dpd_revision,wire_length_um,411859
