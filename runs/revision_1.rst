@@ -190,7 +190,7 @@ side spacing to the copy keeps 21 nm to the wire
 the 17 places as keep-out obstructions grown by        12 violations after 64 iterations, 19 minutes, all on
 10 nm while the router runs                            ``_080476_`` and ``_080521_`` against keep-outs at their
                                                        own pins (end-of-line keep-out, spacing, two shorts)
-the 12 places away from ``_080476_`` and ``_080521_``,  the router ended with 0 violations in 3 minutes; the
+the 12 places away from the two nets' pins,            the router ended with 0 violations in 3 minutes; the
 grown by 10 nm (``eco/revision_1.keepout``)            sign-off routing check, ``--only routing,drc``, found 5
                                                        corner spacing pairs on M2, exactly the five places left
                                                        out, and the DRC check 3 ``M2.S.6`` markers among them;

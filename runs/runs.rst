@@ -254,3 +254,25 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,275 synthesised, 97,218 placed, 1,404 spare, 1,284 hold cells, 14,096 to RVT
      - 36,350
      - release_1_2.rst
+   * - metal revision 1, first layout, sign-off with --record on a rebuild of release 1.2
+     - ce17d1c
+     - revision layout, whole sign-off: 28 passed, routing and drc failed (17 corner spacing pairs on M2 and M3)
+     - +20.2 (sign-off, extracted)
+     - 0
+     - +9.3 at FF
+     - 0
+     - 6 markers of M2.S.6 and M3.S.6 in the sampled windows
+     - 92,324 synthesised (patched RTL), 97,218 placed, 23 spare cells used
+     - 36,350
+     - revision_1.rst
+   * - metal revision 1 with 12 keep-out areas, routing and drc checks only
+     - 151cf2e
+     - revision layout, routing and drc: 5 corner spacing pairs left, at the pins of _080476_ and _080521_
+     - not run
+     - not run
+     - not run
+     - 0
+     - 3 markers of M2.S.6 in the sampled windows
+     - as above
+     - 36,350
+     - revision_1.rst

@@ -33,6 +33,24 @@ its release run, and an earlier release is built by checking out its commit:
 | 1.1 | 01db1c0 | `runs/release_1_1.rst` | scan chains in clock tree order, hold margins from measured loss, hold buffers and power recovered, M4.W.3 kept clear on the capture memories' grids |
 | 1.2 | 8c4134c | `runs/release_1_2.rst` | spare cells for metal-only fixes, hold repair with the kit's delay cell, the flow's DRC deck over the whole die |
 
+Release 1.3, metal revision 1 of release 1.2's leakage layout, is in
+progress and has no release run. It adds writes to DROPS that clear its
+ring domain counts and a REVISION register at 0x0007, and brings the
+leakage layout's worst data slew at SS under 300 ps, with 23 spare cells and
+the metal and via layers up to M6 only. Its RTL, model, case and document
+changes are `eco/revision_1.patch`, applied by make to a copy in
+`build/eco/`; its gates are `eco/revision_1.eco`, bound to spare cells and
+routed by `make revision` (`flow/revision_eco.tcl`) on the base that
+`make check-base` holds to `eco/base_1_2.fingerprint`; its sign-off
+configuration is `signoff/amboseli_dpd_revision.toml`. In the working
+build of commit ce17d1c, a rebuild of release 1.2 from this checkout
+equalled the fingerprint, and the revision's sign-off passed 28 checks
+with setup +20.2 ps at SS, hold +9.3 ps at FF, a worst data slew of
+287.6 ps at SS and 81.91 mW at TT, the base's figures but for the slew,
+and failed routing and DRC on 17 corner-to-corner spacing pairs on M2 and
+M3. Keep-out areas at 12 of them leave 5 (`runs/revision_1.rst`). The
+figures of the rest of this README are release 1.2's.
+
 The RTL is frozen at commit b4e6dc9, and the outline follows from its
 netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
 Floorplan). Release 1.2 keeps that RTL, outline, constraints, locked limits
@@ -284,6 +302,40 @@ The release run of release 1.2 caught all six in 360 s
   less the macros, and the skew and insertion delay of each clock at SS and
   FF, are reported without a limit.
 
+- Release 1.3: the revision layout has 5 pairs of shapes on M2 within the
+  20 nm corner-to-corner spacing, at the pins of `_080476_` and
+  `_080521_`, two base nets that the revision reroutes. The detailed router
+  keeps its side spacing to the nets that the stage holds as special nets
+  but does not check corners against them; keep-out areas cured the other
+  12 pairs and block those two nets' pins (`runs/revision_1.rst`). The
+  revision's whole-die DRC with the flow's deck, its layout picture and the
+  release run of 1.3 are not done.
+- Rebuilding release 1.2: the clock tree stage's repair writes its six
+  rebuffer nets in one of two database orders from run to run at 12
+  threads, and detailed routing follows that order
+  (`runs/base_repeatability.rst`). `make` therefore runs the stage again,
+  up to eight times, until `net8902` comes first, as in release 1.2; the
+  rebuild at commit ce17d1c got that order on the first run. The cause
+  inside the repair was not found.
+- The leakage ECO of release 1.2 keeps no floor on slew. It leaves out a
+  cell whose net's slew at the closure layout is above 80% of the limit
+  (256 ps), but its slew floor during a round is only "no new violation",
+  so its round above 200 ps moved the driver of the `_162825_` net, an
+  OR3, to RVT and took the worst slew slack from 71.9 ps to 4.1 ps
+  (315.9 ps). It also stops at the first round that it has to undo: the
+  round above 100 ps gave back cells in eight steps, from -348.3 ps to
+  16.9 ps, and its ninth step, at 19.9 ps, under the 20 ps floor, found no
+  cell on a failing path, so the round was undone and the ECO ended at
+  14,096 cells to RVT (18,545 in 1.1), and the closed block's setup is
+  +22.2 ps against +49.1 ps in 1.1. These figures are from the leakage
+  ECO's log of the rebuild at commit ce17d1c, which moved the same 14,096
+  cells as the 1.2 release run.
+  Both belong to the next change of the base layers; release 1.3 leaves
+  the base as built and fixes the slew with a spare buffer.
+- In the metal revision the rerouted nets lose their old wires, which reach
+  M6, so M4 to M6 and V3 to V5 change where no new wire needs them. The
+  stage does not trim a changed net's wire to keep its unchanged part.
+
 ## Layout of the repository
 
 | folder | content |
@@ -312,7 +364,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It writes the test cases, runs `signoff run --only lock,design,bench,coverage,mutants`,
-the four-state simulation, the flow through global placement with its
+the four-state simulation, the design and bench checks of metal revision 1
+on the patched copy, the flow through global placement with its
 constraint and floorplan checks, and `signoff run --early` on the placed
 database. It ends with a line `ci: N passed, N failed`.
 
@@ -344,6 +397,15 @@ the project's checks 5 and the model check 3, 2 h 8 min in all (3 h 49 min
 for release 1.1). Build output
 goes to `build/`.
 `make drc-deck DRC_AREAS="x0,y0,x1,y1 ..."` checks given areas only.
+For metal revision 1: `make check-base` (the rebuilt base against
+`eco/base_1_2.fingerprint`), `make eco-copy` (the patched copy in
+`build/eco/`), `make eco-cases`, `make eco-function`, `make revision` (the
+revision layout and its GDS; `REVISION_BASE` may name a kept copy of
+release 1.2's leakage results), `make handoff-revision` (its views in
+`build/handoff_revision/`), `make check-revision-spares`, `make check-slew`
+(worst data slew at SS against 300 ps) and `make picture-revision`.
+`make signoff` runs these after release 1.2's steps and signs off the
+revision with `signoff/amboseli_dpd_revision.toml`.
 
 `signoff/amboseli_dpd.toml` reads the closure stage's layout and
 `signoff/amboseli_dpd_leakage.toml` the leakage ECO's, with a `[frozen]`
