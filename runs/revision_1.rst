@@ -197,6 +197,10 @@ grown by 10 nm (``eco/revision_1.keepout``)            sign-off routing check, `
                                                        the 12 blocked places were clean and no new one appeared
 the 12 places grown by 10 nm and the other five not    10 violations after 16 iterations, stopped; the areas
 grown                                                  at those two nets' pins block their access
+the 12 keep-out areas, and the five held nets of the   0 violations in the router; the routing check found 6
+other pairs rerouted with the changed nets, named by   other pairs (2 on M2, 4 on M3) where the rerouted nets
+their drivers                                          now run, among them ``_080522_`` against ``_080516_``
+                                                       and ``_080519_``; reverted
 =====================================================  ==========================================================
 
 The stage as committed keeps the 12 keep-out areas. The five places that
@@ -209,18 +213,25 @@ now, then route the rest with those two held as well; or hold the
 neighbours of those pins as regular nets, which the router then checks in
 full, instead of as special nets.
 
+The whole sign-off of the layout with the 12 keep-out areas, with
+``--record``, ended::
+
+   SIGNOFF FAIL amboseli_dpd_revision (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, record
+
+with the five pairs above and 3 ``M2.S.6`` markers in the DRC check's
+sampled windows, and the same setup (+20.2 ps at SS), hold (+9.3 ps at FF),
+power (81.91 mW) and IR drop as the first layout; ``runs/signoff.csv``
+holds its figures. Three runs of the stage with the 12 keep-out areas, at
+12:24, 12:45 and 13:21, wrote DEF files equal from ``COMPONENTS`` to the end
+(compared with the sign-off command's exports of the first two).
+
 Open
 ----
 
 - Routing and DRC of the revision fail on 5 corner spacing pairs, so the
   revision configuration is not signed off and release 1.3 has no release
   run yet.
-- The whole sign-off of the layout with the 12 keep-out areas was not run;
-  only its routing and DRC checks were. ``runs/signoff.csv`` holds the
-  figures of the first layout; its wire length differs from the second's
-  by less than 0.01%.
-- The whole-die DRC of the flow's deck on the revision's GDS was not run.
-- ``gds_same.py`` was not run on two runs of the stage in this build. Two
-  runs of the stage with the 12 keep-out areas, at 12:24 and 12:45, wrote
-  DEF files equal from ``COMPONENTS`` to the end (the sign-off command's
-  export of the first and the stage's own DEF of the second).
+- The whole-die DRC of the flow's deck on the revision's GDS was not run,
+  nor ``make picture-revision``.
+- ``gds_same.py`` was not run on two runs of the stage in this build; the
+  DEF comparison above stands in.

@@ -265,12 +265,12 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,324 synthesised (patched RTL), 97,218 placed, 23 spare cells used
      - 36,350
      - revision_1.rst
-   * - metal revision 1 with 12 keep-out areas, routing and drc checks only
-     - 151cf2e
-     - revision layout, routing and drc: 5 corner spacing pairs left, at the pins of _080476_ and _080521_
-     - not run
-     - not run
-     - not run
+   * - metal revision 1 with 12 keep-out areas, whole sign-off with --record
+     - c46b000
+     - revision layout, whole sign-off: 28 passed, routing and drc failed on 5 corner spacing pairs, at the pins of _080476_ and _080521_
+     - +20.2 (sign-off, extracted)
+     - 0
+     - +9.3 at FF
      - 0
      - 3 markers of M2.S.6 in the sampled windows
      - as above

@@ -44,9 +44,9 @@ amboseli_dpd_revision,hold_slack_ns,0.00929
 amboseli_dpd_revision,latency_spread_cycles,0
 amboseli_dpd_revision,max_delays_ns,4.941
 amboseli_dpd_revision,period_ns,0.941
-amboseli_dpd_revision,power_mw,81.9087
+amboseli_dpd_revision,power_mw,81.9086
 amboseli_dpd_revision,setup_slack_ns,0.020152
 amboseli_dpd_revision,synth_cells,92324
 amboseli_dpd_revision,throughput_msps,1062.7
 amboseli_dpd_revision,timed_endpoints,35650
-amboseli_dpd_revision,wire_length_um,411859
+amboseli_dpd_revision,wire_length_um,411860

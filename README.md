@@ -48,7 +48,9 @@ equalled the fingerprint, and the revision's sign-off passed 28 checks
 with setup +20.2 ps at SS, hold +9.3 ps at FF, a worst data slew of
 287.6 ps at SS and 81.91 mW at TT, the base's figures but for the slew,
 and failed routing and DRC on 17 corner-to-corner spacing pairs on M2 and
-M3. Keep-out areas at 12 of them leave 5 (`runs/revision_1.rst`). The
+M3. Keep-out areas at 12 of them leave 5; the whole sign-off of that
+layout passed the same 28 checks with the same figures
+(`runs/revision_1.rst`). The
 figures of the rest of this README are release 1.2's.
 
 The RTL is frozen at commit b4e6dc9, and the outline follows from its
