@@ -92,7 +92,9 @@ unless a row names another run; later commits change documents and add
 1.1's release run is described in `runs/release_1_1.rst`.
 `make ci` through `.ci/run`, in a fresh clone of commit 69e12f5 (the
 release's flow inputs, with the release run's documents) with an empty
-HOME, ended `ci: 5 passed, 0 failed` in 11 min 48 s.
+HOME, ended `ci: 5 passed, 0 failed` in 11 min 48 s. With the revision's
+design and bench checks added, it ended `ci: 6 passed, 0 failed` in
+11 min 34 s in a fresh clone of commit c46b000 with an empty HOME.
 
 The targets of release 1.2, from its release run, against the release run
 of 1.1 (`runs/release_1_1.rst`):
