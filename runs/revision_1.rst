@@ -231,7 +231,8 @@ Open
 - Routing and DRC of the revision fail on 5 corner spacing pairs, so the
   revision configuration is not signed off and release 1.3 has no release
   run yet.
-- The whole-die DRC of the flow's deck on the revision's GDS was not run,
-  nor ``make picture-revision``.
+- The whole-die DRC of the flow's deck on the revision's GDS was not run.
+  ``runs/layout_revision.png`` is ``make picture-revision`` on the layout
+  with the 12 keep-out areas.
 - ``gds_same.py`` was not run on two runs of the stage in this build; the
   DEF comparison above stands in.

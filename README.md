@@ -50,8 +50,11 @@ with setup +20.2 ps at SS, hold +9.3 ps at FF, a worst data slew of
 and failed routing and DRC on 17 corner-to-corner spacing pairs on M2 and
 M3. Keep-out areas at 12 of them leave 5; the whole sign-off of that
 layout passed the same 28 checks with the same figures
-(`runs/revision_1.rst`). The
-figures of the rest of this README are release 1.2's.
+(`runs/revision_1.rst`).
+`runs/layout_revision.png` (`make picture-revision`) shows that layout with
+the 23 spare cells that it uses ringed in orange, over the ring registers
+in the south-west of the band. The figures of the rest of this README are
+release 1.2's.
 
 The RTL is frozen at commit b4e6dc9, and the outline follows from its
 netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
@@ -312,8 +315,8 @@ The release run of release 1.2 caught all six in 360 s
   keeps its side spacing to the nets that the stage holds as special nets
   but does not check corners against them; keep-out areas cured the other
   12 pairs and block those two nets' pins (`runs/revision_1.rst`). The
-  revision's whole-die DRC with the flow's deck, its layout picture and the
-  release run of 1.3 are not done.
+  revision's whole-die DRC with the flow's deck and the release run of 1.3
+  are not done.
 - Rebuilding release 1.2: the clock tree stage's repair writes its six
   rebuffer nets in one of two database orders from run to run at 12
   threads, and detailed routing follows that order
