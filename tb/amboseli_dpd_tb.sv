@@ -408,7 +408,16 @@ module amboseli_dpd_tb;
           if (dac_tvalid) stream_samples++;
         end
       end else begin
-        if (cycle > 4 && (dac_tvalid !== 1'b0 || dac_tdata !== 32'h0))
+        // no port takes a transfer while the logic behind it is in reset, so tready is low from the cycle in
+        // which the synchronised reset is asserted; the reset acts at the end of that cycle, and until then
+        // the count and the DAC output run on
+        if (cycle > 4 && ready_seen && count + 1 >= DAC_STAGE) begin
+          if (dac_tvalid !== 1'b1)
+            fail("tready fell only with dac_tvalid, so a transfer was taken in the cycle in which the core reset was asserted");
+          count++;
+          check_dac();
+          loop_history[count % LOOP_DEPTH] = dac_tdata;
+        end else if (cycle > 4 && (dac_tvalid !== 1'b0 || dac_tdata !== 32'h0))
           fail($sformatf("dac during core reset: expected tvalid=0 tdata=00000000, got tvalid=%b tdata=%08h", dac_tvalid, dac_tdata));
         car0_tvalid = 1'b1;
         car0_tdata = noise(16'hC0DE, cycle, 0);
