@@ -10,7 +10,8 @@ module capture_readout (
 
     input  wire        pd_owned,
     input  wire        lb_owned,
-    input  wire        capture_start,
+    input  wire        pd_start,
+    input  wire        lb_start,
     output wire        read,
     output reg         read_memory,
     output reg  [10:0] read_address,
@@ -27,6 +28,7 @@ module capture_readout (
     reg fetch;
     reg reading;
     reg interrupted;
+    reg interrupted_own;
 
     always @(posedge clk) begin
         if (command_take && command_kind == KIND_FETCH) begin
@@ -36,6 +38,8 @@ module capture_readout (
     end
 
     wire owned = read_memory ? lb_owned : pd_owned;
+    wire capture_start = pd_start || lb_start;
+    wire own_start = read_memory ? lb_start : pd_start;
 
     assign read = fetch && !owned;
 
@@ -44,16 +48,20 @@ module capture_readout (
             fetch <= 1'b0;
             reading <= 1'b0;
             interrupted <= 1'b0;
+            interrupted_own <= 1'b0;
         end
         else begin
             fetch <= command_take && command_kind == KIND_FETCH;
             reading <= read;
             interrupted <= capture_start;
+            interrupted_own <= own_start;
         end
     end
 
-    // a capture that starts while the word is on its way makes it stale
+    // a capture start while the word is on its way makes it stale, and
+    // busy only when that capture is on the fetched memory
     wire stale = interrupted || capture_start;
+    wire stale_busy = interrupted_own || own_start;
 
     assign fetch_done = (fetch && owned) || reading;
 
@@ -68,7 +76,7 @@ module capture_readout (
         end
         else if (reading) begin
             word_valid <= !stale;
-            word_busy <= stale;
+            word_busy <= stale_busy;
         end
         else if (capture_start) begin
             word_valid <= 1'b0;

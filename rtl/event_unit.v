@@ -56,15 +56,9 @@ module event_unit (
             count <= count + 48'd1;
     end
 
-    // the ports are ready from C = 0 and not ready once the synchronous reset
-    // has acted, one cycle after it rises, the same cycle as the DAC valid
-    reg reset_acted;
-
-    always @(posedge clk) begin
-        reset_acted <= rst;
-    end
-
-    assign ready = !(rst && reset_acted);
+    // the ports are not ready while the synchronous reset is asserted, so no
+    // transfer meets the edge at which it acts
+    assign ready = !rst;
 
     // arrival register
     reg        arrival_valid;

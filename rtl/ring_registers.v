@@ -122,10 +122,14 @@ module ring_registers #(
     reg  [7:0] command_refused;
     reg  [7:0] resync_dropped;
 
+    // the mirror register clears one edge after a resync opens, so the
+    // accept tests also look at ring_open to refuse in that first cycle
+    wire       mirror_open = mirror_valid && !ring_open;
+
     // commands
     wire [2:0] arm_kind = request_data[2:0];
-    wire       arm_ok = arm_kind <= 3'd5 && mirror_valid && !command_busy && !mirror_pending[arm_kind];
-    wire       fetch_ok = mirror_valid && !command_busy;
+    wire       arm_ok = arm_kind <= 3'd5 && mirror_open && !command_busy && !mirror_pending[arm_kind];
+    wire       fetch_ok = mirror_open && !command_busy;
     wire       arm = write && is_arm && arm_ok;
     wire       fetch = write && is_fetch && fetch_ok;
     wire       command_refuse = write && ((is_arm && !arm_ok) || (is_fetch && !fetch_ok));
@@ -154,18 +158,42 @@ module ring_registers #(
     end
 
     always @(posedge clk) begin
+        if (rst || ring_open)
+            fetch_in_flight <= 1'b0;
+        else if (command_launch)
+            fetch_in_flight <= fetch_in_flight || fetch;
+        else if (mirror_settled)
+            fetch_in_flight <= 1'b0;
+    end
+
+    // table wait: from a table ARM until a mirror whose done count has
+    // reached that ARM's place shows the table kind not pending; later
+    // commands do not hold it, so it does not need a settled mirror
+    reg  [3:0] table_place;
+    reg        table_taken;
+    wire [3:0] table_ahead = sent - table_place;
+    wire [3:0] table_behind = sent - mirror_done;
+    wire       table_seen = mirror_current && mirror_valid && (table_taken || table_behind <= table_ahead);
+    wire       table_arm = arm && arm_kind == 3'd3;
+
+    always @(posedge clk) begin
         if (rst || ring_open) begin
             table_wait <= 1'b0;
-            fetch_in_flight <= 1'b0;
+            table_taken <= 1'b0;
         end
-        else if (command_launch) begin
-            table_wait <= table_wait || (arm && arm_kind == 3'd3);
-            fetch_in_flight <= fetch_in_flight || fetch;
+        else if (table_arm) begin
+            table_wait <= 1'b1;
+            table_taken <= 1'b0;
         end
-        else if (mirror_settled) begin
-            table_wait <= table_wait && mirror_pending[3];
-            fetch_in_flight <= 1'b0;
+        else if (table_wait && table_seen) begin
+            table_wait <= mirror_pending[3];
+            table_taken <= 1'b1;
         end
+    end
+
+    always @(posedge clk) begin
+        if (table_arm)
+            table_place <= sent + 4'd1;
     end
 
     always @(posedge clk) begin
@@ -200,7 +228,7 @@ module ring_registers #(
     end
 
     // table writes go to the shadow bank, the one that the mirror shows inactive
-    wire table_ok = mirror_valid && !table_wait && !mirror_pending[3];
+    wire table_ok = mirror_open && !table_wait && !mirror_pending[3];
     wire table_write = write && is_table && table_ok;
     wire table_refuse = write && is_table && !table_ok;
 
@@ -244,7 +272,7 @@ module ring_registers #(
     end
 
     // register reads
-    wire [31:0] status = {table_wait, 1'b0, mirror_late, 5'd0, mirror_delay_clamp, mirror_pd_on, mirror_active_bank, 2'd0, mirror_pending, 6'd0, core_resync_seen, mirror_valid};
+    wire [31:0] status = {table_wait, 1'b0, mirror_late, 5'd0, mirror_delay_clamp, mirror_pd_on, mirror_active_bank, 2'd0, mirror_pending, 6'd0, core_resync_seen, mirror_open};
     wire [31:0] drops = {resync_dropped, mirror_refused, command_refused, table_refused};
     wire [31:0] search = {1'b0, mirror_search[24:22], 4'd0, mirror_search[21:10], 2'd0, mirror_search[9:0]};
 
