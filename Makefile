@@ -30,27 +30,27 @@ grt route: cts-order
 final: cts-order
 	$(FLOW) finish
 
-# The clock tree stage's timing repair writes its six rebuffer nets (net8898
-# to net8903) in one of two database orders from run to run at 12 threads,
-# and detailed routing follows that order (runs/base_repeatability.rst).
-# Release 1.2's layout has net8902 first of the six, so at 12 threads the
-# stage is run again, up to CTS_TRIES times, until it gives that order;
-# make check-base still compares the whole leakage layout. At another thread
-# count the stage runs once and its order is printed.
+# The clock tree stage's timing repair writes its rebuffer nets in one of
+# two database orders from run to run at 12 threads, and detailed routing
+# follows that order (runs/base_repeatability.rst). The stage runs once;
+# CTS_FIRST=NAME runs it again, up to CTS_TRIES times, until net NAME comes
+# first of the six that scripts/cts_order.tcl names, which is how release
+# 1.2's layout (net8902) was rebuilt for its metal revision.
 CTS_TRIES ?= 8
-CTS_FIRST ?= $(if $(filter 12,$(NUM_CORES)),net8902,)
+CTS_FIRST ?=
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 CTS_ORDER_LOG = $(FLOW_WORK)/logs/asap7/amboseli_dpd/base/cts_order.log
 
 cts-order: $(CAPTURE_LEF)
 	@for try in $$(seq 1 $(CTS_TRIES)); do \
 	  $(FLOW) cts || exit 1; \
-	  CTS_ODB=$(CURDIR)/$(CTS_ODB) CTS_FIRST=$(or $(CTS_FIRST),none) \
+	  if [ -z "$(CTS_FIRST)" ]; then exit 0; fi; \
+	  CTS_ODB=$(CURDIR)/$(CTS_ODB) CTS_FIRST=$(CTS_FIRST) \
 	    openroad -exit -no_splash -threads 1 scripts/cts_order.tcl > $(CTS_ORDER_LOG) 2>&1; \
 	  grep '^nets in\|^CTS ORDER' $(CTS_ORDER_LOG); \
 	  cp $(CTS_ORDER_LOG) $(CTS_ORDER_LOG).$$try; \
 	  grep -q '^CTS ORDER \(PASS\|OTHER\)' $(CTS_ORDER_LOG) || exit 1; \
-	  if [ -z "$(CTS_FIRST)" ] || grep -q '^CTS ORDER PASS' $(CTS_ORDER_LOG); then exit 0; fi; \
+	  if grep -q '^CTS ORDER PASS' $(CTS_ORDER_LOG); then exit 0; fi; \
 	  echo "clock tree stage run $$try of $(CTS_TRIES) gave another order: running it again"; \
 	  rm -f $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc; \
 	done; \
