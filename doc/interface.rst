@@ -105,16 +105,27 @@ status   name      meaning
                    read of a write-only one
 =======  ========  ===============================================================
 
+While the core runs, it takes an accepted ``ARM`` or ``FETCH`` from the command
+channel within 3 core cycles of the ring edge that accepted it, and the
+channel is busy for the next 2 ring cycles. Every mirrored field except WORD0
+and WORD1 is at most 7 ring cycles old when it is read. Within 8 ring cycles
+of the last accepted command, WORD1 bit 18 is clear and bits 16 and 17 show
+the outcome of the latest fetch. STATUS bit 0 is set again within 12 ring
+cycles after either reset input rises. These figures count two edges of the
+receiving clock for each synchroniser.
+
 Registers
 ---------
 
 Every register is in the ring domain and returns to its default, zero, at a
 ring reset. Values that the core owns are read from the latest mirror, which
-the core refreshes continuously. After a resync the mirrored fields keep the
-latest mirror until a new one arrives, and only STATUS bit 0 clears. Counters
-saturate at their largest value. Payload words that a kind does not use are
-stored and read back like the others. After a core reset the active bank is 0
-and the predistorter is off.
+the core refreshes continuously. After a core reset the mirrored fields keep
+the latest mirror until a new one arrives, and only STATUS bit 0 clears. After
+a ring reset they read zero until the first mirror. Counters saturate at their
+largest value. Bits that a row does not name read as zero and are ignored when
+written. Payload words that a kind does not use are stored and read back like
+the others. After a core reset the active bank is 0 and the predistorter is
+off.
 
 ==============  ========  ====  ===========================================================
 address         name      type  content
@@ -126,9 +137,10 @@ address         name      type  content
 0x0004          DROPS     RO    see below
 0x0005          SEARCH    RO    see below
 0x0006          CAPTURE   RO    see below
-0x0008          WORD0     RO    prefetched capture word bits 31:0
-0x0009          WORD1     RO    bits 6:0 word bits 38:32, bit 16 valid, bit 17 busy,
-                                bit 18 fetch in flight
+0x0008          WORD0     RO    prefetched capture word bits 31:0, defined while WORD1
+                                bit 16 is set
+0x0009          WORD1     RO    bits 6:0 word bits 38:32, defined while bit 16 is set,
+                                bit 16 valid, bit 17 busy, bit 18 fetch in flight
 0x000A          FETCH     WO    bits 10:0 word address, bit 11 memory (0 predistorted,
                                 1 loopback)
 0x000B          ARM       WO    bits 2:0 event kind 0 to 5
@@ -178,7 +190,8 @@ bits    count of
 ======  =================================================================
 7:0     table writes refused (ring domain)
 15:8    arm and fetch writes refused (ring domain)
-23:16   events refused by the core because their kind was pending (core)
+23:16   events refused by the core because their kind was pending (core,
+        cleared by a core reset)
 31:24   commands dropped in flight by a resync (ring domain)
 ======  =================================================================
 
@@ -192,8 +205,8 @@ CAPTURE: bit 0 predistorted capture complete, bit 1 loopback capture
 complete, bit 2 predistorted capture running, bit 3 loopback capture running,
 bits 7:4 capture epoch, which advances by one at every capture start (by two
 when both start in one cycle). The complete flags clear when a search starts
-or the capture restarts. A search does not start in a cycle in which a
-capture starts.
+or that capture starts again. A search does not start in a cycle in which a
+capture starts. All are cleared by a core reset.
 
 A loopback word taken while ``lb_tvalid`` was low is ``{1, 0, 0, 36'b0}``.
 
@@ -211,11 +224,17 @@ A tracker, delay or table update is written as payload and target, then armed:
 A table is loaded by writing all 128 words of the shadow bank through
 ``TABLE``, then arming a table event that selects that bank. Writes are
 refused from the moment that event is armed until the mirror shows it applied.
+A ``TABLE`` write that the ring takes before STATUS bit 1 shows a core reset
+goes to the bank that the latest mirror shows inactive, which the reset may
+have made active, so after a core reset a bank is written in full before a
+table event selects it.
 
 A capture word is read by writing ``FETCH``, then reading ``WORD1`` until
 valid or busy is set, then ``WORD0``. An accepted ``FETCH`` clears valid and
 busy and sets bit 18. A fetch dropped by a resync clears only bit 18, so a
-host that sees none of the three bits set fetches again.
+host that sees none of the three bits set fetches again. The prefetched word
+is held in the core, so after a ring reset WORD0 and WORD1 read zero until the
+first mirror and then show that word again with its valid or busy bit.
 
 Conflicts and their outcomes
 ----------------------------
@@ -234,7 +253,8 @@ since a resync (after either reset)
 ``TABLE`` write from a table ``ARM`` until a     REFUSED, counted in DROPS 7:0
 mirror shows that event applied or dropped, or
 while a mirror shows a table event pending
-``TABLE`` write to table ``m >= M``              UNMAPPED
+``TABLE`` write to table ``m >= M``              UNMAPPED, also while ``TABLE`` writes are
+                                                 refused
 table write meets a core read of the same word   the read returns the active half intact;
                                                  the shadow half is not used
 any request while this node's ring domain is     RESET, not executed; other traffic passes
@@ -250,7 +270,8 @@ a fetch meets a capture or search on its         dropped, WORD1 busy set, valid 
 memory
 a capture starts while a word is prefetched      the prefetched word becomes invalid
 a core reset while events are pending            every pending event, capture and search is
-                                                 dropped
+                                                 dropped, and the capture memories keep the
+                                                 words written so far
 a core reset while a command is in flight        dropped, counted in DROPS 31:24
 a ring reset while a command is in flight        lost with the ring registers, unless the
                                                  core had taken it; an event that the core

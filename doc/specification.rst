@@ -275,7 +275,9 @@ bits     predistorted / loopback word
 
 The host sets ``T_lb - T_pd`` to the predicted loop delay, 265,625,000 samples
 for a quarter second, so a lag of zero means exactly that prediction. A search
-starts in the cycle after both captures have completed, and computes
+starts in the cycle after both captures have completed, at count
+``T_pd + 2048`` or ``T_lb + 2049``, whichever is later, because a loopback
+word is written one cycle after its transfer. It computes
 
 .. code-block:: text
 
@@ -330,7 +332,7 @@ resync request level and holds it until the other side acknowledges it, so a
 core reset shorter than a ring period is still seen. The other side then
 clears its half of both channels, drops what was in flight and counts it. No
 payload is taken while a resync is open. Until a mirror has arrived after the
-resync, the ring refuses table writes and arming.
+resync, the ring refuses table writes, arming and fetches.
 
 Table writes are refused, and counted, from the moment a table event is armed
 until a mirror shows it applied or dropped, and while a mirror shows a table
