@@ -328,9 +328,10 @@ A reset of one domain leaves the other running:
      - the other domain
    * - ``core_rst_n``
      - The datapath is flushed, and every pending event, capture and search
-       is dropped. The ``tready`` outputs and ``dac_tvalid`` are low. After
-       the release the sample count starts at zero and ``dac_tvalid`` rises
-       at ``C = 22``.
+       is dropped. The ``tready`` outputs are low from the cycle in which
+       the synchronised reset is asserted, and ``dac_tvalid`` from the cycle
+       after. After the release the sample count starts at zero and
+       ``dac_tvalid`` rises at ``C = 22``.
      - The ring keeps its registers and keeps forwarding. A command in
        flight to the core is dropped and counted.
    * - ``ring_rst_n``
@@ -351,10 +352,10 @@ restart with a resync after either reset. The side that leaves reset holds a
 resync request until the other side acknowledges it, so a core reset shorter
 than a ring period is still seen. The other side then
 clears its half of both channels and drops what was in flight, which the
-ring counts, and no payload is taken while the resync is open. Until a
-mirror has arrived after the resync, the ring refuses table writes, arming
-and fetches. The interface specification gives the status bits and counters
-that show each of these.
+ring counts, and no payload is taken while the resync is open. From the ring
+cycle in which the resync opens until a mirror has arrived after it, the ring
+refuses table writes, arming and fetches. The interface specification gives
+the status bits and counters that show each of these.
 
 Test
 ----
@@ -377,7 +378,8 @@ Scan shift runs at 100 MHz, with both clocks at 10 ns from their own ports
 and ``scan_en`` and ``test_mode`` high. ``scan_en`` selects the scan input of
 every register and opens every clock gate. ``test_mode`` replaces each reset
 synchroniser's output by its port, so that the tester controls reset, and
-the ready outputs are then driven from ``core_rst_n`` without a register.
+the ready outputs then follow ``core_rst_n`` in both directions without a
+register.
 Both resets must be held steady while ``scan_en`` is high. In functional
 operation ``scan_en`` and ``test_mode`` must be held low, which the ``func``
 constraints assume.

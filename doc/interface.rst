@@ -19,13 +19,13 @@ port                width  dir  clock  function
 ``ring_rst_n``      1      in   async  ring domain reset, active low
 ``car0_tdata``      32     in   core   carrier 0 sample (AXI4-Stream slave)
 ``car0_tvalid``     1      in   core   carrier 0 valid; low counts as a zero sample
-``car0_tready``     1      out  core   high whenever the core domain is out of reset
+``car0_tready``     1      out  core   low while the synchronised core reset is asserted
 ``car1_tdata``      32     in   core   carrier 1, as carrier 0
 ``car1_tvalid``     1      in   core
 ``car1_tready``     1      out  core
 ``lb_tdata``        32     in   core   loopback sample (AXI4-Stream slave)
 ``lb_tvalid``       1      in   core   loopback valid; low counts as a zero sample
-``lb_tready``       1      out  core   high whenever the core domain is out of reset
+``lb_tready``       1      out  core   low while the synchronised core reset is asserted
 ``dac_tdata``       32     out  core   predistorted output (AXI4-Stream master, no TREADY)
 ``dac_tvalid``      1      out  core   high from ``C = 22`` after the core reset ends
 ``ring_in_valid``   1      in   ring   flit valid
@@ -47,19 +47,21 @@ Carrier and loopback transfers
 ------------------------------
 
 The datapath never stalls. ``car0_tready``, ``car1_tready`` and ``lb_tready``
-are low while the core domain is in reset and high in every other cycle,
-including the first cycle after the reset ends, which is ``C = 0``. A transfer
-in that cycle is sample 0. The sample count advances every core cycle whether
-``tvalid`` is high or not.
+are low in every cycle in which the synchronised core reset is asserted and
+high in every other cycle, including the first cycle after the reset ends,
+which is ``C = 0``. A transfer in that cycle is sample 0. The sample count
+advances every core cycle whether ``tvalid`` is high or not.
 
 ``core_rst_n`` reaches the core logic through a two-stage synchroniser. The
-``tready`` outputs and ``dac_tvalid`` fall in the cycle after the synchronised
-reset has acted, so a transfer accepted in the first cycle of a reset is
-flushed with the rest of the datapath.
+``tready`` outputs are low from the cycle in which the synchronised reset is
+asserted, within 2 core cycles of ``core_rst_n`` falling, so no transfer meets
+the edge at which the reset acts. ``dac_tvalid`` falls one cycle later. In
+``test_mode`` the synchroniser is bypassed, and the ``tready`` outputs follow
+``core_rst_n`` in both directions without a register.
 
-The DAC output carries ``y[N]`` in the cycle ``C = N + 22``. ``dac_tvalid`` is
-low during a core reset and for the first 22 cycles after it, and high after.
-``dac_tdata`` is zero while ``dac_tvalid`` is low.
+The DAC output carries ``y[N]`` in the cycle ``C = N + 22``. ``dac_tvalid``
+rises at ``C = 22`` and stays high until one cycle after the synchronised
+reset is next asserted. ``dac_tdata`` is zero while ``dac_tvalid`` is low.
 
 Register ring
 -------------
@@ -120,8 +122,9 @@ Registers
 Every register is in the ring domain and returns to its default, zero, at a
 ring reset. Values that the core owns are read from the latest mirror, which
 the core refreshes continuously. After a core reset the mirrored fields keep
-the latest mirror until a new one arrives, and only STATUS bit 0 clears. After
-a ring reset they read zero until the first mirror. Counters saturate at their
+the latest mirror until a new one arrives. After a ring reset they read zero
+until the first mirror. On the ring side a resync opens in the ring cycle in
+which STATUS bit 1 rises, and at a ring reset. Counters saturate at their
 largest value. Bits that a row does not name read as zero and are ignored when
 written. Payload words that a kind does not use are stored and read back like
 the others. After a core reset the active bank is 0 and the predistorter is
@@ -173,14 +176,17 @@ STATUS (bit 1 is the core's resync request as the ring sees it):
 ======  ======================================================================
 bits    content
 ======  ======================================================================
-0       mirror valid: a mirror has arrived since the last resync
+0       mirror valid, 0 from the ring cycle in which a resync opens until a
+        mirror has arrived after it
 1       core in reset, or its resync still open
 13:8    pending event kinds (from the mirror)
 16      active bank (from the mirror)
 17      predistorter on (from the mirror)
 18      delay clamp flag, sticky until a core reset (from the mirror)
 29:24   late flag of each kind, sticky until a core reset (from the mirror)
-31      table event armed and not yet shown applied or dropped by a mirror
+31      table wait, set by an accepted table ``ARM`` and cleared once a mirror
+        taken after the core took that ``ARM`` shows the table kind applied or
+        dropped, whatever commands follow, or when a resync opens
 ======  ======================================================================
 
 DROPS, each an 8-bit saturating count:
@@ -223,18 +229,21 @@ A tracker, delay or table update is written as payload and target, then armed:
 
 A table is loaded by writing all 128 words of the shadow bank through
 ``TABLE``, then arming a table event that selects that bank. Writes are
-refused from the moment that event is armed until the mirror shows it applied.
+refused while STATUS bit 31 is set, from the moment that event is armed until
+a mirror taken after the core took it shows it applied.
 A ``TABLE`` write that the ring takes before STATUS bit 1 shows a core reset
 goes to the bank that the latest mirror shows inactive, which the reset may
 have made active, so after a core reset a bank is written in full before a
 table event selects it.
 
 A capture word is read by writing ``FETCH``, then reading ``WORD1`` until
-valid or busy is set, then ``WORD0``. An accepted ``FETCH`` clears valid and
-busy and sets bit 18. A fetch dropped by a resync clears only bit 18, so a
-host that sees none of the three bits set fetches again. The prefetched word
-is held in the core, so after a ring reset WORD0 and WORD1 read zero until the
-first mirror and then show that word again with its valid or busy bit.
+bit 18 is clear, then ``WORD0`` if valid is set. An accepted ``FETCH`` clears
+valid and busy and sets bit 18. Busy means that a capture or search held the
+memory. A fetch dropped by a resync, or one whose read meets a capture start
+on the other memory, ends with none of the three bits set, so the host fetches
+again. The prefetched word is held in the core, so after a ring reset WORD0
+and WORD1 read zero until the first mirror and then show that word again with
+its valid or busy bit.
 
 Conflicts and their outcomes
 ----------------------------
@@ -244,15 +253,20 @@ case                                             outcome
 ===============================================  ============================================
 ``ARM`` of a kind the mirror shows pending       REFUSED, counted in DROPS 15:8
 ``ARM`` or ``FETCH`` while the command channel   REFUSED, counted in DROPS 15:8
-is busy or no mirror has arrived since a resync
+is busy, or from the ring cycle in which a
+resync opens until a mirror has arrived after
+it
 an event reaches the core while its kind is      dropped, counted in DROPS 23:16
 pending (the mirror was stale)
 ``ARM`` of kind 6 or 7                           REFUSED, counted in DROPS 15:8
-``TABLE`` write while no mirror has arrived      REFUSED, counted in DROPS 7:0
-since a resync (after either reset)
+``TABLE`` write from the ring cycle in which a   REFUSED, counted in DROPS 7:0
+resync opens until a mirror has arrived after
+it (after either reset)
 ``TABLE`` write from a table ``ARM`` until a     REFUSED, counted in DROPS 7:0
-mirror shows that event applied or dropped, or
-while a mirror shows a table event pending
+mirror taken after the core took it shows that
+event applied or dropped, whatever commands
+follow, or while a mirror shows a table event
+pending
 ``TABLE`` write to table ``m >= M``              UNMAPPED, also while ``TABLE`` writes are
                                                  refused
 table write meets a core read of the same word   the read returns the active half intact;
@@ -267,7 +281,11 @@ a capture falls due during a search              the search ends without a resul
 a capture falls due while the same capture is    the capture restarts at word 0
 running
 a fetch meets a capture or search on its         dropped, WORD1 busy set, valid clear
-memory
+memory (one that holds the memory in the read
+cycle, or a capture of it that starts in the
+cycle after)
+a capture of the other memory starts in the      the word is invalid, and WORD1 shows none of
+read cycle of a fetch or the cycle after         bits 16 to 18
 a capture starts while a word is prefetched      the prefetched word becomes invalid
 a core reset while events are pending            every pending event, capture and search is
                                                  dropped, and the capture memories keep the

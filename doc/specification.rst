@@ -48,7 +48,7 @@ Carrier input
 
 ``x_c[N]`` is ``car<c>_tdata`` when ``car<c>_tvalid`` is high, and zero
 otherwise. The datapath never stalls: ``car<c>_tready`` is high in every cycle
-in which the core domain is out of reset.
+in which the synchronised core reset is not asserted.
 
 Numerically controlled oscillators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,8 +292,10 @@ and takes 787,968 cycles plus a pipeline of a few cycles.
 Each capture memory has one port, owned in this order by a capture, the
 search and readout. A capture that falls due during a search ends the search
 without a result and sets the aborted flag. A readout fetch that meets a
-capture or a search on its memory is dropped and answered busy, and every
-capture start invalidates the prefetched word.
+capture or a search on its own memory is dropped and answered busy. Every
+capture start invalidates the prefetched word, so a start on the other memory
+while the fetch reads gives an invalid word that is not busy, and the host
+fetches again.
 
 Clocks, resets and modes
 ------------------------
@@ -308,10 +310,12 @@ Every register therefore uses a synchronous reset or none. In ``test_mode``
 the synchroniser output is replaced by the port, so that test controls reset.
 
 A core reset flushes the datapath, drops every pending event, capture and
-search, restarts the count at zero, and holds ``dac_tvalid`` and the
-``tready`` outputs low. ``dac_tvalid`` rises at ``C = 22``, with ``y[0]``. A
-ring reset returns the ring registers to their defaults. The core keeps its
-applied configuration and its pending events and keeps streaming.
+search, and restarts the count at zero. The ``tready`` outputs are low from
+the cycle in which the synchronised reset is asserted, so no transfer meets
+the edge at which the reset acts, and ``dac_tvalid`` is low from the cycle
+after. ``dac_tvalid`` rises at ``C = 22``, with ``y[0]``. A ring reset returns
+the ring registers to their defaults. The core keeps its applied
+configuration and its pending events and keeps streaming.
 
 The ring node's forwarding stage (valid, hop decrement, response pass-through)
 has no reset and loads ``ring_in`` every ring cycle, so traffic for other nodes
@@ -331,13 +335,20 @@ Every handshake restarts with a resync. The side that leaves reset raises a
 resync request level and holds it until the other side acknowledges it, so a
 core reset shorter than a ring period is still seen. The other side then
 clears its half of both channels, drops what was in flight and counts it. No
-payload is taken while a resync is open. Until a mirror has arrived after the
-resync, the ring refuses table writes, arming and fetches.
+payload is taken while a resync is open. From the ring cycle in which the
+resync opens until a mirror has arrived after it, the ring refuses table
+writes, arming and fetches. A command accepted before the resync opens is
+taken by the core or dropped and counted, and one written from that cycle on
+is refused, so no command is answered OK and then lost.
 
-Table writes are refused, and counted, from the moment a table event is armed
-until a mirror shows it applied or dropped, and while a mirror shows a table
-event pending, so a write never reaches the bank that is about to become
-active. The table memory's two ports are the only crossing inside a macro.
+Each mirror carries the number of commands that the core has finished, so the
+ring can tell whether a mirror was taken after a given command. Table writes
+are refused, and counted, from the moment a table event is armed until a
+mirror taken after the core took that event shows it applied or dropped, and
+while a mirror shows a table event pending, so a write never reaches the bank
+that is about to become active. Commands that follow the table event do not
+prolong the refusal. The table memory's two ports are the only crossing
+inside a macro.
 
 Memories
 --------
