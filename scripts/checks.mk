@@ -5,7 +5,7 @@ CHECKS_KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # the closure stage's layout, which sign-off reads
 CHECKS_RESULTS ?= build/flow/results/asap7/amboseli_dpd/eco
 
-.PHONY: check-fourstate check-scan check-targets check-spares checks
+.PHONY: check-fourstate check-scan check-test-mode check-targets check-spares checks
 
 checks: check-fourstate check-scan check-targets check-spares
 
@@ -31,6 +31,14 @@ SCAN_SOURCE ?=
 check-scan:
 	python3 scripts/scan_shift/scan_shift.py --results $(CHECKS_RESULTS) --out $(CHECKS_OUT)/scan \
 	  --flow-home $(FLOW_HOME) $(if $(SCAN_SOURCE),--source $(SCAN_SOURCE))
+
+# the ready outputs in test mode alone, on a netlist that need not have chains,
+# by default the synthesis netlist of make synth
+TEST_MODE_SOURCE ?= build/flow/results/asap7/amboseli_dpd/base/1_2_yosys.v
+
+check-test-mode:
+	python3 scripts/scan_shift/scan_shift.py --test-mode-only --source $(TEST_MODE_SOURCE) \
+	  --out $(CHECKS_OUT)/test_mode --flow-home $(FLOW_HOME)
 
 # targets of the specification that signoff does not judge
 # TARGETS_ODB may name an earlier stage's database, TARGETS_ECO=1 adds the RVT floor

@@ -267,15 +267,37 @@ def write_models(out, flow_home, netlist_text):
     return [cells, gates]
 
 
+# test mode with scan_en low and the clocks running: the ready outputs follow
+# core_rst_n both ways before any register could
+def test_mode_ready(netlist, models, out):
+    simulation = os.path.join(out, "test_mode_sim")
+    run(["iverilog", "-g2012", "-s", "test_mode_tb", "-o", simulation,
+         os.path.join(SCRIPT_DIR, "test_mode_tb.v"), netlist] + models,
+        os.path.join(out, "test_mode_compile.log"))
+    log = os.path.join(out, "test_mode.log")
+    run(["vvp", "-n", simulation], log)
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    failures = [line for line in lines if line.startswith("TEST_MODE FAIL")]
+    if failures:
+        return (f"the ready outputs do not follow core_rst_n without a register in test mode ({len(failures)} "
+                f"check{'s' if len(failures) > 1 else ''} failed), first {failures[0][len('TEST_MODE FAIL: '):]}")
+    if "TEST_MODE PASS" not in lines:
+        return f"the test mode simulation gave no verdict, see {log}"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", default="build/flow/results/asap7/amboseli_dpd/base")
     parser.add_argument("--source", help="a netlist (.v) or database (.odb); default: the newest stitched one")
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--test-mode-only", action="store_true",
+                        help="only the ready outputs in test mode, on a netlist with or without chains")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for stale in ("netlist.v", "sim", "sim.log"):
+    for stale in ("netlist.v", "sim", "sim.log", "test_mode_sim", "test_mode.log"):
         if os.path.exists(os.path.join(arguments.out, stale)):
             os.remove(os.path.join(arguments.out, stale))
 
@@ -289,6 +311,12 @@ def main():
 
     models = write_models(arguments.out, arguments.flow_home, netlist_text)
     memories = sorted(glob.glob("models/*.v"))
+    if arguments.test_mode_only:
+        ready = test_mode_ready(netlist, models + memories, arguments.out)
+        if ready:
+            fail(f"{netlist}: {ready}")
+        print("SCAN PASS: the ready outputs follow core_rst_n in test mode without a register")
+        return
     outputs = parse_directions(models + memories)
     inputs, alias, drivers, instances = parse_netlist(netlist, outputs)
 
@@ -386,9 +414,14 @@ def main():
     print(f"FIGURE scan_chains_failed {len(problems)}")
     for problem in problems:
         print(f"SCAN: {problem}")
+    ready = test_mode_ready(netlist, models + memories, arguments.out)
+    print(f"SCAN: test mode: {ready or 'the ready outputs follow core_rst_n without a register'}")
     if problems:
         fail(f"{netlist} has {len(problems)} scan problem{'s' if len(problems) > 1 else ''}")
-    print(f"SCAN PASS: {CHAINS} chains shift from scan_in to scan_out, {sum(lengths)} registers")
+    if ready:
+        fail(f"{netlist}: {ready}")
+    print(f"SCAN PASS: {CHAINS} chains shift from scan_in to scan_out, {sum(lengths)} registers, "
+          "and the ready outputs follow core_rst_n in test mode")
 
 
 if __name__ == "__main__":
