@@ -67,6 +67,7 @@
    "+test=search_edges",
    "+test=capture",
    "+test=resets",
+   "+test=conflicts",
    "+test=late",
    "+test=tables",
    "+test=delay",

@@ -889,6 +889,65 @@ def core_resets(run, traffic, base):
     run.end(3000)
 
 
+def conflicts():
+    run = Run("conflicts")
+    traffic = (NOISE, noise_param(1011, 1)), (NOISE, noise_param(1012, 1)), (NOISE, noise_param(1013, 1))
+    startup(run, *traffic)
+    table_writes_with_commands(run)
+    run.end(int(run.t + 400))
+    return run
+
+
+# a fetch every five ring cycles keeps a command in flight at every mirror,
+# and the table writes must still open once a mirror shows the event applied
+def table_writes_with_commands(run):
+    pd_target = 1200
+    run.capture(CAPTURE_PD, pd_target, 800)
+    run.at(pd_target + dpd.CAPTURE_WORDS + 300)
+    run.read(CAPTURE, 0x11, 0xFF)
+
+    target = 4000
+    run.table_event(1, False, 0, target, target - 300)
+    run.idle(4)
+    gains = gains_compressive(21, strength=0.2)
+    words = [(index % dpd.TAPS, (5 * (index // dpd.TAPS)) % 128) for index in range(128 * dpd.TAPS)]
+    written = 0
+    rounds = 0
+    while run.t < target + 1300:
+        run.write(FETCH, 64 + rounds)
+        run.count_check(200)
+        before = run.t + 40 < target
+        after = run.t > target + 300
+        if before:
+            run.read(STATUS, 0x80000001, 0x80000003)
+        elif after:
+            run.read(STATUS, 0x00010001, 0x80030803)
+        else:
+            run.read(STATUS, 0x1, 0x3)
+        if before or after:
+            tap, address = words[written]
+            data = (int(gains[tap, address, 0]) & 0xFFFF) | ((int(gains[tap, address, 1]) & 0xFFFF) << 16)
+            run.table_write(tap, address, data, REFUSED if before else OK)
+            written += after
+        else:
+            run.idle(1)
+        rounds += 1
+    run.check_drops()
+
+    # the rest of the shadow bank, then the predistorter on from it
+    for tap, address in words:
+        if not run.written[0, tap, address]:
+            data = (int(gains[tap, address, 0]) & 0xFFFF) | ((int(gains[tap, address, 1]) & 0xFFFF) << 16)
+            run.table_write(tap, address, data)
+    start = int(run.t) + 100
+    run.table_event(0, True, 22, start + 400, start)
+    run.at(start + 800)
+    run.poll(STATUS, 0x800, 0, 200, 4)
+    run.at(start + 1000)
+    run.check_status()
+    return pd_target
+
+
 def late():
     run = Run("late")
     startup(run, (NOISE, noise_param(511, 1)), (NOISE, noise_param(512, 1)), (IDLE, 0))
@@ -1125,6 +1184,7 @@ RUNS = {
     "search_edges": lambda: search("search_edges", 93, [256, -256], False),
     "capture": capture,
     "resets": resets,
+    "conflicts": conflicts,
     "late": late,
     "tables": tables,
     "delay": delay,

@@ -1,4 +1,4 @@
-CASE_RUNS = workload search_zero search_edges capture resets late tables delay ring full_scale
+CASE_RUNS = workload search_zero search_edges capture resets conflicts late tables delay ring full_scale
 CASE_FILES = $(foreach run,$(CASE_RUNS),tests/cases/$(run)/cfg.hex) tests/cases/search_zero/dac.hex
 MODEL_SOURCES = model/dpd.py model/cases.py
 
