@@ -893,7 +893,8 @@ def conflicts():
     run = Run("conflicts")
     traffic = (NOISE, noise_param(1011, 1)), (NOISE, noise_param(1012, 1)), (NOISE, noise_param(1013, 1))
     startup(run, *traffic)
-    table_writes_with_commands(run)
+    pd_target = table_writes_with_commands(run)
+    fetch_at_other_capture(run, pd_target)
     run.end(int(run.t + 400))
     return run
 
@@ -946,6 +947,29 @@ def table_writes_with_commands(run):
     run.at(start + 1000)
     run.check_status()
     return pd_target
+
+
+# a fetch of the predistorted memory reaches the core within a few cycles of
+# each start of a loopback capture, which starts again before it completes, so
+# no search runs. Starts 604 cycles apart (71 ring cycles and 0.39 core cycles)
+# step the fetch through the ring's phase. A fetch that meets a start may come
+# back invalid with WORD1 bits 16 to 18 clear, but never busy, and is repeated.
+def fetch_at_other_capture(run, pd_target):
+    first = int(run.t) + 800
+    for index in range(24):
+        lb_target = first + 604 * index
+        address = 100 + 83 * index
+        run.capture(CAPTURE_LB, lb_target, lb_target - 320)
+        run.at(lb_target - 12)
+        run.write(FETCH, address)
+        run.poll(WORD1, 0x40000, 0, 200, 6)
+        run.read(WORD1, 0, 0x20000)
+        run.fetch(0, address, run.pd_word(pd_target, address))
+
+    # 25 capture starts, the loopback capture running
+    run.at(lb_target + 400)
+    run.read(CAPTURE, 0x99, 0xFF)
+    run.read(SEARCH, 0, 1 << 30)
 
 
 def late():
