@@ -889,12 +889,19 @@ def core_resets(run, traffic, base):
     run.end(3000)
 
 
+# The bench asserts an aligned core reset about two core cycles before the ring
+# edge that takes the aligned flit, so the ring's copy of the core's resync
+# request is first seen by the flit three ring cycles later.
+RESYNC_SEEN = 3
+
+
 def conflicts():
     run = Run("conflicts")
     traffic = (NOISE, noise_param(1011, 1)), (NOISE, noise_param(1012, 1)), (NOISE, noise_param(1013, 1))
     startup(run, *traffic)
     pd_target = table_writes_with_commands(run)
     fetch_at_other_capture(run, pd_target)
+    resync_commands(run, traffic)
     run.end(int(run.t + 400))
     return run
 
@@ -970,6 +977,47 @@ def fetch_at_other_capture(run, pd_target):
     run.at(lb_target + 400)
     run.read(CAPTURE, 0x99, 0xFF)
     run.read(SEARCH, 0, 1 << 30)
+
+
+# an ARM, FETCH, TABLE write or STATUS read one to four ring cycles after a
+# core reset, each in an epoch of its own: taken and then dropped by the resync
+# before the ring sees it, refused from the cycle in which it is first seen
+def resync_commands(run, traffic):
+    trials = [(command, offset) for command in ("arm", "fetch", "table", "status") for offset in (1, 2, 3, 4)]
+    for index, (command, offset) in enumerate(trials):
+        start = int(run.t) + 200
+        target = start + 20000
+        run.at(start)
+        run.write(event_register(TRACKER0, 0), 0x0E000000 | index)
+        run.write(event_register(TRACKER0, 1), 0)
+        run.write(event_register(TRACKER0, 2), target)
+        run.at(start + 40)
+        run.write(event_register(TRACKER0, 3), 0, align_reset=3 + 4 * (index % 4))
+        run.close_epoch(start + 40)
+        for _ in range(offset - 1):
+            run.read(ID, ID_VALUE)
+
+        seen = offset >= RESYNC_SEEN
+        status = REFUSED if seen else OK
+        if command == "arm":
+            run.write(ARM, TRACKER0, status)
+        elif command == "fetch":
+            run.write(FETCH, 5, status)
+        elif command == "table":
+            run.table_write(index % dpd.TAPS, 8 * index, 0x3C000400 + index, status)
+        else:
+            run.read(STATUS, 0x2 if seen else 0x1, 0x3)
+        if command in ("arm", "fetch"):
+            field = 1 if seen else 3
+            run.drops[field] = min(255, run.drops[field] + 1)
+
+        run.stimulus(0, *traffic)
+        run.enter_epoch(0)
+        run.wait_mirror()
+        run.at(500)
+        run.check_status()
+        run.check_drops()
+        run.read(WORD1, 0, 0x70000)
 
 
 def late():
