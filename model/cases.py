@@ -889,6 +889,137 @@ def core_resets(run, traffic, base):
     run.end(3000)
 
 
+# The bench asserts an aligned core reset about two core cycles before the ring
+# edge that takes the aligned flit, so the ring's copy of the core's resync
+# request is first seen by the flit three ring cycles later.
+RESYNC_SEEN = 3
+
+
+def conflicts():
+    run = Run("conflicts")
+    traffic = (NOISE, noise_param(1011, 1)), (NOISE, noise_param(1012, 1)), (NOISE, noise_param(1013, 1))
+    startup(run, *traffic)
+    pd_target = table_writes_with_commands(run)
+    fetch_at_other_capture(run, pd_target)
+    resync_commands(run, traffic)
+    run.end(int(run.t + 400))
+    return run
+
+
+# a fetch every five ring cycles keeps a command in flight at every mirror,
+# and the table writes must still open once a mirror shows the event applied
+def table_writes_with_commands(run):
+    pd_target = 1200
+    run.capture(CAPTURE_PD, pd_target, 800)
+    run.at(pd_target + dpd.CAPTURE_WORDS + 300)
+    run.read(CAPTURE, 0x11, 0xFF)
+
+    target = 4000
+    run.table_event(1, False, 0, target, target - 300)
+    run.idle(4)
+    gains = gains_compressive(21, strength=0.2)
+    words = [(index % dpd.TAPS, (5 * (index // dpd.TAPS)) % 128) for index in range(128 * dpd.TAPS)]
+    written = 0
+    rounds = 0
+    while run.t < target + 1300:
+        run.write(FETCH, 64 + rounds)
+        run.count_check(200)
+        before = run.t + 40 < target
+        after = run.t > target + 300
+        if before:
+            run.read(STATUS, 0x80000001, 0x80000003)
+        elif after:
+            run.read(STATUS, 0x00010001, 0x80030803)
+        else:
+            run.read(STATUS, 0x1, 0x3)
+        if before or after:
+            tap, address = words[written]
+            data = (int(gains[tap, address, 0]) & 0xFFFF) | ((int(gains[tap, address, 1]) & 0xFFFF) << 16)
+            run.table_write(tap, address, data, REFUSED if before else OK)
+            written += after
+        else:
+            run.idle(1)
+        rounds += 1
+    run.check_drops()
+
+    # the rest of the shadow bank, then the predistorter on from it
+    for tap, address in words:
+        if not run.written[0, tap, address]:
+            data = (int(gains[tap, address, 0]) & 0xFFFF) | ((int(gains[tap, address, 1]) & 0xFFFF) << 16)
+            run.table_write(tap, address, data)
+    start = int(run.t) + 100
+    run.table_event(0, True, 22, start + 400, start)
+    run.at(start + 800)
+    run.poll(STATUS, 0x800, 0, 200, 4)
+    run.at(start + 1000)
+    run.check_status()
+    return pd_target
+
+
+# a fetch of the predistorted memory reaches the core within a few cycles of
+# each start of a loopback capture, which starts again before it completes, so
+# no search runs. Starts 604 cycles apart (71 ring cycles and 0.39 core cycles)
+# step the fetch through the ring's phase. A fetch that meets a start may come
+# back invalid with WORD1 bits 16 to 18 clear, but never busy, and is repeated.
+def fetch_at_other_capture(run, pd_target):
+    first = int(run.t) + 800
+    for index in range(24):
+        lb_target = first + 604 * index
+        address = 100 + 83 * index
+        run.capture(CAPTURE_LB, lb_target, lb_target - 320)
+        run.at(lb_target - 12)
+        run.write(FETCH, address)
+        run.poll(WORD1, 0x40000, 0, 200, 6)
+        run.read(WORD1, 0, 0x20000)
+        run.fetch(0, address, run.pd_word(pd_target, address))
+
+    # 25 capture starts, the loopback capture running
+    run.at(lb_target + 400)
+    run.read(CAPTURE, 0x99, 0xFF)
+    run.read(SEARCH, 0, 1 << 30)
+
+
+# an ARM, FETCH, TABLE write or STATUS read one to four ring cycles after a
+# core reset, each in an epoch of its own: taken and then dropped by the resync
+# before the ring sees it, refused from the cycle in which it is first seen
+def resync_commands(run, traffic):
+    trials = [(command, offset) for command in ("arm", "fetch", "table", "status") for offset in (1, 2, 3, 4)]
+    for index, (command, offset) in enumerate(trials):
+        start = int(run.t) + 200
+        target = start + 20000
+        run.at(start)
+        run.write(event_register(TRACKER0, 0), 0x0E000000 | index)
+        run.write(event_register(TRACKER0, 1), 0)
+        run.write(event_register(TRACKER0, 2), target)
+        run.at(start + 40)
+        run.write(event_register(TRACKER0, 3), 0, align_reset=3 + 4 * (index % 4))
+        run.close_epoch(start + 40)
+        for _ in range(offset - 1):
+            run.read(ID, ID_VALUE)
+
+        seen = offset >= RESYNC_SEEN
+        status = REFUSED if seen else OK
+        if command == "arm":
+            run.write(ARM, TRACKER0, status)
+        elif command == "fetch":
+            run.write(FETCH, 5, status)
+        elif command == "table":
+            run.table_write(index % dpd.TAPS, 8 * index, 0x3C000400 + index, status)
+        else:
+            run.read(STATUS, 0x2 if seen else 0x1, 0x3)
+        if command in ("arm", "fetch"):
+            field = 1 if seen else 3
+            run.drops[field] = min(255, run.drops[field] + 1)
+
+        run.stimulus(0, *traffic)
+        run.enter_epoch(0)
+        run.wait_mirror()
+        run.at(500)
+        run.check_status()
+        run.check_drops()
+        run.read(WORD1, 0, 0x70000)
+
+
 def late():
     run = Run("late")
     startup(run, (NOISE, noise_param(511, 1)), (NOISE, noise_param(512, 1)), (IDLE, 0))
@@ -1125,6 +1256,7 @@ RUNS = {
     "search_edges": lambda: search("search_edges", 93, [256, -256], False),
     "capture": capture,
     "resets": resets,
+    "conflicts": conflicts,
     "late": late,
     "tables": tables,
     "delay": delay,
