@@ -21,7 +21,7 @@ in the interface specification (doc/interface.rst). The reference model in
 model/ is the executable form of the arithmetic below, and the RTL is
 bit-exact against it.
 
-The RTL is frozen at commit b4e6dc9. A later change to rtl/ or models/ must
+The RTL is frozen at commit 77ec316. A later change to rtl/ or models/ must
 name its cause in the commit message: a report line, a review finding or a
 failing test.
 

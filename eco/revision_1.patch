@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index a635c83..eb9272e 100644
+index 91534c3..e976cb1 100644
 --- a/design.json
 +++ b/design.json
-@@ -70,7 +70,8 @@
+@@ -71,7 +71,8 @@
     "+test=late",
     "+test=tables",
     "+test=delay",
@@ -13,10 +13,10 @@ index a635c83..eb9272e 100644
    ]
   },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 61d4df5..9a961db 100644
+index 2420868..4ef73ae 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -123,9 +123,10 @@ address         name      type  content
+@@ -137,9 +137,10 @@ address         name      type  content
  0x0001          STATUS    RO    see below
  0x0002          COUNT0    RO    sample count bits 31:0 at the latest mirror
  0x0003          COUNT1    RO    bits 15:0: sample count bits 47:32 at the latest mirror
@@ -25,10 +25,10 @@ index 61d4df5..9a961db 100644
  0x0005          SEARCH    RO    see below
  0x0006          CAPTURE   RO    see below
 +0x0007          REVISION  RO    bits 7:0: metal revision, 1
- 0x0008          WORD0     RO    prefetched capture word bits 31:0
- 0x0009          WORD1     RO    bits 6:0 word bits 38:32, bit 16 valid, bit 17 busy,
-                                 bit 18 fetch in flight
-@@ -182,6 +183,13 @@ bits    count of
+ 0x0008          WORD0     RO    prefetched capture word bits 31:0, defined while WORD1
+                                 bit 16 is set
+ 0x0009          WORD1     RO    bits 6:0 word bits 38:32, defined while bit 16 is set,
+@@ -201,6 +202,13 @@ bits    count of
  31:24   commands dropped in flight by a resync (ring domain)
  ======  =================================================================
  
@@ -42,7 +42,7 @@ index 61d4df5..9a961db 100644
  SEARCH: bits 9:0 the lag of the latest result (signed), bits 23:12 its peak
  ``|Re c| + |Im c|``, bit 28 result valid, bit 29 the latest search was
  aborted by a capture, bit 30 search running. A search start clears bits 28
-@@ -197,6 +205,21 @@ capture starts.
+@@ -216,6 +224,21 @@ capture starts. All are cleared by a core reset.
  
  A loopback word taken while ``lb_tvalid`` was low is ``{1, 0, 0, 36'b0}``.
  
@@ -55,8 +55,8 @@ index 61d4df5..9a961db 100644
 +========  =======  ====================================================
 +revision  release  registers
 +========  =======  ====================================================
-+0         1.2      a read of 0x0007 and a write of DROPS are UNMAPPED
-+1         1.3      REVISION reads 1, and DROPS takes writes
++0         1.3      a read of 0x0007 and a write of DROPS are UNMAPPED
++1         1.3 M1   REVISION reads 1, and DROPS takes writes
 +========  =======  ====================================================
 +
 +A host that reads UNMAPPED at 0x0007 takes the block as revision 0.
@@ -64,9 +64,9 @@ index 61d4df5..9a961db 100644
  Using the block
  ---------------
  
-@@ -252,6 +275,11 @@ a capture starts while a word is prefetched      the prefetched word becomes inv
- a core reset while events are pending            every pending event, capture and search is
-                                                  dropped
+@@ -291,6 +314,11 @@ a core reset while events are pending            every pending event, capture an
+                                                  dropped, and the capture memories keep the
+                                                  words written so far
  a core reset while a command is in flight        dropped, counted in DROPS 31:24
 +a DROPS 31:24 clear meets a resync drop          the clear wins, and the field reads 0 after
 +                                                 that ring cycle
@@ -77,15 +77,15 @@ index 61d4df5..9a961db 100644
                                                   core had taken it; an event that the core
                                                   has taken stays pending and applies
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 9207496..81b7276 100644
+index 64f2500..170d818 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -25,6 +25,11 @@ The RTL is frozen at commit b4e6dc9. A later change to rtl/ or models/ must
+@@ -25,6 +25,11 @@ The RTL is frozen at commit 77ec316. A later change to rtl/ or models/ must
  name its cause in the commit message: a report line, a review finding or a
  failing test.
  
-+Release 1.3 is metal revision 1 of the released layout, made from its spare
-+cells. It changes the ring registers alone: DROPS takes writes that clear its
++Metal revision 1 of release 1.3 (1.3 M1) is made from the released layout's
++spare cells. It changes the ring registers alone: DROPS takes writes that clear its
 +ring domain counts, and REVISION (0x0007) reads the revision. Its RTL is the
 +frozen RTL with eco/revision_1.patch applied.
 +
@@ -93,7 +93,7 @@ index 9207496..81b7276 100644
  --------------------
  
 diff --git a/model/cases.py b/model/cases.py
-index 29a08ce..e1e7db0 100644
+index a96ae3b..f9f8a06 100644
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -30,7 +30,7 @@ NO_WAIT = 0xFFFFFFFF
@@ -137,7 +137,7 @@ index 29a08ce..e1e7db0 100644
  
      def active_bank(self):
          table = self.applied(TABLE, self.t)
-@@ -1056,16 +1058,20 @@ def delay():
+@@ -1187,16 +1189,20 @@ def delay():
      return run
  
  
@@ -164,7 +164,7 @@ index 29a08ce..e1e7db0 100644
      values = {}
      for kind in range(6):
          for word in range(4):
-@@ -1119,6 +1125,102 @@ def ring():
+@@ -1250,6 +1256,102 @@ def ring():
      return run
  
  
@@ -267,7 +267,7 @@ index 29a08ce..e1e7db0 100644
  RUNS = {
      "workload": workload,
      "search_zero": lambda: search("search_zero", 91, [0], True),
-@@ -1128,7 +1230,9 @@ RUNS = {
+@@ -1260,7 +1362,9 @@ RUNS = {
      "late": late,
      "tables": tables,
      "delay": delay,
@@ -305,7 +305,7 @@ index 6150ada..f3781fd 100644
  
  def sine_tables():
 diff --git a/rtl/ring_registers.v b/rtl/ring_registers.v
-index e860b00..ee68213 100644
+index 78e6fdd..1ad84e8 100644
 --- a/rtl/ring_registers.v
 +++ b/rtl/ring_registers.v
 @@ -51,12 +51,15 @@ module ring_registers #(
@@ -324,7 +324,7 @@ index e860b00..ee68213 100644
      localparam [2:0]  KIND_FETCH = 3'd6;
  
      // decode
-@@ -222,9 +225,14 @@ module ring_registers #(
+@@ -250,9 +253,14 @@ module ring_registers #(
      end
  
      // refusal counters, saturating
@@ -339,7 +339,7 @@ index e860b00..ee68213 100644
          else if (table_refuse && table_refused != 8'hff)
              table_refused <= table_refused + 8'd1;
      end
-@@ -232,6 +240,8 @@ module ring_registers #(
+@@ -260,6 +268,8 @@ module ring_registers #(
      always @(posedge clk) begin
          if (rst)
              command_refused <= 8'd0;
@@ -348,7 +348,7 @@ index e860b00..ee68213 100644
          else if (command_refuse && command_refused != 8'hff)
              command_refused <= command_refused + 8'd1;
      end
-@@ -239,6 +249,8 @@ module ring_registers #(
+@@ -267,6 +277,8 @@ module ring_registers #(
      always @(posedge clk) begin
          if (rst)
              resync_dropped <= 8'd0;
@@ -357,7 +357,7 @@ index e860b00..ee68213 100644
          else if (command_dropped && resync_dropped != 8'hff)
              resync_dropped <= resync_dropped + 8'd1;
      end
-@@ -261,9 +273,13 @@ module ring_registers #(
+@@ -289,9 +301,13 @@ module ring_registers #(
              ADDRESS_STATUS: read_data = status;
              ADDRESS_COUNT0: read_data = mirror_count[31:0];
              ADDRESS_COUNT1: read_data = {16'd0, mirror_count[47:32]};
