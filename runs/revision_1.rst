@@ -229,8 +229,14 @@ Open
 ----
 
 - Routing and DRC of the revision fail on 5 corner spacing pairs, so the
-  revision configuration is not signed off and release 1.3 has no release
-  run yet.
+  revision configuration is not signed off. The revision was then set aside:
+  four faults at the ports were mended in the RTL and laid out anew as
+  release 1.3 (``port_faults.rst``), and ``make signoff`` and ``make ci`` no
+  longer run the revision. Its stage, keep-out areas, gates and base
+  fingerprint run as described here at commit e26330c, on release 1.2's
+  layout. ``eco/revision_1.patch`` was brought to the mended RTL afterwards,
+  so at later commits it gives the revision's function on release 1.3's RTL,
+  and its gates would have to be bound again on release 1.3's layout.
 - The whole-die DRC of the flow's deck on the revision's GDS was not run.
   ``runs/layout_revision.png`` is ``make picture-revision`` on the layout
   with the 12 keep-out areas.
