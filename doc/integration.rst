@@ -2,7 +2,7 @@ Amboseli-DPD integration notes
 ==============================
 
 The hub chip carries eight instances of ``amboseli_dpd``, one for each
-transponder feeder. Each is the same flat hard macro of 97,218 standard
+transponder feeder. Each is the same flat hard macro of 97,319 standard
 cells and five SRAM macros, built from this repository and handed over as
 the views below. The ports and their behaviour are given in the interface
 specification, and the floorplan, clocking and power grid in the
@@ -12,12 +12,12 @@ Views
 -----
 
 ``make handoff`` writes the views of the leakage ECO's layout, which is the
-layout to be placed, into ``build/handoff/``. The current views come from the
-layout that release 1.2's release run built from a clean checkout of commit
-8c4134c (release 1.2, run record Release 1.2), where both sign-off
-configurations passed. Its cells and places are those of the record run of
-the same flow inputs (run record Spare cells and hold repair), while its
-detailed routing and leakage ECO differ a little (run record Release 1.2).
+layout to be placed, into ``build/handoff/``. Release 1.3 is a new layout of
+the RTL of commit 77ec316, in which four faults at the ports are mended, built
+with the outline, floorplan, constraints, spare cell plan and flow settings of
+release 1.2 (run record Four faults at the ports). The views described here
+and the figures in these notes come from the record run of release 1.3
+(commit feca6e2), in which both sign-off configurations passed.
 
 ==============================  ====================================================
 file                            content
@@ -45,17 +45,18 @@ insertion delay. The memories have typical timing views only, so every arc
 through a memory is an estimate at SS and FF.
 
 Each model has one clock-to-output arc for every output, which carries the
-latest arrival at that output. Read alone, it would give a top level up to
-118 ps too much hold slack at FF on the ready outputs, whose early and late
-paths differ most, and 6 to 15 ps on the registered outputs. The min library
-of each corner is the same model with every clock-to-output table moved down
-by the spread between the latest and the earliest arrival at its output, so
-a top level reads it for hold (``read_liberty -min``) and the model for setup
-(``read_liberty -max``). ``make check-models`` times both against the
+latest arrival at that output. Read alone, the FF model of the record run of
+release 1.3 (commit feca6e2) would give a top level up to 17.1 ps too much
+hold slack on the ready outputs, which have the widest spread, and 5.5 to
+13.6 ps on the other outputs. The min library of each corner is the same
+model with every clock-to-output table moved down by the spread between the
+latest and the earliest arrival at its output, so a top level reads it for
+hold (``read_liberty -min``) and the model for setup (``read_liberty -max``). ``make check-models`` times both against the
 block's netlist and SPEF with a zero budget at every port. In its run at
-commit 5a992a4 on the views of the layout of commit 117ca6a, and in the
-release runs of releases 1.0, 1.1 and 1.2 on their own views, they agree within
-0.01 ps in 1,622 checks at each corner. The check and its earlier results are described in
+commit 5a992a4 on the views of the layout of commit 117ca6a, in the release
+runs of releases 1.0, 1.1 and 1.2 and in the record run of release 1.3
+(commit feca6e2), each on its own views, they agree within 0.01 ps in 1,622
+checks at each corner. The check and its earlier results are described in
 the run record Timing models against flat timing.
 
 Outline and pins
@@ -183,27 +184,27 @@ Clocks and port timing
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other.
 Each has its own balanced tree inside the block. The registers on
 ``core_clk`` port paths lie within 47 ps of the mean arrival at the block's
-registers (32.3 ps at SS), and those on ``ring_clk`` port paths within
-400 ps (75.8 ps at SS). The mean arrival from the clock pin, which is the
+registers (31.1 ps at SS), and those on ``ring_clk`` port paths within
+400 ps (84.0 ps at SS). The mean arrival from the clock pin, which is the
 block's insertion delay, is:
 
 ============  ========  ========  ========
 clock         SS        TT        FF
 ============  ========  ========  ========
-``core_clk``  336 ps    250 ps    202 ps
-``ring_clk``  234 ps    170 ps    135 ps
+``core_clk``  348 ps    259 ps    209 ps
+``ring_clk``  233 ps    170 ps    135 ps
 ============  ========  ========  ========
 
-These figures come from the release run's sign-off of the closed block
-(release 1.2, commit 8c4134c). Its sign-off of the leakage layout gives the same within
-0.1 ps.
+These figures come from the sign-off of the closed block in the record run
+of release 1.3 (commit feca6e2). The sign-off of the leakage layout in the
+same run gives the same within 0.1 ps.
 
 The port budgets of ``func`` (``constraints/func.sdc``) count from the mean
 clock arrival at the block's registers, not from the clock pin. Each budget
 is referred to the register whose clock arrival on the routed tree is
 nearest that mean, and ``make handoff`` writes that register into the
-hand-off SDC by name (``u_capture_readout.read_address[3]`` for ``core_clk`` and
-``u_event_bridge.mirror_copy[97]`` for ``ring_clk`` in
+hand-off SDC by name (``u_datapath.u_nco1.sine[11]`` for ``core_clk`` and
+``u_event_bridge.mirror_copy[79]`` for ``ring_clk`` in
 ``amboseli_dpd_func.sdc``). An input's budget is the time after that clock
 edge by which the chip must present the data at the pin. An output's budget
 is the time that the chip may take from the pin to its own register, setup
@@ -275,9 +276,10 @@ them shows any shortfall. In ``shift`` every timed port has a budget of
 (``amboseli_dpd_shift.sdc``).
 
 The block keeps at least 6 ps of hold slack at FF above the 8 ps hold
-uncertainty (+9.3 ps on the handed-off layout, +8.1 ps on the closed block) as a margin for a chip that
-times it flat, where its hold may read worse than the block alone. No
-top level has been timed with it.
+uncertainty as a margin for a chip that times it flat, where its hold may
+read worse than the block alone. In the record run of release 1.3 (commit
+feca6e2) the hold slack at FF is +8.6 ps on the handed-off layout and
++7.5 ps on the closed block. No top level has been timed with it.
 
 Supply
 ------
@@ -294,13 +296,13 @@ VSS    12      2.28 to 3.88            21.6 um
 =====  ======  ======================  ========
 
 The block's own static IR drop, with ideal supplies at these pins and the
-workload's power at TT and 0.7 V, is 0.59% (4.10 mV) on VDD and 0.62%
-(4.36 mV) on VSS in the release run's sign-off of the closed block (release
-1.2, commit 8c4134c). The leakage layout gives 0.57% and 0.62% in the same
-run. The chip's drop to the block's pins adds to the block's own, and the
-two together must stay within 3% per rail. Taking the closed block's
-figures, that leaves the chip about 2.41% on VDD and 2.38% on VSS at every
-instance.
+workload's power at TT and 0.7 V, is 0.56% (3.94 mV) on VDD and 0.62%
+(4.37 mV) on VSS in the sign-off of the closed block in the record run of
+release 1.3 (commit feca6e2). The leakage layout gives 0.54% and 0.60% in
+the same run. The chip's drop to the block's pins adds to the block's own,
+and the two together must stay within 3% per rail. Taking the closed
+block's figures, that leaves the chip about 2.44% on VDD and 2.38% on VSS
+at every instance.
 The drop is an estimate, because the memories' power is only what their
 Liberty views give plus the 4 mW for each capture memory and 2 mW for each
 table memory that the specification adds.
@@ -360,18 +362,17 @@ the status bits and counters that show each of these.
 Test
 ----
 
-Full scan has 16 chains of 8,431 registers in all, each chain within one
+Full scan has 16 chains of 8,437 registers in all, each chain within one
 clock domain and balanced with the other chains of that domain. The lengths
-are those of release 1.2's release run (commit 8c4134c), and
+are those of the record run of release 1.3 (commit feca6e2), in which
 ``make check-scan`` shifted through every chain of both layouts.
 
 ==================================  ==========  =========  ======================
 chains                              clock       registers  ``scan_out`` polarity
 ==================================  ==========  =========  ======================
-0, 1, 2, 4, 5, 7, 8, 9, 11, 12      core_clk    521        inverted
-3, 6, 10, 13                        core_clk    522        as shifted in
-14                                  ring_clk    566        as shifted in
-15                                  ring_clk    567        inverted
+0, 1, 3, 4, 6, 7, 9, 10, 12         core_clk    521        inverted
+2, 5, 8, 11, 13                     core_clk    522        as shifted in
+14, 15                              ring_clk    569        inverted
 ==================================  ==========  =========  ======================
 
 Scan shift runs at 100 MHz, with both clocks at 10 ns from their own ports
@@ -379,7 +380,9 @@ and ``scan_en`` and ``test_mode`` high. ``scan_en`` selects the scan input of
 every register and opens every clock gate. ``test_mode`` replaces each reset
 synchroniser's output by its port, so that the tester controls reset, and
 the ready outputs then follow ``core_rst_n`` in both directions without a
-register.
+register. ``make check-scan`` checks this too, with ``test_mode`` high and
+``scan_en`` low, on the layout that it shifts through, and
+``make check-test-mode`` runs that check alone on the synthesis netlist.
 Both resets must be held steady while ``scan_en`` is high. In functional
 operation ``scan_en`` and ``test_mode`` must be held low, which the ``func``
 constraints assume.
@@ -435,38 +438,39 @@ Leakage ECO
 -----------
 
 The handed-off layout is the closed block after the leakage ECO
-(``make leakage``, ``flow/leakage_eco.tcl``), which changed 14,096 cells of
+(``make leakage``, ``flow/leakage_eco.tcl``), which changed 18,363 cells of
 the routed closure layout to their RVT masters. No cell was added, removed
 or moved, and no wire, pin or clock tree cell changed, which the frozen check
-of the leakage layout's sign-off in the release run confirms against the
-closure layout. The outline and pins are therefore the same for both
-layouts.
+of the leakage layout's sign-off in the record run of release 1.3 (commit
+feca6e2) confirms against the closure layout. The outline and pins are
+therefore the same for both layouts.
 
 =====================  ==============  ===============
 figure                 closed block    handed off
 =====================  ==============  ===============
-RVT, of 97,218 cells   59.2%           73.7%
-LVT                    19.0%           10.1%
-SLVT                   21.8%           16.2%
-setup at SS            +22.2 ps        +20.2 ps
-hold at FF             +8.1 ps         +9.3 ps
+RVT, of 97,319 cells   59.3%           78.2%
+LVT                    19.2%           8.3%
+SLVT                   21.5%           13.5%
+setup at SS            +28.9 ps        +20.1 ps
+hold at FF             +7.5 ps         +8.6 ps
 =====================  ==============  ===============
 
-The Vt mix comes from the leakage ECO of the release run (commit 8c4134c)
-and from ``amboseli_dpd_vt.rpt``. The slack comes from the sign-off of the
-closed block and of the leakage layout in the same run.
+The Vt mix comes from the leakage ECO of the record run of release 1.3
+(commit feca6e2) and from ``amboseli_dpd_vt.rpt``. The slack comes from the
+sign-off of the closed block and of the leakage layout in the same run.
 
 Power
 -----
 
 Power is computed at TT on the testbench's workload run, with ``core_clk`` at
 941 ps and ``ring_clk`` at 8 ns. The activity comes from a simulation
-without cell delays, so glitch power is left out. Of the 82.9 mW of the
+without cell delays, so glitch power is left out. Of the 82.97 mW of the
 closed block, 30.0 mW is in the memories. That share is their Liberty
 figures plus the 4 mW for each capture memory and 2 mW for each table memory
 that the specification adds, so every figure below is an estimate. The
 leakage at SS is the flow's own figure, taken with the flow's extraction
 before and after the leakage ECO, with the memories at their typical views.
+The figures come from the record run of release 1.3 (commit feca6e2).
 Eight instances take eight times the figures of one.
 
 .. list-table::
@@ -477,29 +481,29 @@ Eight instances take eight times the figures of one.
      - eight instances
      - run
    * - power at TT, closed block
-     - 82.9 mW
-     - 663 mW
-     - release run, sign-off of the closed block
+     - 82.97 mW
+     - 664 mW
+     - record run, sign-off of the closed block
    * - power at TT, handed off
-     - 81.9 mW
-     - 655 mW
-     - release run, sign-off of the leakage layout
+     - 81.66 mW
+     - 653 mW
+     - record run, sign-off of the leakage layout
    * - leakage at TT, closed block
-     - 0.916 mW
-     - 7.33 mW
-     - release run, sign-off of the closed block
+     - 0.913 mW
+     - 7.31 mW
+     - record run, sign-off of the closed block
    * - leakage at TT, handed off
-     - 0.846 mW
-     - 6.76 mW
-     - release run, sign-off of the leakage layout
+     - 0.815 mW
+     - 6.52 mW
+     - record run, sign-off of the leakage layout
    * - leakage at SS, closed block
-     - 2.429 mW
-     - 19.43 mW
-     - release run, leakage ECO, before
+     - 2.413 mW
+     - 19.30 mW
+     - record run, leakage ECO, before
    * - leakage at SS, handed off
-     - 1.976 mW
-     - 15.81 mW
-     - release run, leakage ECO, after
+     - 1.786 mW
+     - 14.29 mW
+     - record run, leakage ECO, after
 
 The figures include the spare cells. At TT their 1,404 cells leak about
 1.7 uW in one instance and 14 uW in eight, and their 113 registers, clocked

@@ -33,6 +33,14 @@ pins that the specification defines, and stay as survivors.
    * - 93
      - ``rtl/correlator.v:77``, ``sign_last`` inverted on a stop
      - survives, equivalent
+   * - 24
+     - ``rtl/capture_control.v:143``, ``readout_read`` stuck at 1 in the
+       loopback memory's enable (draw of the mended RTL)
+     - survives, not visible at the pins by reasoning
+   * - 107
+     - ``rtl/resync_control.v:56``, the change of 106 in the draw of the
+       mended RTL
+     - survives, not visible at the pins
 
 Rotator saturation. No earlier run saturated a rotator, because a rotation
 by phase 0 of a full-scale input never leaves 16 bits. ``full_scale`` drives
@@ -140,3 +148,53 @@ Runs: ``signoff run --only lock,design,bench`` passed 10 of 10 bench runs
 (782 s), with 5, 8, 91 and 106 surviving, so 93 was proved equivalent in
 that run. Mutant 93 was not run again through the command, and no gate-level
 run of it was made. Another draw (``--seed``) was not run.
+
+The draw of the mended RTL
+--------------------------
+
+The mends of commit 77ec316 (run record Four faults at the ports) move some
+lines of the RTL, so the command's draw numbers some sites anew. In the
+record run of release 1.3 (commit feca6e2) the mutants check caught 27 of 30
+and 17 of 20 in both configurations (991 s and 1017 s) and proved mutant 15
+(``rtl/resync_control.v:56``, a state bit inverted in ``state == CLEAR``)
+equivalent, as in the release run of release 1.2. Six mutants survived:
+
+==========  =======  ====================================================
+mutant      draw     change
+==========  =======  ====================================================
+5           all      ``lead_match[0]`` stuck at 1, now at
+                     ``rtl/event_unit.v:148``
+8           all      as before
+24          all      new, ``readout_read`` stuck at 1 in ``lb_enable``
+91          control  as before
+93          control  as before
+107         control  the change of 106 above
+==========  =======  ====================================================
+
+The mends change ``rtl/event_unit.v`` only in the ready logic and leave
+``rtl/table_address.v``, ``rtl/correlator.v`` and ``rtl/resync_control.v``
+as they were. The reasons given above for 5, 8, 91, 93 and 106 were not
+examined again on the mended RTL.
+
+Loopback memory enable (24). With ``readout_read`` stuck at 1 the loopback
+memory is enabled whenever the last fetch was of that memory
+(``readout_memory`` high), so in every cycle without a capture or a search
+read it reads the held readout address. A read writes nothing, and only the
+memory's output register differs. Readout takes that output only at the end
+of its reading cycle, from the read of the fetch cycle at the same address,
+and both designs enable the memory in the fetch cycle. The correlator
+samples the output one cycle after each of its own reads, which both designs
+make alike, and adds it only while ``sign_valid`` is high. Its ``signs``
+register loads the output at every edge of the search clock, so after a
+search's last read it can hold another value, but it is loaded again before
+``sign_valid`` next rises, and only a scan shift could bring it to a pin. No
+pin changes, and only the memory's power differs. The command reports the
+mutant as::
+
+   survivor 24 (all): rtl/capture_control.v:143: u_capture_control.readout_read stuck at 1 in 'readout_read && readout_memory', in the logic of u_capture_control.lb_enable
+
+This was reasoned from ``rtl/capture_control.v``,
+``rtl/capture_readout.v``, ``rtl/capture_memory.v``, ``rtl/correlator.v``
+and ``models/fakeram7_2048x39.v``. Mutant 24 was not built by hand, run on
+the bench or hashed, and the command's proofs of it, like those of 93 and
+107, ended at their CPU limits without a verdict.

@@ -57,3 +57,51 @@ did not route a change of 23 gates clean with the layers held, so a larger
 change on the same base was not a way to a signed-off layout in the time
 given. The new run keeps the outline, floorplan, constraints, spare cell
 plan and flow settings of release 1.2.
+
+The record run
+--------------
+
+The layout was built in the working build folder at 12 threads from the
+flow inputs of commit 77ec316, and ``make signoff SIGNOFF_ARGS=--record``
+signed it off at commit 3a249b8, in 49 minutes at 17.2 GB at peak::
+
+   SIGNOFF PASS amboseli_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS amboseli_dpd_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The four-state simulation, the scan shift simulation with its test-mode
+check (16 chains, 8,437 registers), the targets, the spare cell check on both
+layouts and ``make check-models`` (1,622 checks at each corner within
+0.01 ps) passed. Synthesis gave 92,374 cells, 99 more than release 1.2.
+Global routing's repair ended at +3.9 ps of setup by the flow's timing, and
+detailed routing took 35 minutes at 34.1 GB to 0 violations. The clock tree
+and global routing inserted 984 and 236 hold cells. The closure stage found
++28.9 ps of setup at SS and +7.5 ps of hold at FF, above its floors, and
+changed nothing. The leakage ECO ran all its rounds down to the one above
+40 ps without undoing one, and moved 18,363 cells to RVT (14,096 in release
+1.2's release run, where its round above 100 ps was undone and ended it).
+
+=====================================  ===================  ====================
+figure                                 release 1.2 release  release 1.3 record
+=====================================  ===================  ====================
+setup at SS, closed and leakage ECO    +22.2, +20.2 ps      +28.9, +20.1 ps
+hold at FF, closed and leakage ECO     +8.1, +9.3 ps        +7.5, +8.6 ps
+power at TT, closed and leakage ECO    82.86, 81.91 mW      82.97, 81.66 mW
+data slew at SS, closed and leakage    248.1, 315.9 ps      242.6, 268.6 ps
+clock slew at TT                       42.8 ps              51.0 ps
+port register window at SS             32.3 ps              31.1 ps
+IR drop, closed block, VSS             0.62%                0.62%
+placed cells                           97,218               97,319
+wire                                   410,873 um           416,248 um
+=====================================  ===================  ====================
+
+The ready outputs are now driven from the core reset synchroniser's second
+stage through the reset's buffer tree. Their worst path at SS,
+``u_core_reset.u_sync.stage2`` to ``car0_tready``, is the worst output
+path of the block and keeps +154.0 ps of its 470 ps budget on the closed
+block and +120.4 ps on the leakage layout. The clock slew at TT rose to
+51.0 ps at ``u_ring_registers.table_we[1]``, within the 60 ps limit; its
+cause in the new tree was not looked into.
+
+The mutants check caught 27 of 30 and 17 of 20, and proved mutant 15
+equivalent. Mutant 24, new in this draw, survives with 5, 8, 91, 93 and
+107 (``mutants_survivors.rst``).

@@ -276,3 +276,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - as above
      - 36,350
      - revision_1.rst
+   * - release 1.3 record run, mended RTL laid out anew, make signoff --record
+     - 3a249b8
+     - closed block and leakage ECO, whole sign-off with faults, PASS both
+     - +28.9 closed, +20.1 leakage ECO (sign-off, extracted)
+     - 0
+     - +7.5 at FF closed, +8.6 leakage ECO
+     - 0
+     - 0 judged
+     - 92,374 synthesised, 97,319 placed, 1,404 spare, 1,220 hold cells, 18,363 to RVT
+     - 36,350
+     - port_faults.rst
