@@ -370,8 +370,8 @@ Size
 ----
 
 The block is planned at M = 3 with about 92,000 cells after synthesis and
-97,000 as placed (92,275 and 97,218 in the closed block of release 1.2's
-release run, spare cells included; run record Release 1.2). Most of the logic is
+97,000 as placed (92,374 and 97,319 in the closed block of release 1.3,
+spare cells included; run record Four faults at the ports). Most of the logic is
 the partial-product arrays of 36 multipliers: eight in the rotators, twelve in
 the predistorter, eight in the interpolator, four in the oscillator
 corrections and four in the squares. Each memory tap adds about 8,000 cells
@@ -379,8 +379,8 @@ corrections and four in the squares. Each memory tap adds about 8,000 cells
 about 82,000 and M = 4 about 98,000 (run record First synthesis and the number
 of memory taps). M stays at 3 because the five memories (three tables and two
 captures) are a requirement. Placement and routing add about 5,000 cells to
-the synthesised netlist, of which 1,404 are spare cells and 1,284 hold cells
-(run records Spare cells and hold repair and Release 1.2; 2,798 hold buffers
+the synthesised netlist, of which 1,404 are spare cells and 1,220 hold cells
+(run record Four faults at the ports; 1,284 in release 1.2, 2,798 hold buffers
 in release 1.1 and 8,573 before the chains followed the tree) and the rest
 taps, clock tree and repair buffers. The sign-off limit is 100,000 cells after synthesis.
 
@@ -396,8 +396,8 @@ The plan's estimate is 6,400 um2 of cells. The macros add 3 x 8.36 x 33.6 =
 843 um2 of tables and 2 x 20.33 x 166.6 = 6,774 um2 of capture memory, so the
 core needs (6,400 + 7,617) / 0.53 = 26,450 um2, or 206 x 129 um at 1.6:1. The
 synthesis of the full RTL at commit a602892 gave 11,155 um2 of cells (run
-record First placement of the RTL). The outline is fixed from the netlist of the frozen RTL (commit
-b4e6dc9), whose cells and macros take 19,281 um2 (run record First full route
+record First placement of the RTL). The outline is fixed from the netlist of the RTL of commit
+b4e6dc9, whose cells and macros take 19,281 um2 (run record First full route
 of the frozen RTL), so the core is 19,281 / 0.53 = 36,380 um2. On the
 placement grid of 0.054 um sites and 0.27 um rows, 4,468 sites by 558 rows
 give a core of 241.272 x 150.66 um (1.60:1, 53.0%) inside a die of 243.432 x

@@ -346,3 +346,51 @@ grid make are the same, and the routing's own differ by a few tens;
 the whole die. The latch-up windows ran eight at a time and took 5.7 min (at the corners)
 to 64 min each; those in the middle of the die took about twice the 17 min
 that a window of this size took at three jobs.
+
+The whole die of the 1.3 record layout
+--------------------------------------
+
+Release 1.3 is a new layout of the mended RTL (``port_faults.rst``), so the
+front-end and back-end parts ran again over a copy of the leakage ECO's GDS
+of its record run (``leakage/6_final.gds`` of the working build), at three
+jobs beside the release run's flow, in 1 h 0 min::
+
+   make drc-deck DRC_GDS=.../leakage_record_1_3.gds DRC_DIR=.../run DRC_JOBS=3 DRC_PARTS="front back"
+
+All 24 front-end windows (at most 2.6 min and 1.35 GB) and all 96 back-end
+windows (at most 2.3 min and 0.90 GB) finished and covered the 37,201 um2
+of the die, and the lone-cell run took 2.2 min. Seventeen rules broke, every
+one in the command's stock list:
+
+==================  =======  =======  ========  =====  =======
+rule                markers  alone    every     cells  routing
+                                      instance
+==================  =======  =======  ========  =====  =======
+GATE.ACTIVE.S.4     24       24
+GATE.S.1            11                          11
+LIG.LISD.S.7        932      932
+LIG.S.4-5           8,550    8,550
+M1.S.2              9,360    8,550              810
+M1.S.4-5            1                                  1
+M1.S.6              347                                347
+M4.S.3              56                                 56
+M4.S.4              16                                 16
+M4.S.5              1,220                              1,220
+M5.S.5              52                                 52
+V0.S.1              287      287
+V1.S.4              1,720                              1,720
+V2.M3.AUX.2         18,933   18,933
+V4.M5.AUX.2         56,253   39,978   16,275
+V5.M6.AUX.2         12,440   12,440
+V7.M8.AUX.2         100,352  100,352
+==================  =======  =======  ========  =====  =======
+
+``GATE.S.1`` is new against release 1.2. Its 11 markers come from cells
+placed side by side, not from a cell alone or from routing, and the rule is
+in the stock list with the kit's other abutment rules; the pairs of masters
+were not listed. The latch-up part (``ACTIVE.LUP.1``) was not run on this
+layout, since it takes over four hours in one window of 22 GB; it
+reported no marker on release 1.2's layouts, whose tap cells the same
+floorplan stage placed on the same outline, but the cells between them have
+moved. Whether the
+release run's layout equals this one is stated in ``release_1_3.rst``.
