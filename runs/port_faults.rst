@@ -53,9 +53,8 @@ change of release 1.2's layout. The table wait needs a four-bit register for
 the table ARM's place and a one-bit register, with a comparator of two
 four-bit differences, and the capture readout a register more; the spare
 cells hold registers, but the metal revision of release 1.2 (``revision_1.rst``)
-did not route a change of 23 gates clean with the layers held, so a larger
-change on the same base was not a way to a signed-off layout in the time
-given. The new run keeps the outline, floorplan, constraints, spare cell
+did not route a change of 23 gates clean with the layers held, and a larger
+change on the same base would meet the same corner spacing misses. The new run keeps the outline, floorplan, constraints, spare cell
 plan and flow settings of release 1.2.
 
 The record run

@@ -287,3 +287,14 @@ Runs from commit 165c2d6 on use the outline fixed at RTL freeze: a die of
      - 92,374 synthesised, 97,319 placed, 1,404 spare, 1,220 hold cells, 18,363 to RVT
      - 36,350
      - port_faults.rst
+   * - release 1.3, make signoff --release from a clean checkout
+     - feca6e2
+     - closed block and leakage ECO, whole sign-off with faults and record, PASS both
+     - +28.6 closed, +20.1 leakage ECO (sign-off, extracted)
+     - 0
+     - +7.4 at FF closed, +8.2 leakage ECO
+     - 0
+     - 0 judged
+     - 92,374 synthesised, 97,319 placed, 1,404 spare, 1,220 hold cells, 18,392 to RVT
+     - 36,350
+     - release_1_3.rst

@@ -12,8 +12,7 @@ carries configuration, timed tracker updates and capture readout.
 ![routed layout, registers coloured by unit](runs/layout.png)
 
 The picture shows the leakage ECO's layout of the release run of release
-1.2 (`runs/release_1_2.rst`; the record run's picture is the same byte for
-byte), as `make picture` draws it: the
+1.3 (`runs/release_1_3.rst`), as `make picture` draws it: the
 capture memories along the north and south edges, the three table memories in
 one row in the middle of the band, and the registers of each unit
 (oscillators blue, rotators cyan, interpolator green, table address yellow,
@@ -24,7 +23,7 @@ layout.
 
 ## Status
 
-Release 1.2 is the current release. Each release is named by the commit of
+Release 1.3 is the current release. Each release is named by the commit of
 its release run, and an earlier release is built by checking out its commit:
 
 | release | commit | release run record | what changed |
@@ -32,72 +31,84 @@ its release run, and an earlier release is built by checking out its commit:
 | 1.0 | f364cb2 | `runs/release.rst` | the first signed-off block |
 | 1.1 | 01db1c0 | `runs/release_1_1.rst` | scan chains in clock tree order, hold margins from measured loss, hold buffers and power recovered, M4.W.3 kept clear on the capture memories' grids |
 | 1.2 | 8c4134c | `runs/release_1_2.rst` | spare cells for metal-only fixes, hold repair with the kit's delay cell, the flow's DRC deck over the whole die |
+| 1.3 | feca6e2 | `runs/release_1_3.rst` | four faults at the ports mended in the RTL, laid out anew (`runs/port_faults.rst`) |
 
-Release 1.3, metal revision 1 of release 1.2's leakage layout, is in
-progress and has no release run. It adds writes to DROPS that clear its
-ring domain counts and a REVISION register at 0x0007, and brings the
-leakage layout's worst data slew at SS under 300 ps, with 23 spare cells and
-the metal and via layers up to M6 only. Its RTL, model, case and document
-changes are `eco/revision_1.patch`, applied by make to a copy in
-`build/eco/`; its gates are `eco/revision_1.eco`, bound to spare cells and
-routed by `make revision` (`flow/revision_eco.tcl`) on the base that
-`make check-base` holds to `eco/base_1_2.fingerprint`; its sign-off
-configuration is `signoff/amboseli_dpd_revision.toml`. In the working
-build of commit ce17d1c, a rebuild of release 1.2 from this checkout
-equalled the fingerprint, and the revision's sign-off passed 28 checks
-with setup +20.2 ps at SS, hold +9.3 ps at FF, a worst data slew of
-287.6 ps at SS and 81.91 mW at TT, the base's figures but for the slew,
-and failed routing and DRC on 17 corner-to-corner spacing pairs on M2 and
-M3. Keep-out areas at 12 of them leave 5; the whole sign-off of that
-layout passed the same 28 checks with the same figures
-(`runs/revision_1.rst`).
-`runs/layout_revision.png` (`make picture-revision`) shows that layout with
-the 23 spare cells that it uses ringed in orange, over the ring registers
-in the south-west of the band. The figures of the rest of this README are
-release 1.2's.
+Release 1.3 mends four faults of release 1.2's RTL that legal input shows at
+the ports. An ARM, FETCH or TABLE write in the first ring cycle of a core
+resync was answered OK and then lost without a count. The tready outputs
+stayed high in the cycle in which the synchronised core reset is asserted,
+and in `test_mode` until the next clock edge. A fetch whose read met a
+capture start on the other memory was answered busy. TABLE writes stayed
+refused after a table event had applied, for as long as commands kept
+coming. Each fault has a test that fails on release 1.2's RTL and passes on
+the mended one: the case `conflicts` for the first, third and fourth, the
+locked testbench's check of the first reset cycle with the cases `resets`
+and `delay`, and the test-mode check of the scan shift simulation
+(`runs/port_faults.rst`). The RTL is frozen at commit 77ec316. The mend of
+the table wait needs new registers, so the block was laid out anew by the
+whole flow, with release 1.2's outline, floorplan, constraints, spare cell
+plan and flow settings, rather than changed in its metal layers. The
+outline still follows from the netlist of commit b4e6dc9 at 53% starting
+utilisation and 1.6:1 (`doc/specification.rst`, Floorplan).
 
-The RTL is frozen at commit b4e6dc9, and the outline follows from its
-netlist at 53% starting utilisation and 1.6:1 (`doc/specification.rst`,
-Floorplan). Release 1.2 keeps that RTL, outline, constraints, locked limits
-and testbench. It adds 73 clusters of spare cells for fixes in the metal
-layers only (1,404 LVT cells, 165.4 um2, 1.4% of the standard cell area),
-fixed before global placement, supplied and tied off, with their registers
-clocked on the leaves of the tree once it is built (`doc/specification.rst`,
-Spare cells, and `runs/spare_cells.rst`). Hold repair may use the kit's
-delay cell `HB4xp67` (RVT), which brings the hold cells from 2,798 to
-1,284. `make drc-deck` runs the flow's own DRC deck over the whole die,
-the latch-up rule included (`runs/drc_full_die.rst`).
+Metal revision 1 of release 1.2 was to add writes to DROPS that clear its
+ring domain counts, a REVISION register at 0x0007 and a spare buffer on the
+leakage layout's slowest net. It was set aside before its routing passed
+sign-off, with 5 corner spacing pairs left on M2 (`runs/revision_1.rst`).
+Its stage (`make revision`), gates, keep-out areas and base fingerprint run
+at commit e26330c on release 1.2's layout, and `make signoff` and `make ci`
+no longer run them. `eco/revision_1.patch` now applies to release 1.3's
+RTL and documents, and on a patched copy the revision configuration's lock,
+design and bench checks passed (12 runs), so a later metal revision of
+release 1.3 can start from it with its gates bound again.
 
-In a fresh clone of commit 8c4134c with an empty build folder,
+In a fresh clone of commit feca6e2 with an empty build folder,
 `make signoff SIGNOFF_ARGS=--release`, alone on the machine at 12 threads,
 built the layout from synthesis through the closure stage and the leakage
 ECO, wrote the hand-off views and ran the sign-off command on both
 configurations, one after the other, with the faults of the project's own
 checks and the comparison with `runs/signoff.csv`, then the project's checks
-on both layouts, the spare cell check and the model check, in 2 h 8 min
-(`runs/release_1_2.rst`). The sign-off command ended
+on both layouts, the spare cell check and the model check, in 2 h 1 min
+(`runs/release_1_3.rst`). The sign-off command ended
 
     SIGNOFF PASS amboseli_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS amboseli_dpd_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-and the four-state simulation, the scan shift simulation, the targets and
-the spare cell check on both layouts and `make check-models` passed.
-The lock check compared the locked limits and testbench and passed in both,
-the faults check caught all six faults of the project's own checks, and the
-record check found every recorded figure within its bar of
-`runs/signoff.csv`. The layout's cells and places are the record run's
-(`runs/spare_cells.rst`), with the same global routing guides, but detailed
-routing gave 881,756 vias against 882,475 and the leakage ECO moved fewer
-cells, so the figures below are the release run's own.
-The figures of this README come from that release run at commit 8c4134c,
-unless a row names another run; later commits change documents and add
-`scripts/gds_same.py`, a GDS comparison used in the run record. Release
-1.1's release run is described in `runs/release_1_1.rst`.
-`make ci` through `.ci/run`, in a fresh clone of commit 69e12f5 (the
-release's flow inputs, with the release run's documents) with an empty
-HOME, ended `ci: 5 passed, 0 failed` in 11 min 48 s. With the revision's
-design and bench checks added, it ended `ci: 6 passed, 0 failed` in
-11 min 34 s in a fresh clone of commit c46b000 with an empty HOME.
+and the four-state simulation, the scan shift simulation with its test-mode
+check, the targets and the spare cell check on both layouts and
+`make check-models` passed. The faults check caught all six faults of the
+project's own checks, and the record check found every recorded figure
+within its bar of the record run made at commit 3a249b8
+(`runs/port_faults.rst`). The release layout has the record run's cells,
+places and net names, and its detailed routing differs a little. The
+figures of this README come from that release run at commit feca6e2,
+unless a row names another run; later commits change documents only.
+
+`make ci` through `.ci/run`, in a fresh clone of commit 3a249b8 (the flow
+inputs of release 1.3) with an empty HOME, ended `ci: 5 passed, 0 failed`
+in 12 min 6 s.
+
+The targets of release 1.3, from its release run, against the release run
+of 1.2 (`runs/release_1_2.rst`):
+
+| target of release 1.3 | release 1.2 | release 1.3 | run |
+|---|---|---|---|
+| the four faults at the ports mended, each with a test that fails on release 1.2's RTL | four faults | mended; `conflicts` fails on release 1.2's RTL at C = 4319 (STATUS bit 31 still set), `resets` and `delay` with "tready fell only with dac_tvalid", the test-mode check with the ready outputs still 1 after `core_rst_n` fell | sign-off, bench; `make check-test-mode` |
+| bench runs bit-exact, RTL and both netlists | 10 of 10 | 11 of 11, with `conflicts` | sign-off, bench and gatesim |
+| coverage of lines and branches, at least 90% | 99.4%, 99.0% | 99.4%, 99.1% | sign-off, coverage |
+| mutants, at least 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | sign-off, mutants |
+| setup at SS, closed block and leakage ECO | +22.2, +20.2 ps | +28.6, +20.1 ps | sign-off, slack |
+| hold at FF, at least 6 ps, closed block and leakage ECO | +8.1, +9.3 ps | +7.4, +8.2 ps | sign-off, slack |
+| ready outputs within their 470 ps budget at SS, closed block and leakage ECO | met | +157.6, +123.6 ps of slack, the worst output paths | sign-off, slack |
+| power at TT on the workload, closed block and leakage ECO | 82.86, 81.91 mW | 82.97, 81.66 mW | sign-off, power |
+| data slew at SS, at most 320 ps, closed block and leakage ECO | 248.1, 315.9 ps | 246.8, 258.3 ps | sign-off, electrical |
+| clock slew at TT, at most 60 ps | 42.8 ps | 51.8 ps | sign-off, clocks |
+| port register window at SS, at most 47 ps | 32.3 ps | 30.8 ps | sign-off, clocks |
+| IR drop, at most 3% | 0.62% | 0.63% | sign-off, ir |
+| leakage ECO | 14,096 cells to RVT, RVT 73.7% | 18,392 cells to RVT, RVT 78.2% | `make check-targets` with `TARGETS_ECO=1` |
+| placed cells, of them spare | 97,218, 1,404 | 97,319, 1,404 in the same 73 clusters | sign-off, placement; `make check-spares` |
+| outline, constraints, locked limits | 243.432 x 152.82 um | unchanged | sign-off, placement and lock |
+| DRC over the whole die by the flow's deck, no rule outside the stock list | stock rules only, no latch-up marker | on the record run's leakage layout, whose cells and places the release layout shares: 17 rules broken, all in the stock list (`GATE.S.1` new, 11 markers between abutting cells); latch-up part not run (`runs/drc_full_die.rst`) | `make drc-deck` |
 
 The targets of release 1.2, from its release run, against the release run
 of 1.1 (`runs/release_1_1.rst`):
@@ -157,8 +168,8 @@ release run's layout equals the record run's (`runs/hold_recovery.rst`) in
 cells and signal wiring, and differs only in the capture memories' grid
 stacks; every recorded figure equals the record's as printed.
 
-The figures below come from the release run of release 1.2 (commit
-8c4134c, `runs/release_1_2.rst`). The design has
+The figures below come from the release run of release 1.3 (commit
+feca6e2, `runs/release_1_3.rst`). The design has
 one level, so the flat timing of the sign-off command is the block's
 sign-off timing and no separate flat timing script is needed. Figures on
 paths through the memories, and the power and IR drop, rest on the
@@ -169,36 +180,36 @@ capture memories' pins rest on the project's abstract of that memory.
 |---|---|---|---|
 | throughput | 1 sample per cycle, 1,062.5 MS/s | 1 sample per cycle, 1,062.7 MS/s | sign-off, goals |
 | latency, carrier to DAC | at most 26 cycles, fixed | 23 cycles in every run | sign-off, bench |
-| bit-exact against the model | every DAC word | 10 of 10 runs, RTL and both netlists | sign-off, bench and gatesim |
-| core clock at SS | 941 ps | +22.2 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
-| hold | met at every corner | +8.1 ps at FF, +11.6 ps at TT, +14.7 ps at SS, both modes | sign-off, slack |
-| port register window | 47 ps on `core_clk` | 32.3 ps at SS | sign-off, clocks |
-| clock slew at TT | at most 60 ps | 42.8 ps | sign-off, clocks |
-| data slew | the Liberty limit, 320 ps | 248.1 ps at SS | sign-off, electrical |
-| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.62% (4.4 mV) on VSS, 0.59% on VDD, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
-| power | reported | 82.9 mW at TT on the workload, 30.0 mW of it the memories, 0.92 mW leakage | sign-off, power |
-| DRC | no class beyond a stock block's | none, on the 80 of 400 windows that the command samples; the flow's deck over the whole die: stock rules only, no latch-up marker (`runs/drc_full_die.rst`) | sign-off, drc |
+| bit-exact against the model | every DAC word | 11 of 11 runs, RTL and both netlists | sign-off, bench and gatesim |
+| core clock at SS | 941 ps | +28.6 ps worst setup slack, extracted, 0 failing endpoints | sign-off, slack |
+| hold | met at every corner | +7.4 ps at FF, +13.4 ps at TT, +20.8 ps at SS, both modes | sign-off, slack |
+| port register window | 47 ps on `core_clk` | 30.8 ps at SS | sign-off, clocks |
+| clock slew at TT | at most 60 ps | 51.8 ps | sign-off, clocks |
+| data slew | the Liberty limit, 320 ps | 246.8 ps at SS | sign-off, electrical |
+| IR drop | at most 3% per rail, 4 mW and 2 mW per memory | 0.63% (4.38 mV) on VSS, 0.56% on VDD, fed at the 33 VDD and 36 VSS pins on M9 | sign-off, ir |
+| power | reported | 83.0 mW at TT on the workload, 30.0 mW of it the memories, 0.91 mW leakage | sign-off, power |
+| DRC | no class beyond a stock block's | none, on the 80 of 400 windows that the command samples; the flow's deck over the whole die of the record layout: stock rules only, latch-up not run (`runs/drc_full_die.rst`) | sign-off, drc |
 | LVS, routing | clean | pass, 0 router violations | sign-off, lvs and routing |
-| coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20, mutants 15 and 93 proved equivalent | sign-off, mutants |
-| cells | about 92,000 synthesised and 97,000 placed at M = 3, 100,000 ceiling after synthesis | 92,275 synthesised, 97,218 placed, 1,404 of them spare cells | sign-off, size and placement |
-| outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.4% at the start with the spare cells, 57.2% placed) | sign-off, placement |
-| scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, 566 and 567 on `ring_clk`, 8,431 registers, shift simulation passes | `make check-scan` |
+| coverage | 90% of lines and branches | 99.4% and 99.1% | sign-off, coverage |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, mutant 15 proved equivalent | sign-off, mutants |
+| cells | about 92,000 synthesised and 97,000 placed at M = 3, 100,000 ceiling after synthesis | 92,374 synthesised, 97,319 placed, 1,404 of them spare cells | sign-off, size and placement |
+| outline | about 1.6:1 at 53% | 243.432 x 152.82 um die, 241.272 x 150.66 um core (53.4% at the start with the spare cells, 57.3% placed) | sign-off, placement |
+| scan | 16 chains, one domain each | 14 of 521 or 522 on `core_clk`, two of 569 on `ring_clk`, 8,437 registers; shift simulation and test-mode check pass | `make check-scan` |
 | four-state outputs after reset | none unknown | none, after either reset | `make check-fourstate` |
-| Vt mix | SLVT at most 35% | SLVT 21.8%, LVT 19.0%, RVT 59.2% | `make check-targets` |
+| Vt mix | SLVT at most 35% | SLVT 21.5%, LVT 19.2%, RVT 59.3% | `make check-targets` |
 
-The leakage ECO (`make leakage`) moved 14,096 cells to RVT on the routed
+The leakage ECO (`make leakage`) moved 18,392 cells to RVT on the routed
 closure layout, with no cell moved and no wire changed, which the sign-off
 configuration `signoff/amboseli_dpd_leakage.toml` holds by its `[frozen]`
 table:
 
 | target | specification | measured, after the leakage ECO | run |
 |---|---|---|---|
-| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 73.7%, LVT 10.1%, SLVT 16.2% | `make check-targets` with `TARGETS_ECO=1` |
-| timing met | as the closed block | +20.2 ps setup at SS, +9.3 ps hold at FF | sign-off, slack |
-| leakage | the chip's budget for eight instances | 0.85 mW at TT (0.92 mW before), 1.98 mW at SS by the flow (2.43 mW before) | sign-off, power, and `flow/leakage_eco.tcl` |
-| power | reported | 81.9 mW at TT on the workload | sign-off, power |
-| layout held | only Vt changes | 14,096 cells resized, none added, removed or moved, no net rerouted | sign-off, frozen |
+| Vt mix | SLVT at most 35%, RVT at least 30% | RVT 78.2%, LVT 8.3%, SLVT 13.5% | `make check-targets` with `TARGETS_ECO=1` |
+| timing met | as the closed block | +20.1 ps setup at SS, +8.2 ps hold at FF | sign-off, slack |
+| leakage | the chip's budget for eight instances | 0.81 mW at TT (0.91 mW before), 1.78 mW at SS by the flow (2.41 mW before) | sign-off, power, and `flow/leakage_eco.tcl` |
+| power | reported | 81.7 mW at TT on the workload | sign-off, power |
+| layout held | only Vt changes | 18,392 cells resized, none added, removed or moved, no net rerouted | sign-off, frozen |
 
 ## Hand-off
 
@@ -210,8 +221,8 @@ views are written in a session of their own. The models carry the latest
 clock-to-output arrival at each output, and the min libraries the earliest,
 so a top level reads the model for setup and the min library for hold.
 `make check-models` times both against the hand-off netlist and SPEF at
-every port, with a zero budget. In the release run of 1.2 they agreed within
-0.01 ps in 1,622 checks at each corner (`runs/release_1_2.rst`); with the late
+every port, with a zero budget. In the release run of 1.3 they agreed within
+0.01 ps in 1,622 checks at each corner; with the late
 model read for hold as well, the check fails with 373 misses, the worst
 92.76 ps at FF (`runs/model_check.rst`, at commit 5a992a4).
 `doc/integration.rst` gives the outline, pins, memory assumption, clock
@@ -234,8 +245,13 @@ with the message given:
 | `make check-models` | the slow models copied over the fast (release only) | FLW-0953 model at fast |
 | `make check-spares` | a spare register moved two sites in the closure layout | spare_b00_sdfh_0 lies at |
 
-The release run of release 1.2 caught all six in 360 s
-(`runs/release_1_2.rst`).
+The release run of release 1.3 caught all six in 350 s
+(`runs/release_1_3.rst`).
+`make check-scan` also drives the block in `test_mode` with `scan_en` low
+and requires the three ready outputs to follow `core_rst_n` without a
+register. `make check-test-mode` runs that check alone on the synthesis
+netlist. It has no planted fault; on the synthesis netlist of release 1.2's
+RTL it fails, with the ready outputs still 1 after `core_rst_n` fell.
 
 ## Open
 
@@ -244,17 +260,18 @@ The release run of release 1.2 caught all six in 360 s
   written does not finish, and the optimised reading that it falls back on
   leaves 231 registers of `u_nco1` and `u_delay` unmatched
   (`runs/signoff_fanout.rst`, `runs/hold_recovery.rst`). Every run made
-  alone passed it, the release runs of 1.0 and 1.1 included. The cause
-  inside the command has not been found; its logs were read, its code was
-  not. Whole runs are made one at a time, alone on the machine.
+  alone passed it. The cause inside the command has not been found; its
+  logs were read, its code was not. Whole runs are made one at a time,
+  alone on the machine.
 - DRC: the sign-off command judges 80 of the die's 400 windows of 10 um
-  in a run, with 0 violations on both layouts of the 1.2 release run.
-  For release 1.2, `make drc-deck` ran every part of the flow's deck over
-  the whole die of the release run's leakage layout, `ACTIVE.LUP.1` in 24
-  windows with its 30 um margin: no latch-up marker, and no rule broken
-  outside the command's stock list (`runs/drc_full_die.rst`). The deck's
-  `OFFGRID` block stays switched off in the deck itself, and the deck
-  reads the memories as their abstracts.
+  in a run, with 0 violations on both layouts of release 1.3's runs.
+  `make drc-deck` ran the front-end and back-end parts over the whole die
+  of release 1.3's record layout, which has the release layout's cells and
+  places but not its routing: 17 rules broken, all in the command's stock
+  list (`runs/drc_full_die.rst`). The latch-up part, over four hours in one
+  window, was not run on release 1.3, and the back-end rules were not run
+  on the release layout's own routing. The deck's `OFFGRID` block stays switched off in the deck
+  itself, and the deck reads the memories as their abstracts.
 - The capture memories are routed to the project's abstract of
   `fakeram7_2048x39`, with its pins on M5 along its long edge. The kit's
   own view, turned, with pin escapes drawn by the flow, failed pin access
@@ -262,86 +279,64 @@ The release run of release 1.2 caught all six in 360 s
   memory with the abstract's pins, which the specification (Floorplan) and
   the integration notes state as an assumption.
 - The memories have typical timing views only, so every path through them
-  is an estimate at SS and FF. The worst hold path at FF of the release
-  run ends at a capture memory's data pin.
+  is an estimate at SS and FF. The worst hold path at FF of the closed
+  block ends at a capture memory's data pin.
 - The hand-off SPEF comes from the flow's one set of extraction rules.
-- The rtl equivalence check proved 8,400 of 8,457 registers and compared
-  the other 57, all in the interpolator's products, in 64 random runs of
-  20,000 cycles (`runs/signoff_fanout.rst`). In the release run of
-  release 1.2 it proved 8,399 in both configurations and left 58 compare
-  points to the random runs.
-- Four mutants of the command's draw survive the testbench: 5, 8, 91 and
-  106 change no behaviour that the specification defines at the pins
-  (`runs/mutants_survivors.rst`). Mutant 93 is equivalent, as the reasoning
-  and a proof on the correlator alone show; the command proved it so in
-  both configurations of the 1.1 and 1.2 release runs, while its proof on
-  the whole design reached its time limit in some earlier runs. The 1.2
-  release run also proved mutant 15 (`rtl/resync_control.v:56`) equivalent;
-  that proof was not examined by hand.
-- The leakage ECO keeps 20 ps of setup at SS. Cells with less slack stay
-  LVT or SLVT. It undoes a round whose give-back steps end under that
-  floor and then stops, so in the 1.2 release run its round above 100 ps
-  (19.9 ps) ended it at 14,096 cells, where the record run went on to its
-  round above 40 ps with 18,132; the later rounds were not tried.
-- Hold cells left: 1,284 on the closure layout of the 1.2 release run
-  (2,798 in 1.1, 1,683 of them on input ports then). Most follow from the
-  port budgets, a minimum input delay of 0 ps at the mean clock arrival,
-  which this release keeps.
-- The worst data slew at SS of the leakage layout of the 1.2 release run
-  is 315.9 ps at `_163467_/A2`, 4.1 ps under the Liberty limit, on a net
-  whose driver the leakage ECO moved to RVT (313.6 ps on an OR3x1 net of 18
-  loads in the record run). The ECO guards against slew misses only: its log
-  shows the slew slack falling from 71.9 ps to 4.1 ps in its first round, and it keeps
-  no floor on it as it does the 20 ps on setup.
-  The net of release 1.1's 291.3 ps was not named, since that layout was
-  not rebuilt (`runs/spare_cells.rst`).
+- The rtl equivalence check proves most registers and compares the rest in
+  64 random runs of 20,000 cycles. In release 1.3's release run it proved
+  8,404 of 8,462 in both configurations and left 58 compare points, all in
+  the interpolator's products, to the random runs.
+- Mutants 5, 8, 24, 91 and 107 of the command's draw survive the testbench
+  and change no behaviour that the specification defines at the pins
+  (`runs/mutants_survivors.rst`). Mutant 24, new with the mended RTL, was
+  reasoned about but not built by hand. Mutant 93 is equivalent, as the
+  reasoning and a proof on the correlator alone show, but the command's
+  proof on the whole design did not finish in release 1.3's release run.
+- The three new tests of the ring and capture faults are parts of one case,
+  `conflicts`, because the sign-off command runs at most 12 bench runs. On
+  release 1.2's RTL the case fails in its first part, so the other two
+  parts were seen to fail only with that part's fault mended. The second
+  part does not check a fetch that meets a capture start and comes back
+  valid, because the testbench has no conditional operation; the word is
+  fetched again and checked then.
+- The leakage ECO keeps 20 ps of setup at SS but no floor on slew: it
+  leaves out a cell whose net's slew at the closure layout is above 80% of
+  the limit (256 ps), and during a round it only refuses new violations.
+  It also ends at the first round that it has to undo. In release 1.2 both
+  showed: its round above 200 ps took the worst data slew at SS to 315.9 ps,
+  and its round above 100 ps was undone and ended it at 14,096 cells. In
+  release 1.3's release run every round ran, 18,392 cells moved and the
+  worst data slew at SS is 258.3 ps. Both behaviours remain in
+  `flow/leakage_eco.tcl`.
+- Hold cells left: 1,220 on the closure layout of release 1.3's release run.
+  Most follow from the port budgets, a minimum input delay of 0 ps at the
+  mean clock arrival.
+- The closure stage repairs hold at FF only up to its 6 ps floor, with no
+  margin above it. In release 1.3's release run routing left 7.4 ps and the
+  stage changed nothing.
+- The clock slew at TT rose from 42.8 ps in release 1.2 to 51.8 ps, at
+  `u_ring_registers.table_we[1]`, within the 60 ps limit. The cause in the
+  new tree was not looked into.
 - The spare cells' control area comes from a placement without them; a fix
   that needs more than a cluster's cells takes those of the clusters
   around it.
-- The closure stage repairs hold at FF only up to its 6 ps floor, with no
-  margin above it. In release 1.1 it ended at 6.001 ps; in the 1.2 release
-  run routing left 7.7 ps by the flow's timing (8.1 ps at sign-off) and the
-  stage changed nothing.
 - No top level has been timed with the block. The block keeps at least
   6 ps of hold slack at FF above the hold uncertainty as a margin for flat
   timing at the top.
 - `make check-targets` judges the Vt mix only. The utilisation of the core
   less the macros, and the skew and insertion delay of each clock at SS and
   FF, are reported without a limit.
-
-- Release 1.3: the revision layout has 5 pairs of shapes on M2 within the
-  20 nm corner-to-corner spacing, at the pins of `_080476_` and
-  `_080521_`, two base nets that the revision reroutes. The detailed router
-  keeps its side spacing to the nets that the stage holds as special nets
-  but does not check corners against them; keep-out areas cured the other
-  12 pairs and block those two nets' pins (`runs/revision_1.rst`). The
-  revision's whole-die DRC with the flow's deck and the release run of 1.3
-  are not done.
-- Rebuilding release 1.2: the clock tree stage's repair writes its six
-  rebuffer nets in one of two database orders from run to run at 12
-  threads, and detailed routing follows that order
-  (`runs/base_repeatability.rst`). `make` therefore runs the stage again,
-  up to eight times, until `net8902` comes first, as in release 1.2; the
-  rebuild at commit ce17d1c got that order on the first run. The cause
-  inside the repair was not found.
-- The leakage ECO of release 1.2 keeps no floor on slew. It leaves out a
-  cell whose net's slew at the closure layout is above 80% of the limit
-  (256 ps), but its slew floor during a round is only "no new violation",
-  so its round above 200 ps moved the driver of the `_162825_` net, an
-  OR3, to RVT and took the worst slew slack from 71.9 ps to 4.1 ps
-  (315.9 ps). It also stops at the first round that it has to undo: the
-  round above 100 ps gave back cells in eight steps, from -348.3 ps to
-  16.9 ps, and its ninth step, at 19.9 ps, under the 20 ps floor, found no
-  cell on a failing path, so the round was undone and the ECO ended at
-  14,096 cells to RVT (18,545 in 1.1), and the closed block's setup is
-  +22.2 ps against +49.1 ps in 1.1. These figures are from the leakage
-  ECO's log of the rebuild at commit ce17d1c, which moved the same 14,096
-  cells as the 1.2 release run.
-  Both belong to the next change of the base layers; release 1.3 leaves
-  the base as built and fixes the slew with a spare buffer.
-- In the metal revision the rerouted nets lose their old wires, which reach
-  M6, so M4 to M6 and V3 to V5 change where no new wire needs them. The
-  stage does not trim a changed net's wire to keep its unchanged part.
+- Metal revision 1 of release 1.2 is not signed off: its routing left 5
+  corner spacing pairs on M2, because the detailed router keeps side
+  spacing to the nets that the stage holds as special nets but does not
+  check corners against them (`runs/revision_1.rst`). Its rerouted nets also
+  lose their old wires on M4 to M6. The revision runs at commit e26330c.
+- The clock tree stage's repair writes its rebuffer nets in one of two
+  database orders from run to run at 12 threads, and detailed routing
+  follows that order (`runs/base_repeatability.rst`). In release 1.3 the
+  release run's layout has the record run's cells and net names but other
+  detailed routing (886,327 vias against 885,634); the cause was not looked
+  into. `CTS_FIRST` reruns the stage for a given order.
 
 ## Layout of the repository
 
@@ -356,7 +351,8 @@ The release run of release 1.2 caught all six in 360 s
 | `constraints/` | SDC for the modes `func` and `shift`, the flow's SDC and the timing models' clocks |
 | `flow/` | ORFS configuration and the project's Tcl for each stage |
 | `scripts/` | scan shift simulation, four-state simulation, targets, layout picture |
-| `signoff/` | sign-off configurations of the closed block and the leakage ECO, their shared settings and the specification's locked limits |
+| `signoff/` | sign-off configurations of the closed block, the leakage ECO and metal revision 1, their shared settings and the specification's locked limits |
+| `eco/` | metal revision 1: its patch to the sources, its gates, keep-out areas and the fingerprint of release 1.2's layout |
 | `runs/` | runs table and records |
 
 ## Building and testing
@@ -371,8 +367,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It writes the test cases, runs `signoff run --only lock,design,bench,coverage,mutants`,
-the four-state simulation, the design and bench checks of metal revision 1
-on the patched copy, the flow through global placement with its
+the four-state simulation, the flow through global placement with its
 constraint and floorplan checks, and `signoff run --early` on the placed
 database. It ends with a line `ci: N passed, N failed`.
 
@@ -382,8 +377,10 @@ scripted cell ECO on the routed database, `flow/eco_cells.tcl`, with its own
 GDS), `make leakage` (the leakage ECO on the closure layout,
 `flow/leakage_eco.tcl`, with its own GDS), `make handoff` (the hand-off views
 of the leakage ECO's layout in `build/handoff/`, described in
-`doc/integration.rst`), `make checks` (four-state, scan shift and targets on
-the closure layout), and `make signoff`, which rebuilds everything from a
+`doc/integration.rst`), `make checks` (four-state, scan shift with its
+test-mode check, targets and spare cells on the closure layout),
+`make check-test-mode` (the test-mode check alone, on the synthesis
+netlist), and `make signoff`, which rebuilds everything from a
 clean checkout through the leakage ECO, writes the hand-off views, runs the
 whole sign-off on the closed block (`signoff/amboseli_dpd.toml`) and then on
 the leakage ECO (`signoff/amboseli_dpd_leakage.toml`), one at a time, and the
@@ -395,24 +392,26 @@ compares the figures with that record. `make picture` draws the README's
 pictures from the hand-off layout. `make drc-deck DRC_GDS=...` runs the
 flow's own DRC deck over a whole GDS in windows (`scripts/drc.mk`). On this
 machine's 15 cores the flow runs at 12 threads. In the release run of
-release 1.2, synthesis to placement took 10 minutes, the clock tree 4,
-global routing with its hold repair 6 and detailed routing 37, at up to
-33 GB, so no second flow or whole sign-off run fits beside detailed routing.
-The final report and GDS took 6 minutes, the closure stage 2, the leakage
-ECO 7, the hand-off views 4, the sign-off runs 25 and 19 with `--release`,
-the project's checks 5 and the model check 3, 2 h 8 min in all (3 h 49 min
-for release 1.1). Build output
-goes to `build/`.
+release 1.3, synthesis to placement took 10 minutes, the clock tree 4,
+global routing with its hold repair 6 and detailed routing 33, at up to
+34 GB, so no second flow or whole sign-off run fits beside detailed routing.
+The final report and GDS took 5 minutes, the closure stage 1, the leakage
+ECO 10, the hand-off views 3, the sign-off runs 22 and 19 with `--release`,
+the project's checks 5 and the model check 3, 2 h 1 min in all.
+Build output goes to `build/`.
 `make drc-deck DRC_AREAS="x0,y0,x1,y1 ..."` checks given areas only.
-For metal revision 1: `make check-base` (the rebuilt base against
-`eco/base_1_2.fingerprint`), `make eco-copy` (the patched copy in
-`build/eco/`), `make eco-cases`, `make eco-function`, `make revision` (the
-revision layout and its GDS; `REVISION_BASE` may name a kept copy of
-release 1.2's leakage results), `make handoff-revision` (its views in
-`build/handoff_revision/`), `make check-revision-spares`, `make check-slew`
-(worst data slew at SS against 300 ps) and `make picture-revision`.
-`make signoff` runs these after release 1.2's steps and signs off the
-revision with `signoff/amboseli_dpd_revision.toml`.
+
+Metal revision 1 of release 1.2 is built at commit e26330c, where
+`make signoff` also rebuilds release 1.2's layout, holds it to
+`eco/base_1_2.fingerprint` and signs off the revision with
+`signoff/amboseli_dpd_revision.toml`. Its targets stay in the Makefile
+but no longer run in `make signoff` or `make ci`: `make check-base`,
+`make eco-copy` (the patched copy in `build/eco/`), `make eco-cases`,
+`make eco-function`, `make revision`, `make handoff-revision`,
+`make check-revision-spares`, `make check-slew` (worst data slew at SS
+against 300 ps) and `make picture-revision`. At later commits only
+`make eco-copy`, `make eco-cases` and `make eco-function` serve, on release
+1.3's RTL; the others expect release 1.2's layout.
 
 `signoff/amboseli_dpd.toml` reads the closure stage's layout and
 `signoff/amboseli_dpd_leakage.toml` the leakage ECO's, with a `[frozen]`
