@@ -16,8 +16,9 @@ layout to be placed, into ``build/handoff/``. Release 1.3 is a new layout of
 the RTL of commit 77ec316, in which four faults at the ports are mended, built
 with the outline, floorplan, constraints, spare cell plan and flow settings of
 release 1.2 (run record Four faults at the ports). The views described here
-and the figures in these notes come from the record run of release 1.3
-(commit feca6e2), in which both sign-off configurations passed.
+and the figures in these notes come from the release run of release 1.3
+(commit feca6e2, run record Release 1.3), in which both sign-off
+configurations passed.
 
 ==============================  ====================================================
 file                            content
@@ -45,19 +46,18 @@ insertion delay. The memories have typical timing views only, so every arc
 through a memory is an estimate at SS and FF.
 
 Each model has one clock-to-output arc for every output, which carries the
-latest arrival at that output. Read alone, the FF model of the record run of
-release 1.3 (commit feca6e2) would give a top level up to 17.1 ps too much
-hold slack on the ready outputs, which have the widest spread, and 5.5 to
-13.6 ps on the other outputs. The min library of each corner is the same
+latest arrival at that output. Read alone, the FF model of the release run of
+release 1.3 would give a top level up to 17.0 ps too much hold slack on the
+ready outputs, which have the widest spread, and 5.5 to 13.8 ps on the other
+outputs. The min library of each corner is the same
 model with every clock-to-output table moved down by the spread between the
 latest and the earliest arrival at its output, so a top level reads it for
 hold (``read_liberty -min``) and the model for setup (``read_liberty -max``). ``make check-models`` times both against the
 block's netlist and SPEF with a zero budget at every port. In its run at
 commit 5a992a4 on the views of the layout of commit 117ca6a, in the release
-runs of releases 1.0, 1.1 and 1.2 and in the record run of release 1.3
-(commit feca6e2), each on its own views, they agree within 0.01 ps in 1,622
-checks at each corner. The check and its earlier results are described in
-the run record Timing models against flat timing.
+runs of releases 1.0, 1.1, 1.2 and 1.3, each on its own views, they agree
+within 0.01 ps in 1,622 checks at each corner. The check and its earlier
+results are described in the run record Timing models against flat timing.
 
 Outline and pins
 ----------------
@@ -184,27 +184,27 @@ Clocks and port timing
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other.
 Each has its own balanced tree inside the block. The registers on
 ``core_clk`` port paths lie within 47 ps of the mean arrival at the block's
-registers (31.1 ps at SS), and those on ``ring_clk`` port paths within
-400 ps (84.0 ps at SS). The mean arrival from the clock pin, which is the
+registers (30.8 ps at SS), and those on ``ring_clk`` port paths within
+400 ps (84.4 ps at SS). The mean arrival from the clock pin, which is the
 block's insertion delay, is:
 
 ============  ========  ========  ========
 clock         SS        TT        FF
 ============  ========  ========  ========
 ``core_clk``  348 ps    259 ps    209 ps
-``ring_clk``  233 ps    170 ps    135 ps
+``ring_clk``  234 ps    171 ps    135 ps
 ============  ========  ========  ========
 
-These figures come from the sign-off of the closed block in the record run
-of release 1.3 (commit feca6e2). The sign-off of the leakage layout in the
+These figures come from the sign-off of the closed block in the release run
+of release 1.3. The sign-off of the leakage layout in the
 same run gives the same within 0.1 ps.
 
 The port budgets of ``func`` (``constraints/func.sdc``) count from the mean
 clock arrival at the block's registers, not from the clock pin. Each budget
 is referred to the register whose clock arrival on the routed tree is
 nearest that mean, and ``make handoff`` writes that register into the
-hand-off SDC by name (``u_datapath.u_nco1.sine[11]`` for ``core_clk`` and
-``u_event_bridge.mirror_copy[79]`` for ``ring_clk`` in
+hand-off SDC by name (``u_datapath.u_delay.history[461]`` for ``core_clk``
+and ``u_event_bridge.mirror_copy[17]`` for ``ring_clk`` in
 ``amboseli_dpd_func.sdc``). An input's budget is the time after that clock
 edge by which the chip must present the data at the pin. An output's budget
 is the time that the chip may take from the pin to its own register, setup
@@ -277,9 +277,9 @@ them shows any shortfall. In ``shift`` every timed port has a budget of
 
 The block keeps at least 6 ps of hold slack at FF above the 8 ps hold
 uncertainty as a margin for a chip that times it flat, where its hold may
-read worse than the block alone. In the record run of release 1.3 (commit
-feca6e2) the hold slack at FF is +8.6 ps on the handed-off layout and
-+7.5 ps on the closed block. No top level has been timed with it.
+read worse than the block alone. In the release run of release 1.3 the hold
+slack at FF is +8.2 ps on the handed-off layout and +7.4 ps on the closed
+block. No top level has been timed with it.
 
 Supply
 ------
@@ -296,12 +296,12 @@ VSS    12      2.28 to 3.88            21.6 um
 =====  ======  ======================  ========
 
 The block's own static IR drop, with ideal supplies at these pins and the
-workload's power at TT and 0.7 V, is 0.56% (3.94 mV) on VDD and 0.62%
-(4.37 mV) on VSS in the sign-off of the closed block in the record run of
-release 1.3 (commit feca6e2). The leakage layout gives 0.54% and 0.60% in
-the same run. The chip's drop to the block's pins adds to the block's own,
+workload's power at TT and 0.7 V, is 0.56% (3.94 mV) on VDD and 0.63%
+(4.38 mV) on VSS in the sign-off of the closed block in the release run of
+release 1.3. The leakage layout gives 0.54% and 0.61% in the same run. The
+chip's drop to the block's pins adds to the block's own,
 and the two together must stay within 3% per rail. Taking the closed
-block's figures, that leaves the chip about 2.44% on VDD and 2.38% on VSS
+block's figures, that leaves the chip about 2.44% on VDD and 2.37% on VSS
 at every instance.
 The drop is an estimate, because the memories' power is only what their
 Liberty views give plus the 4 mW for each capture memory and 2 mW for each
@@ -364,7 +364,7 @@ Test
 
 Full scan has 16 chains of 8,437 registers in all, each chain within one
 clock domain and balanced with the other chains of that domain. The lengths
-are those of the record run of release 1.3 (commit feca6e2), in which
+are those of the release run of release 1.3, in which
 ``make check-scan`` shifted through every chain of both layouts.
 
 ==================================  ==========  =========  ======================
@@ -438,11 +438,11 @@ Leakage ECO
 -----------
 
 The handed-off layout is the closed block after the leakage ECO
-(``make leakage``, ``flow/leakage_eco.tcl``), which changed 18,363 cells of
+(``make leakage``, ``flow/leakage_eco.tcl``), which changed 18,392 cells of
 the routed closure layout to their RVT masters. No cell was added, removed
 or moved, and no wire, pin or clock tree cell changed, which the frozen check
-of the leakage layout's sign-off in the record run of release 1.3 (commit
-feca6e2) confirms against the closure layout. The outline and pins are
+of the leakage layout's sign-off in the release run of release 1.3 confirms
+against the closure layout. The outline and pins are
 therefore the same for both layouts.
 
 =====================  ==============  ===============
@@ -451,12 +451,12 @@ figure                 closed block    handed off
 RVT, of 97,319 cells   59.3%           78.2%
 LVT                    19.2%           8.3%
 SLVT                   21.5%           13.5%
-setup at SS            +28.9 ps        +20.1 ps
-hold at FF             +7.5 ps         +8.6 ps
+setup at SS            +28.6 ps        +20.1 ps
+hold at FF             +7.4 ps         +8.2 ps
 =====================  ==============  ===============
 
-The Vt mix comes from the leakage ECO of the record run of release 1.3
-(commit feca6e2) and from ``amboseli_dpd_vt.rpt``. The slack comes from the
+The Vt mix comes from the leakage ECO of the release run of release 1.3
+and from ``amboseli_dpd_vt.rpt``. The slack comes from the
 sign-off of the closed block and of the leakage layout in the same run.
 
 Power
@@ -470,7 +470,7 @@ figures plus the 4 mW for each capture memory and 2 mW for each table memory
 that the specification adds, so every figure below is an estimate. The
 leakage at SS is the flow's own figure, taken with the flow's extraction
 before and after the leakage ECO, with the memories at their typical views.
-The figures come from the record run of release 1.3 (commit feca6e2).
+The figures come from the release run of release 1.3.
 Eight instances take eight times the figures of one.
 
 .. list-table::
@@ -483,27 +483,27 @@ Eight instances take eight times the figures of one.
    * - power at TT, closed block
      - 82.97 mW
      - 664 mW
-     - record run, sign-off of the closed block
+     - release run, sign-off of the closed block
    * - power at TT, handed off
      - 81.66 mW
      - 653 mW
-     - record run, sign-off of the leakage layout
+     - release run, sign-off of the leakage layout
    * - leakage at TT, closed block
      - 0.913 mW
      - 7.31 mW
-     - record run, sign-off of the closed block
+     - release run, sign-off of the closed block
    * - leakage at TT, handed off
-     - 0.815 mW
-     - 6.52 mW
-     - record run, sign-off of the leakage layout
+     - 0.814 mW
+     - 6.51 mW
+     - release run, sign-off of the leakage layout
    * - leakage at SS, closed block
      - 2.413 mW
      - 19.30 mW
-     - record run, leakage ECO, before
+     - release run, leakage ECO, before
    * - leakage at SS, handed off
-     - 1.786 mW
-     - 14.29 mW
-     - record run, leakage ECO, after
+     - 1.784 mW
+     - 14.27 mW
+     - release run, leakage ECO, after
 
 The figures include the spare cells. At TT their 1,404 cells leak about
 1.7 uW in one instance and 14 uW in eight, and their 113 registers, clocked
