@@ -394,3 +394,14 @@ reported no marker on release 1.2's layouts, whose tap cells the same
 floorplan stage placed on the same outline, but the cells between them have
 moved. Whether the
 release run's layout equals this one is stated in ``release_1_3.rst``.
+
+The back-end part ran again on a copy of the release run's leakage GDS
+(``release_1_3.rst``), whose routing differs from the record run's, at
+twelve jobs with the machine otherwise idle, in 14 min. All 96 windows
+(at most 2.0 min and 0.90 GB) finished over the whole die, and 13 back-end
+rules broke, every one in the stock list: ``M1.S.2`` 9,378 (828 from
+routing), ``M1.S.4-5`` 1, ``M1.S.6`` 357, ``M4.S.3`` 51, ``M4.S.4`` 21,
+``M4.S.5`` 1,190, ``M5.S.5`` 58, ``V0.S.1`` 287, ``V1.S.4`` 1,725,
+``V2.M3.AUX.2`` 18,933, ``V4.M5.AUX.2`` 56,253, ``V5.M6.AUX.2`` 12,409 and
+``V7.M8.AUX.2`` 100,352. The front-end part did not run again, because the
+release layout's cells and places equal the record layout's.

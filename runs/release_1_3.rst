@@ -93,9 +93,9 @@ difference.
 Not run
 -------
 
-- The whole-die DRC with the flow's deck ran on the record run's leakage
-  layout, not on this one. The front-end rules see the same cells in the
-  same places; the back-end rules were not run on this routing.
+- The whole-die DRC with the flow's deck ran its front-end part on the
+  record run's leakage layout, which has this layout's cells and places,
+  and its back-end part on both (``drc_full_die.rst``).
 - The latch-up part of that deck did not run on either layout of release 1.3.
 - ``make ci`` ran through ``.ci/run`` in a fresh clone of commit 3a249b8,
   which has the same flow inputs, test cases and make files as feca6e2,
