@@ -100,4 +100,5 @@ Not run
 - ``make ci`` ran through ``.ci/run`` in a fresh clone of commit 3a249b8,
   which has the same flow inputs, test cases and make files as feca6e2,
   with an empty HOME: ``ci: 5 passed, 0 failed`` in 12 min 6 s. It was not
-  run at feca6e2 itself.
+  run at feca6e2 itself; at commit 212f56c, which changes documents only
+  after it, it passed the same way in 12 min 48 s.

@@ -86,7 +86,7 @@ unless a row names another run; later commits change documents only.
 
 `make ci` through `.ci/run`, in a fresh clone of commit 3a249b8 (the flow
 inputs of release 1.3) with an empty HOME, ended `ci: 5 passed, 0 failed`
-in 12 min 6 s.
+in 12 min 6 s, and in a fresh clone of commit 212f56c in 12 min 48 s.
 
 The targets of release 1.3, from its release run, against the release run
 of 1.2 (`runs/release_1_2.rst`):
